@@ -1,0 +1,208 @@
+// ----------------------------------------------------------------
+// iskar_pme.sv    Iskar-PME top level
+// ----------------------------------------------------------------
+
+module iskar_pme
+  import iskar_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+  input  logic [SCAN_WIDTH-1:0] scan_in,
+  output logic [SCAN_WIDTH-1:0] scan_out,
+
+  input  logic [255:0]          s_axis_tdata,
+  input  logic                  s_axis_tvalid,
+  input  logic                  s_axis_tlast,
+  output logic                  s_axis_tready,
+
+  output logic [63:0]           m_axis_tdata,
+  output logic                  m_axis_tvalid
+);
+
+  localparam int NUM_CHANNELS = 2;
+
+  // Reset
+  logic [NUM_TILES-1:0]                  tile_reset_n;
+  logic                                  west_reset_n;
+  logic [NUM_CHANNELS-1:0]               channel_reset_n;
+  logic                                  east_reset_n;
+  logic                                  east_clear_n;
+
+  // West stream and dispatch
+  logic                                  beat_valid;
+  logic [255:0]                          beat_data;
+  logic                                  beat_last;
+  logic                                  beat_ready;
+  logic [NUM_TILES-1:0]                  claim;
+  logic [NUM_TILES-1:0]                  dispatch_valid;
+  logic [1:0]                            dispatch_kind;
+  logic [255:0]                          dispatch_data;
+
+  // Load bus
+  logic [NUM_TILES-1:0]                  load_valid;
+  logic [NUM_CHANNELS-1:0][1:0]          load_kind;
+  logic [NUM_CHANNELS-1:0][255:0]        load_data;
+
+  // Tile status and results
+  logic [NUM_TILES-1:0]                  busy;
+  logic [NUM_TILES-1:0]                  tile_busy;
+  logic                                  results_done;
+  logic                                  east_idle;
+  logic [NUM_TILES-1:0]                  res_valid;
+  logic [NUM_TILES-1:0][15:0]            res_depth;
+  logic [NUM_TILES-1:0][15:0]            res_conf;
+  logic [NUM_TILES-1:0][7:0]             res_pixel;
+
+  logic                                  unused_scan_in;
+
+  // ----------------------------------------------------------------
+  // Reset
+  // ----------------------------------------------------------------
+
+  iskar_top_reset #(
+    .NUM_CHANNELS (NUM_CHANNELS)
+  ) u_reset (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .tile_reset_n    (tile_reset_n),
+    .west_reset_n    (west_reset_n),
+    .channel_reset_n (channel_reset_n),
+    .east_reset_n    (east_reset_n),
+    .east_clear_n    (east_clear_n)
+  );
+
+  // ----------------------------------------------------------------
+  // West stream, decode and dispatch
+  // ----------------------------------------------------------------
+
+  iskar_top_skid u_skid (
+    .clk           (clk),
+    .reset_n       (west_reset_n),
+    .scan_en       (scan_en),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tready (s_axis_tready),
+    .beat_valid    (beat_valid),
+    .beat_data     (beat_data),
+    .beat_last     (beat_last),
+    .beat_ready    (beat_ready)
+  );
+
+  iskar_top_decoder u_decoder (
+    .clk            (clk),
+    .reset_n        (west_reset_n),
+    .scan_en        (scan_en),
+    .beat_valid     (beat_valid),
+    .beat_data      (beat_data),
+    .beat_last      (beat_last),
+    .beat_ready     (beat_ready),
+    .tile_busy      (tile_busy),
+    .results_done   (results_done),
+    .claim          (claim),
+    .dispatch_valid (dispatch_valid),
+    .dispatch_kind  (dispatch_kind),
+    .dispatch_data  (dispatch_data)
+  );
+
+  iskar_top_busy #(
+    .NUM_CHANNELS (NUM_CHANNELS)
+  ) u_busy (
+    .clk             (clk),
+    .reset_n         (west_reset_n),
+    .channel_reset_n (channel_reset_n),
+    .busy            (busy),
+    .claim           (claim),
+    .east_idle       (east_idle),
+    .tile_busy       (tile_busy),
+    .results_done    (results_done)
+  );
+
+  // ----------------------------------------------------------------
+  // Load bus
+  // ----------------------------------------------------------------
+
+  iskar_top_load_bus #(
+    .NUM_CHANNELS (NUM_CHANNELS)
+  ) u_load_bus (
+    .clk             (clk),
+    .reset_n         (west_reset_n),
+    .channel_reset_n (channel_reset_n),
+    .scan_en         (scan_en),
+    .dispatch_valid  (dispatch_valid),
+    .dispatch_kind   (dispatch_kind),
+    .dispatch_data   (dispatch_data),
+    .load_valid      (load_valid),
+    .load_kind       (load_kind),
+    .load_data       (load_data)
+  );
+
+  // ----------------------------------------------------------------
+  // Tiles
+  // ----------------------------------------------------------------
+
+  // Tiles 0, 1, 4 and 5 share pin channel 0, tiles 2, 3, 6 and 7 channel 1
+  for (genvar t = 0; t < NUM_TILES; t++) begin : g_tile
+    localparam int CHANNEL = (t % 4) / 2;
+
+    iskar_tile u_tile (
+      .clk        (clk),
+      .rst_n      (tile_reset_n[t]),
+      .scan_en    (scan_en),
+      .scan_in    (scan_in[4 * t +: 4]),
+      .scan_out   (scan_out[4 * t +: 4]),
+      .load_valid (load_valid[t]),
+      .load_kind  (load_kind[CHANNEL]),
+      .load_data  (load_data[CHANNEL]),
+      .res_valid  (res_valid[t]),
+      .res_depth  (res_depth[t]),
+      .res_conf   (res_conf[t]),
+      .res_pixel  (res_pixel[t]),
+      .busy       (busy[t])
+    );
+  end
+
+  // ----------------------------------------------------------------
+  // Result merge
+  // ----------------------------------------------------------------
+
+  iskar_top_merge #(
+    .NUM_CHANNELS (NUM_CHANNELS)
+  ) u_merge (
+    .clk             (clk),
+    .channel_reset_n (channel_reset_n),
+    .east_reset_n    (east_reset_n),
+    .east_clear_n    (east_clear_n),
+    .res_valid       (res_valid),
+    .res_depth       (res_depth),
+    .res_conf        (res_conf),
+    .res_pixel       (res_pixel),
+    .m_axis_tdata    (m_axis_tdata),
+    .m_axis_tvalid   (m_axis_tvalid),
+    .east_idle       (east_idle)
+  );
+
+  // ----------------------------------------------------------------
+  // Top scan chains
+  // ----------------------------------------------------------------
+
+  // The top's own two chains are tied off here and stitched by the flow
+  assign scan_out[4 * NUM_TILES +: 2] = 2'b00;
+  assign unused_scan_in               = ^scan_in[4 * NUM_TILES +: 2];
+
+  // ----------------------------------------------------------------
+  // Checks
+  // ----------------------------------------------------------------
+
+  always @(posedge clk) begin
+    if (west_reset_n) begin
+      for (int t = 0; t < NUM_TILES; t++) begin
+        if (load_valid[t] & (load_kind[(t % 4) / 2] != KIND_DATA)) begin
+          assert (!busy[t]);
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,57 @@
+// ----------------------------------------------------------------
+// iskar_top_busy.sv    Tile busy return and dispatch claims
+// ----------------------------------------------------------------
+
+module iskar_top_busy
+  import iskar_pkg::*;
+#(
+  parameter int NUM_CHANNELS = 2
+) (
+  input  logic                    clk,
+  input  logic                    reset_n,
+  input  logic [NUM_CHANNELS-1:0] channel_reset_n,
+
+  input  logic [NUM_TILES-1:0]    busy,
+  input  logic [NUM_TILES-1:0]    claim,
+  input  logic                    east_idle,
+
+  output logic [NUM_TILES-1:0]    tile_busy,
+  output logic                    results_done
+);
+
+  logic [NUM_TILES-1:0] busy_channel;
+  logic [NUM_TILES-1:0] busy_seen;
+  logic [NUM_TILES-1:0] claimed;
+
+  // Pin channel stage
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < NUM_TILES; t++) begin
+      if (!channel_reset_n[(t % 4) / 2]) begin
+        busy_channel[t] <= 1'b0;
+      end
+      else begin
+        busy_channel[t] <= busy[t];
+      end
+    end
+  end
+
+  // West stage
+  // A claim is set when a data header is accepted and holds until the
+  // tile's own busy has come back through both stages, so the tile never
+  // looks idle while its first beats are still on the load bus.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      busy_seen    <= '0;
+      claimed      <= '0;
+      results_done <= 1'b1;
+    end
+    else begin
+      busy_seen    <= busy_channel;
+      claimed      <= (claimed & ~busy_seen) | claim;
+      results_done <= east_idle;
+    end
+  end
+
+  assign tile_busy = claimed | busy_seen;
+
+endmodule

@@ -1,0 +1,133 @@
+// ----------------------------------------------------------------
+// iskar_top_merge.sv    Result merge and east port register
+// ----------------------------------------------------------------
+
+module iskar_top_merge
+  import iskar_pkg::*;
+#(
+  parameter int NUM_CHANNELS = 2
+) (
+  input  logic                            clk,
+  input  logic [NUM_CHANNELS-1:0]         channel_reset_n,
+  input  logic                            east_reset_n,
+  input  logic                            east_clear_n,
+
+  input  logic [NUM_TILES-1:0]            res_valid,
+  input  logic [NUM_TILES-1:0][15:0]      res_depth,
+  input  logic [NUM_TILES-1:0][15:0]      res_conf,
+  input  logic [NUM_TILES-1:0][7:0]       res_pixel,
+
+  output logic [63:0]                     m_axis_tdata,
+  output logic                            m_axis_tvalid,
+  output logic                            east_idle
+);
+
+  localparam int RESULT_WIDTH = 43;
+
+  logic [NUM_TILES-1:0][RESULT_WIDTH-1:0]    result_word;
+  logic [NUM_CHANNELS-1:0]                   channel_valid;
+  logic [NUM_CHANNELS-1:0][RESULT_WIDTH-1:0] channel_data;
+  logic                                      merged_valid;
+  logic [RESULT_WIDTH-1:0]                   merged_data;
+  logic                                      east_valid;
+  logic [RESULT_WIDTH-1:0]                   east_data;
+
+  // Tile index field
+  for (genvar t = 0; t < NUM_TILES; t++) begin : g_result
+    logic [2:0] tile_index;
+
+    assign tile_index     = {3{res_valid[t]}} & 3'(t);
+    assign result_word[t] = {tile_index, res_pixel[t], res_conf[t], res_depth[t]};
+  end
+
+  // ----------------------------------------------------------------
+  // Pin channel OR registers
+  // ----------------------------------------------------------------
+
+  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_channel
+    logic                    member_valid;
+    logic [RESULT_WIDTH-1:0] member_data;
+    logic                    valid_q;
+    logic [RESULT_WIDTH-1:0] data_q;
+
+    always_comb begin
+      member_valid = 1'b0;
+      member_data  = '0;
+      for (int t = 0; t < NUM_TILES; t++) begin
+        if ((t % 4) / 2 == c) begin
+          member_valid = member_valid | res_valid[t];
+          member_data  = member_data | result_word[t];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!channel_reset_n[c]) begin
+        valid_q <= 1'b0;
+        data_q  <= '0;
+      end
+      else begin
+        valid_q <= member_valid;
+        data_q  <= member_data;
+      end
+    end
+
+    assign channel_valid[c] = valid_q;
+    assign channel_data[c]  = data_q;
+  end
+
+  // ----------------------------------------------------------------
+  // East port register
+  // ----------------------------------------------------------------
+
+  always_comb begin
+    merged_valid = 1'b0;
+    merged_data  = '0;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      merged_valid = merged_valid | channel_valid[c];
+      merged_data  = merged_data | channel_data[c];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!east_reset_n) begin
+      east_valid <= 1'b0;
+      east_idle  <= 1'b1;
+    end
+    else begin
+      east_valid <= merged_valid;
+      east_idle  <= !merged_valid & !east_valid;
+    end
+  end
+
+  // The data register clears on the first distribution stage, one edge
+  // ahead of the other registers, so that m_axis_tdata is already zero in
+  // the cycle in which the final reset stage masks m_axis_tvalid.
+  always_ff @(posedge clk) begin
+    if (!east_clear_n) begin
+      east_data <= '0;
+    end
+    else begin
+      east_data <= merged_data;
+    end
+  end
+
+  assign m_axis_tvalid = east_valid & east_reset_n;
+  assign m_axis_tdata  = {{(64 - RESULT_WIDTH){1'b0}}, east_data};
+
+  // ----------------------------------------------------------------
+  // Checks
+  // ----------------------------------------------------------------
+
+  always @(posedge clk) begin
+    if (east_reset_n) begin
+      one_result_per_cycle: assert ((res_valid & (res_valid - 1'b1)) == '0);
+      for (int t = 0; t < NUM_TILES; t++) begin
+        if (!res_valid[t]) begin
+          assert (result_word[t] == '0);
+        end
+      end
+    end
+  end
+
+endmodule
