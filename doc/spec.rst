@@ -168,24 +168,94 @@ section 4.1; the ``hyp`` port is shared by fixed slots (section 4.2).
 4.1 Stages
 ----------
 
-The stage table is written with the RTL.
+Cycle 0 of a pixel is the cycle in which its ``offset`` read is presented,
+and it is also the first cycle of the pixel's 16-cycle frame. Offset reads
+of successive pixels are 16 cycles apart, and iterations follow each other
+without a gap. A slot (k, v), with s = 2k + v, passes the stages below, one
+cycle each. The pipeline never stalls.
+
+The stages of a pixel are listed below, by the cycle in which their logic
+works. What a stage produces is registered at the end of that cycle.
+
+===========  ==========================================  ==============================
+Cycle        Work                                        Registered
+===========  ==========================================  ==============================
+0            ``offset`` read of pixel p                  (SRAM)
+1            Offset word out                             Offset word, x, y and field
+2 + 2k       Neighbour position of candidate k, clamped  ``hyp`` neighbour address
+3 + 2k       ``hyp`` neighbour read                      (SRAM)
+4 + 2k       DEPTH<f> select                             Candidate depth q
+5 + s        Projection products, reduced per axis       Four carry-save rows per axis
+6 + s        Final sum, u = U / 2^16                     u and v
+7 + s        Clamp, window check, bank addresses         Bank addresses and enables
+                                                         beside the banks, fractions,
+                                                         parities
+8 + s        Source bank read                            (SRAM)
+9 + s        View and parity select                      Four tap registers
+10 + s       Row blends a and b                          Row sums
+11 + s       Column blend and floor                      Interpolated channels I
+12 + s       R x I products, reduced per group           Four carry-save rows per group
+13 + s       Group sums                                  C0 to C3
+14 + s       Group weighting, reduced                    Four carry-save rows
+15 + s       View sum                                    S_v
+16 + s       View weighting                              Two carry-save rows
+17 + s       Sum over views                              score_k, after view 1
+19 + 2k      Compare with the best so far                Best score, depth and validity
+34           Winner word                                 (``hyp`` write)
+===========  ==========================================  ==============================
+
+The reference word is read in cycle 10 and registered in cycle 11, so it
+serves cycles 12 to 27. The pixel's own ``hyp`` word (view weights and
+DEPTH<f>) is read in cycle 14 and registered in cycle 15, so it serves the
+view weighting in cycles 16 to 31, and a second copy made at the end of
+cycle 31 serves the winner write. Candidate k's depth is kept in an
+eight-entry register chain that advances every second cycle, and reaches
+the compare in cycle 19 + 2k.
+
+The latency from a pixel's offset read to its winner write is 34 cycles,
+within the specification's limit of 44. The interpolator's output stage
+(cycle 11 + s) is a five-row carry-save blend and a 16-bit adder, so the
+rounding of revision B can be added after it.
 
 4.2 ``hyp`` port slots
 ----------------------
 
-Neighbour reads take the eight odd cycles of a frame. The pixel's own read
-(view weights and the field it keeps) and the winner write take two even
-cycles. The load writes ``hyp`` before the computation starts, and the
-readout reads it after the last winner write, so neither meets a slot.
+The ``hyp`` port is shared by fixed slots, counted in cycles of the frame
+(cycles after the frame's offset read, modulo 16). The slots are listed
+below.
+
+======================  ==================================================
+Frame cycle             Access
+======================  ==================================================
+1                       Neighbour read of candidate 7 of the previous pixel
+3, 5, ..., 15           Neighbour reads of candidates 0 to 6
+2                       Winner write of the pixel two frames earlier
+14                      Own read of the pixel
+0, 4, 6, 8, 10, 12      Free
+======================  ==================================================
+
+The load writes ``hyp`` before the computation starts, and the readout
+reads it after the last winner write, so neither meets a slot. The other
+SRAMs see at most one access a frame (``offset`` in frame cycle 0, ``ref``
+in frame cycle 10), and the banks of view 0 are read in even cycles and
+those of view 1 in odd cycles. Every write of iteration i lands at least
+2,161 cycles before the first read of that word in iteration i + 1.
 
 4.3 Schedule
 ------------
 
-The tile starts its computation a fixed number of cycles after it samples
-its last data beat, and starts its readout so that ``res_valid`` is high for
-pixel k just before edge B + 4,096 N + 66 + k (interface section 6). A tile
-is busy from its first payload beat to its last result beat, about 1,281 +
-8,192 + 72 + 256 = 9,801 cycles with N = 2.
+If the tile samples its last data beat at edge B, the offset read of pixel
+p in iteration i is presented in the cycle that starts at edge
+B + 1 + 4,096 i + 16 p, and its winner is written in the cycle that starts
+at edge B + 35 + 4,096 i + 16 p. The last winner write therefore starts at
+edge B + 4,096 N + 19. The readout read of pixel k starts at edge
+B + 4,096 N + 63 + k, and the result register takes it at edge
+B + 4,096 N + 65 + k, so ``res_valid`` is high for pixel k just before edge
+B + 4,096 N + 66 + k (interface section 6).
+
+A tile is busy from its first payload beat to its last result beat, about
+1,281 + 8,192 + 72 + 256 = 9,801 cycles with N = 2. The edges of ``busy``
+are given in section 4.5.
 
 4.4 Throughput
 --------------
@@ -196,3 +266,331 @@ with its two-beat tile configuration packet, so the design refines
 A tile is busy for 9,801 cycles of the 10,264 between its packets. With six
 tiles the tile binds instead, at 256 x 6 / 9,803 = 156.7 pixels per 1,000
 cycles.
+
+4.5 Tile control
+----------------
+
+The tile registers ``load_valid``, ``load_kind`` and ``load_data`` once,
+and a data beat sampled at edge X is written to its SRAMs at edge X + 1.
+The tile counts data beats itself and starts the computation after the
+1,280th. A data beat that arrives while the tile computes or reads out is
+dropped, since the top never sends one. Configuration beats are taken
+whenever they arrive. In revision A the tile stores ITER and the four group
+weights of a global beat, and the sixteen terms of a tile configuration
+beat. MODE bits 31:2 and words 2 to 7 are not stored.
+
+``busy`` is a register. It is set at the edge that samples the first data
+beat into the load register, because it also decodes ``load_valid`` and
+``load_kind`` at the port. It is cleared at the edge after the last result
+beat, the same edge at which ``res_valid`` falls.
+
+The tile's own register of ``rst_n`` is the second distribution stage, and
+every control register takes its reset value synchronously from it. The
+reset returns the tile to idle with ITER = 2, every group weight 1 and every
+projection term 0. Pipeline data registers have no reset, because every
+access and write they feed is qualified by a reset control bit.
+
+5 Top
+=====
+
+The top carries every west beat through a fixed chain of registers to the
+tiles, and every result beat through two registers to the east port. It
+holds no memory. The stream is stopped only at a packet header that must
+wait, so once a packet is accepted its payload reaches the tiles at one
+beat a cycle. The units of ``iskar_pme`` are listed below.
+
+======================  ==================================================
+Unit                    Function
+======================  ==================================================
+``iskar_top_skid``      Registered skid buffer at the west pins
+``iskar_top_decoder``   Header decode, framing, wait conditions and the
+                        dispatch register
+``iskar_top_busy``      Tile busy return and dispatch claims
+``iskar_top_load_bus``  Load-bus west register and spine registers
+``iskar_top_merge``     Pin-channel OR registers and the east port register
+``iskar_top_reset``     Reset synchroniser and distribution registers
+======================  ==================================================
+
+The tiles are instantiated in a generate loop over ``NUM_TILES``. Tile t
+lies in row t / 4 and column t mod 4, and uses pin channel 0 when its
+column is 0 or 1 and pin channel 1 otherwise. With eight tiles, channel 0
+serves tiles 0, 1, 4 and 5 and channel 1 serves tiles 2, 3, 6 and 7.
+
+5.1 Register stages
+-------------------
+
+A west beat transferred at edge A passes the registers below and is
+sampled by the tile's load register at edge A + 4 (L_in in interface
+section 6). Each stage drives only wire and buffers to the next, so the
+700 um from the west strip to column 3 is covered in two segments.
+
+======================  =====  ======================================  =========
+Register                Edge   Placement                               Copies
+======================  =====  ======================================  =========
+Skid output register    A      West strip, at the stream pins          1
+Dispatch register       A + 1  West strip                              1
+Load-bus west register  A + 2  West strip, at the spine entry          1
+Spine register          A + 3  Spine, at each pin channel              1 per pin
+                                                                       channel
+Tile load register      A + 4  Tile, behind its west pins              1 per tile
+======================  =====  ======================================  =========
+
+From the dispatch register on, every stage carries one valid bit for each
+tile and the two-bit kind. The spine register keeps the valid bits of its
+own tiles only.
+
+A tile's ``res_*`` register is merged by the register of its pin channel,
+which takes the OR of the channel's tiles, and then by the east port
+register, which takes the OR of the two channels. A result beat valid at
+the tile port just before edge R is therefore transferred at the east port
+at edge R + 2 (L_out). The tile index is added to each tile's result before
+the OR, as ``res_valid`` ANDed with the constant index. The merge needs no
+arbitration, because the result windows of two tiles never overlap
+(interface section 6), and an assertion checks that no two ``res_valid``
+are high together.
+
+Each tile's ``busy`` returns through a register at its pin channel and a
+second register in the west strip, so the decoder sees it two cycles late.
+The east port's idle state returns to the west strip in the same way,
+through one register at the east port and one in the west strip.
+
+5.2 Decoder
+-----------
+
+The decoder looks at the beat in the skid output register. In its header
+state it decodes TYPE, TILE and MASK and either accepts the header or
+leaves it in place, which stops the stream. The conditions for accepting
+a header are listed below. A tile counts as busy when its returned
+``busy`` is high or when it holds a claim.
+
+=======================  ===================================================
+Header                   Accepted when
+=======================  ===================================================
+Global configuration     No tile is busy and the east port is idle
+Tile configuration       No tile whose MASK bit is set is busy
+Tile data, TILE below    Tile TILE is not busy
+``NUM_TILES``
+Any other                At once
+=======================  ===================================================
+
+An accepted known header loads the payload length (1 or 1,280), the kind
+and the target tiles, and the payload beats that follow are passed to the
+dispatch register with no further condition. MASK bits at or above
+``NUM_TILES`` are not decoded. Any other header starts a discard, which
+consumes beats up to and including the first with ``s_axis_tlast`` high,
+and ends at once when the header itself carries ``s_axis_tlast``.
+
+A claim is set for tile t when a data header for it is accepted, and is
+cleared once the returned ``busy`` of tile t is high. It covers the cycles
+in which the first beats are still on the load bus and the tile's
+``busy`` has not yet come back. With 1,280 payload beats a packet is
+longer than the return path, so the claim and the east idle condition are
+never the deciding term in normal operation. They keep the wait
+conditions correct without relying on that margin.
+
+While a header waits, the skid output register holds it and the skid
+register holds the next beat, and ``s_axis_tready`` is low. No more than
+two beats of a waiting packet are therefore transferred before the stream
+stops (interface section 4.2). Only the first payload beat of a packet can
+pass through the skid register, so the last payload beat of a tile data
+packet always meets the timing of section 5.1.
+
+5.3 Reset
+---------
+
+``rst_n`` passes the two-flop synchroniser (``iskar_reset_sync``) and two
+distribution stages, whose registers are listed below. Every copy is a
+register of its own, kept through synthesis, so that each tile and each
+region of the top is driven from a nearby flop.
+
+=========================  ==================  ===================================
+Register                   Copies              Drives
+=========================  ==================  ===================================
+Synchroniser, stages 1, 2  1                   The distribution stages
+First stage, tile copy     1 per tile          The tile's ``rst_n`` port
+First stage, top copy      1 west, 1 per pin   The second stage
+                           channel, 1 east
+Second stage               1 west, 1 per pin   The top's own registers in that
+                           channel, 1 east     region, as a synchronous reset
+=========================  ==================  ===================================
+
+The tile registers its ``rst_n`` once more, so every flip-flop of the
+design takes its reset value at the same edge (interface section 8).
+``s_axis_tready`` is ANDed with the west second stage and
+``m_axis_tvalid`` with the east second stage, so neither port transfers a
+beat in the cycle before the registers behind it are cleared.
+
+The east data register is an exception. It is cleared by the east first
+stage, one edge ahead of the other registers, so that ``m_axis_tdata`` is
+already zero in the cycle in which ``m_axis_tvalid`` is masked. When the
+reset ends it loads the cleared pin-channel registers, so it leaves reset
+with the others.
+
+5.4 Clock gates
+---------------
+
+The wide register groups are clocked through ``iskar_clock_gate``
+instances, listed below. Each gate's test enable is ``scan_en``, and its
+enable is ORed with the reset of its region, so the group is clocked
+during reset.
+
+========================  =====  ==============================================
+Group                     Bits   Enable
+========================  =====  ==============================================
+Skid output register      257    Output free and a beat in the skid register
+                                 or offered at the port
+Skid register             257    Beat transferred while the output is held
+Dispatch data             256    Payload beat accepted
+Load-bus west data        256    Any dispatch valid
+Spine data and kind       258    Any west valid of the pin channel's tiles,
+                                 one gate per pin channel
+========================  =====  ==============================================
+
+The data registers of the load path have no reset value. Their contents
+matter only under a valid bit, and being clocked in reset they hold
+whatever was on the west pins at that time.
+
+5.5 Size
+--------
+
+The top's own logic, synthesized with the tiles as black boxes, RVT cells
+at SS and no scan insertion, is summarized below. The figures exclude the
+buffering of the load bus and the reset and clock nets, which placement
+adds.
+
+===========================  ==========
+Item                         Count
+===========================  ==========
+Flip-flops                   1,769
+Clock gates                  6
+Cells in total               3,018
+===========================  ==========
+
+Of the flip-flops, 1,542 hold beats on their way to the tiles (the two
+skid registers of 257 bits with ``s_axis_tlast``, the dispatch and west
+data registers of 256 bits, and two spine copies of 258 bits with the
+kind). The rest are valid bits, the decoder, the busy state, the merge
+(131 bits) and 18 reset registers.
+
+6 Timing budgets
+================
+
+Both levels are timed in two modes on the one clock ``clk``, at SS
+(0.63 V, 100 C) with maximum RC and at FF with minimum RC. The constraints are in ``constraints/``, one file per level and mode.
+Every port budget counts from the mean clock arrival at the registers of
+its own level, and the port registers of the top and of the tiles are
+clocked within 30 ps of one latency, so a budget at one level and the
+matching path at the other add up to the period.
+
+6.1 Modes and variation
+-----------------------
+
+The modes differ in the period and in the value at which ``scan_en`` is
+held, as listed below. ``scan_en`` itself is not timed, because it changes
+only between shift and capture, at the tester's pace, and capture is timed
+as the functional mode.
+
+=========  ======  ===========  ==================================================
+Mode       Period  ``scan_en``  Timed
+=========  ======  ===========  ==================================================
+func       888 ps  0            Every functional path and the reset synchroniser
+shift      5.0 ns  1            Every scan chain, with every clock gate open
+=========  ======  ===========  ==================================================
+
+Both modes apply the settings below.
+
+=================================  =======================================
+Setting                            Value
+=================================  =======================================
+Clock uncertainty                  27 ps setup, 8 ps hold
+Derate, cells and nets             0.95 early, 1.05 late
+Derate, SRAM macros                0.90 early, 1.10 late
+Input driver                       ``BUFx4_ASAP7_75t_R``, on ``clk`` too
+Output load                        4 fF
+=================================  =======================================
+
+The SRAM macros have a typical timing view only, so they carry twice the
+derate of the standard cells, and every figure that rests on them is an
+estimate. The tile's timing views are written with ``clk`` undriven,
+because the view writer would otherwise add the driver's delay to every
+arc.
+
+6.2 Top-level ports
+-------------------
+
+The budgets of the top's ports are listed below. The stream budgets are
+the specification's. The scan ports are not sampled in functional mode,
+and there they keep a budget of 200 ps only so that no port is left
+unconstrained. The figure for ``rst_n`` is a bound on its path, explained
+below. The minimum delay of every other port is 0.
+
+========================================  =====  ========  ========
+Ports                                     Dir    func      shift
+========================================  =====  ========  ========
+``s_axis_tdata``, ``tvalid``, ``tlast``   in     400 ps    400 ps
+``s_axis_tready``                         out    400 ps    400 ps
+``m_axis_tdata``, ``m_axis_tvalid``       out    355 ps    355 ps
+``scan_en``, ``scan_in``                  in     200 ps    2.0 ns
+``scan_out``                              out    200 ps    2.0 ns
+``rst_n``                                 in     300 ps    300 ps
+========================================  =====  ========  ========
+
+``rst_n`` is asynchronous at the pin and enters the first stage of the
+two-flop synchroniser and nothing else. Its path to that stage is held to
+300 ps by a maximum delay that ignores clock latency, which keeps the first
+stage beside the south pin so that an edge reaches it within the cycle in
+which it arrives. That cycle is the one the minimum reset pulse of 8 cycles
+allows for. The hold check on the path is removed, because it has no
+meaning for an edge with no phase relation to ``clk``. From the
+synchroniser on, the reset is an ordinary synchronous signal and is timed
+like data.
+
+6.3 Tile ports
+--------------
+
+Each tile port is driven or sampled by a register on the top's side as well
+as on the tile's, so its budget is the top's share of one register-to-register
+path. The top's share is estimated below at SS, with RVT cells, from
+single-cell timing at the loads shown and the flow's wire estimate of
+32 ohm and 0.17 fF per um.
+
+=============================================  ============  ============
+Item                                           ``load_*``,   ``res_*``,
+                                               ``rst_n``     ``busy``
+=============================================  ============  ============
+Top register, clock to output (1.5 fF)         76 ps
+Repeater into the channel branch (27 fF)       88 ps         88 ps
+Channel wire, 150 um from spine to tile pin    60 ps         60 ps
+OR of the four tiles of a pin channel                        67 ps
+Top register setup                                           11 ps
+Clock latency mismatch between levels          30 ps         30 ps
+Late derate, 5%                                11 ps         11 ps
+Total                                          265 ps        267 ps
+Budget                                         400 ps        400 ps
+=============================================  ============  ============
+
+The 150 um of channel wire is the distance from the spine channel to the
+far end of the pin strip of a 232 um tall tile. ``busy`` passes no OR gate
+and so has about 70 ps more margin than ``res_*``. The remaining 461 ps of
+each period (888 - 27 - 400) is the tile's, from its pin to its first
+register or from its last register to its pin, which no logic but buffers
+uses.
+
+The scan ports run from the top's south pins straight to the tile's pins,
+with no register between. Their budget is the top's port budget plus about
+600 um of repeated wire on M6 and M7 (220 ps) and the 30 ps mismatch,
+rounded up. The budgets of every tile port are listed below. The minimum
+delay of every port is 0.
+
+=============================  =====  ========  ========
+Ports                          Dir    func      shift
+=============================  =====  ========  ========
+``load_*``, ``rst_n``          in     400 ps    400 ps
+``res_*``, ``busy``            out    400 ps    400 ps
+``scan_en``, ``scan_in``       in     550 ps    2.5 ns
+``scan_out``                   out    550 ps    2.5 ns
+=============================  =====  ========  ========
+
+At the tile, ``rst_n`` comes from a register of the top's first
+distribution stage, one for each tile, so it is timed as synchronous data
+with the same budget as ``load_*``.

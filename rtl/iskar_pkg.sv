@@ -8,6 +8,11 @@ package iskar_pkg;
   localparam int NUM_TILES  = 8;
   localparam int SCAN_WIDTH = 4 * NUM_TILES + 2;
 
+  // Tile t sits in row t / NUM_COLUMNS and column t % NUM_COLUMNS; columns
+  // 2c and 2c + 1 share pin channel c
+  localparam int NUM_COLUMNS  = (NUM_TILES + 1) / 2;
+  localparam int NUM_CHANNELS = (NUM_COLUMNS + 1) / 2;
+
   // packet types
   localparam logic [3:0] TYPE_GLOBAL = 4'd1;
   localparam logic [3:0] TYPE_CONFIG = 4'd2;

@@ -20,8 +20,6 @@ module iskar_pme
   output logic                  m_axis_tvalid
 );
 
-  localparam int NUM_CHANNELS = 2;
-
   // Reset
   logic [NUM_TILES-1:0]                  tile_reset_n;
   logic                                  west_reset_n;
@@ -60,9 +58,7 @@ module iskar_pme
   // Reset
   // ----------------------------------------------------------------
 
-  iskar_top_reset #(
-    .NUM_CHANNELS (NUM_CHANNELS)
-  ) u_reset (
+  iskar_top_reset u_reset (
     .clk             (clk),
     .rst_n           (rst_n),
     .tile_reset_n    (tile_reset_n),
@@ -106,9 +102,7 @@ module iskar_pme
     .dispatch_data  (dispatch_data)
   );
 
-  iskar_top_busy #(
-    .NUM_CHANNELS (NUM_CHANNELS)
-  ) u_busy (
+  iskar_top_busy u_busy (
     .clk             (clk),
     .reset_n         (west_reset_n),
     .channel_reset_n (channel_reset_n),
@@ -123,9 +117,7 @@ module iskar_pme
   // Load bus
   // ----------------------------------------------------------------
 
-  iskar_top_load_bus #(
-    .NUM_CHANNELS (NUM_CHANNELS)
-  ) u_load_bus (
+  iskar_top_load_bus u_load_bus (
     .clk             (clk),
     .reset_n         (west_reset_n),
     .channel_reset_n (channel_reset_n),
@@ -142,9 +134,9 @@ module iskar_pme
   // Tiles
   // ----------------------------------------------------------------
 
-  // Tiles 0, 1, 4 and 5 share pin channel 0, tiles 2, 3, 6 and 7 channel 1
+  // Tile t sits in column t % NUM_COLUMNS, served by pin channel column / 2
   for (genvar t = 0; t < NUM_TILES; t++) begin : g_tile
-    localparam int CHANNEL = (t % 4) / 2;
+    localparam int CHANNEL = (t % NUM_COLUMNS) / 2;
 
     iskar_tile u_tile (
       .clk        (clk),
@@ -167,9 +159,7 @@ module iskar_pme
   // Result merge
   // ----------------------------------------------------------------
 
-  iskar_top_merge #(
-    .NUM_CHANNELS (NUM_CHANNELS)
-  ) u_merge (
+  iskar_top_merge u_merge (
     .clk             (clk),
     .channel_reset_n (channel_reset_n),
     .east_reset_n    (east_reset_n),
@@ -195,11 +185,21 @@ module iskar_pme
   // Checks
   // ----------------------------------------------------------------
 
+  // The pin is part of the guard so that a random power-up state, which
+  // the logic leaves only once reset has acted, never trips a check.
   always @(posedge clk) begin
-    if (west_reset_n) begin
+    if (rst_n && west_reset_n) begin
       for (int t = 0; t < NUM_TILES; t++) begin
-        if (load_valid[t] & (load_kind[(t % 4) / 2] != KIND_DATA)) begin
+        if (load_valid[t] & (load_kind[(t % NUM_COLUMNS) / 2] != KIND_DATA)) begin
           assert (!busy[t]);
+        end
+      end
+    end
+    if (rst_n && east_reset_n) begin
+      one_result_per_cycle: assert ((res_valid & (res_valid - 1'b1)) == '0);
+      for (int t = 0; t < NUM_TILES; t++) begin
+        if (!res_valid[t]) begin
+          assert ({res_depth[t], res_conf[t], res_pixel[t]} == '0);
         end
       end
     end

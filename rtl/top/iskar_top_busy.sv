@@ -4,9 +4,7 @@
 
 module iskar_top_busy
   import iskar_pkg::*;
-#(
-  parameter int NUM_CHANNELS = 2
-) (
+(
   input  logic                    clk,
   input  logic                    reset_n,
   input  logic [NUM_CHANNELS-1:0] channel_reset_n,
@@ -26,7 +24,7 @@ module iskar_top_busy
   // Pin channel stage
   always_ff @(posedge clk) begin
     for (int t = 0; t < NUM_TILES; t++) begin
-      if (!channel_reset_n[(t % 4) / 2]) begin
+      if (!channel_reset_n[(t % NUM_COLUMNS) / 2]) begin
         busy_channel[t] <= 1'b0;
       end
       else begin

@@ -4,9 +4,7 @@
 
 module iskar_top_load_bus
   import iskar_pkg::*;
-#(
-  parameter int NUM_CHANNELS = 2
-) (
+(
   input  logic                                clk,
   input  logic                                reset_n,
   input  logic [NUM_CHANNELS-1:0]             channel_reset_n,
@@ -61,7 +59,7 @@ module iskar_top_load_bus
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < NUM_TILES; t++) begin
-      if (!channel_reset_n[(t % 4) / 2]) begin
+      if (!channel_reset_n[(t % NUM_COLUMNS) / 2]) begin
         load_valid[t] <= 1'b0;
       end
       else begin
@@ -80,7 +78,7 @@ module iskar_top_load_bus
     always_comb begin
       member_valid = 1'b0;
       for (int t = 0; t < NUM_TILES; t++) begin
-        if ((t % 4) / 2 == c) begin
+        if ((t % NUM_COLUMNS) / 2 == c) begin
           member_valid = member_valid | west_valid[t];
         end
       end

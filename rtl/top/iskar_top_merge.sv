@@ -4,9 +4,7 @@
 
 module iskar_top_merge
   import iskar_pkg::*;
-#(
-  parameter int NUM_CHANNELS = 2
-) (
+(
   input  logic                            clk,
   input  logic [NUM_CHANNELS-1:0]         channel_reset_n,
   input  logic                            east_reset_n,
@@ -54,7 +52,7 @@ module iskar_top_merge
       member_valid = 1'b0;
       member_data  = '0;
       for (int t = 0; t < NUM_TILES; t++) begin
-        if ((t % 4) / 2 == c) begin
+        if ((t % NUM_COLUMNS) / 2 == c) begin
           member_valid = member_valid | res_valid[t];
           member_data  = member_data | result_word[t];
         end
@@ -114,20 +112,5 @@ module iskar_top_merge
 
   assign m_axis_tvalid = east_valid & east_reset_n;
   assign m_axis_tdata  = {{(64 - RESULT_WIDTH){1'b0}}, east_data};
-
-  // ----------------------------------------------------------------
-  // Checks
-  // ----------------------------------------------------------------
-
-  always @(posedge clk) begin
-    if (east_reset_n) begin
-      one_result_per_cycle: assert ((res_valid & (res_valid - 1'b1)) == '0);
-      for (int t = 0; t < NUM_TILES; t++) begin
-        if (!res_valid[t]) begin
-          assert (result_word[t] == '0);
-        end
-      end
-    end
-  end
 
 endmodule

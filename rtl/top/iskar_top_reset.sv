@@ -4,9 +4,7 @@
 
 module iskar_top_reset
   import iskar_pkg::*;
-#(
-  parameter int NUM_CHANNELS = 2
-) (
+(
   input  logic                    clk,
   input  logic                    rst_n,
   output logic [NUM_TILES-1:0]    tile_reset_n,

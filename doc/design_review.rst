@@ -1,0 +1,73 @@
+.. ----------------------------------------------------------------
+.. design_review.rst    Faults found in the plan and their fixes
+.. ----------------------------------------------------------------
+
+=========================
+Iskar-PME design review
+=========================
+
+1 Scope
+=======
+
+The plan was read against the requirements by reviewers who took no part
+in it, and worked through concrete cases: packet sequences, reset in each
+phase of a tile, SRAM timing at both corners, register placement against
+the port budgets, the IR split and the channel capacity. A second reading
+of the plan added the cases R11 and R12. Each row gives the failing case,
+its severity, the fix now in the specification, and the test or run that
+covers it. A run marked *open* has not been made yet.
+
+2 Findings
+==========
+
+The findings are listed below.
+
+=====  ===========================================  ========  ============================================  ==========================================
+Ref    Failing case                                 Severity  Fix                                           Covered by
+=====  ===========================================  ========  ============================================  ==========================================
+R1     A configuration packet with mask 0x08 and    serious   Two beat-aligned packets: global (MODE,       Bench runs ``test=config`` (partial
+       ten words: the load bus sends whole beats,             weights) only once no tile is busy and the    masks, global change under traffic, east
+       so other tiles' terms are overwritten, or              last result has left; tile configuration      schedule across it)
+       tile 3 runs three iterations while tile 6              with a mask. The load bus carries a kind.
+       runs two and their result windows overlap
+       by 9 cycles on the OR merge
+R2     MODE sits behind a clock gate that opens     serious   Every clock gate is enabled during reset      Bench reset runs (reset from ITER = 3
+       only on a write, so a synchronous reset                                                              with no configuration afterwards);
+       never reaches it and a tile run from                                                                 four-state simulation (*open*)
+       MODE = 3 keeps three iterations
+R3     The top leaves reset two cycles before the   serious   Every flip-flop enters and leaves reset on    Bench reset runs at 8 cycles: mid-packet,
+       tiles, so two stale result beats leave the             the same edge; ``s_axis_tready`` and          mid-compute, mid-readout, a beat in the
+       east edge after a short pulse                          ``m_axis_tvalid`` gated by the final stage;   first cycle after release
+                                                              ``res_*`` zero when not valid; minimum
+                                                              ``rst_n`` pulse of 8 cycles
+R4     Two plain synchroniser flip-flops break      minor     Both stages are scan flip-flops, stage 1      Scan shift simulation and the crossings
+       full scan, and a chain that ends on stage 1            directly followed by stage 2 in its chain,    check (*open*)
+       fails the crossings check                              never at a chain end
+R5     u = 504 needs a tap at x = 32, whose bank    minor     A view is inside when 0 <= u, v <= 495;       Model checks of the clamp; bench run
+       address carries into the row field; at                 others are clamped and the candidate is       ``test=edge``
+       y0 = 31 the row address wraps to row 0                 invalid
+R6     Clock skew on the SRAM clocks built at SS    serious   Skew set by its FF value, at least 45 ps;     Hold at FF after the clock tree, with the
+       shrinks to 30 ps at FF while the SRAM's                no SRAM pin on a tile port path               hold-buffer count (*open*)
+       50 ps hold stays, so every SRAM input
+       misses hold by 4 to 6 ps
+R7     The top's west and east port registers are   serious   Every top register at one latency, matched    Sign-off clocks check and flat timing
+       clocked 140 ps apart, beyond the 5% window             within 30 ps to the tiles' registers          (*open*)
+       of their mean arrival
+R8     SRAM power of 1.7 W/mm2 over a tile gives    minor     Sources over the bump pads, pitch from the    IR drop at both levels, summed (*open*)
+       2.9% drop at the top against its 2.0%                  tile's density; split 0.6% tile, 2.4% top
+       share
+R9     Taps and end caps add about 230 um2, so the  minor     Tile core about 156 x 232 um, top about       Floorplan check
+       core is at 52.8%                                       960 x 490 um
+R10    A 20 um channel offers about 676 tracks for  minor     Channels by pin count: 28 um for a pair,      Tile global-route congestion (*open*)
+       a pair's 534 pins (79%) before hold buffers            14 um for the single column
+R11    Projection terms have no binary point: read  serious   Fraction bits per term (4 for the base, 10    Model arithmetic checks; bench runs
+       literally, a unit step of q moves u by 1/16            for x and y, 20 for inverse depth), q         ``test=workload`` and ``test=edge`` with
+       pixel, so only 496 of 65,536 depths can be             unsigned, one floor after the aligned sum     realistic depth ranges
+       inside the window, and ux has 0.47 pixel of
+       error at x = 15
+R12    A reset at payload beat 600 of a tile        serious   The source abandons its open packet when      Bench mid-packet reset run, which then
+       packet: the NPU resumes the packet and the             ``rst_n`` is asserted, and the first beat     sends a fresh header
+       decoder takes feature data as a header                 after reset is a header
+R13    MODE ITER = 0 is not defined, and a tile     minor     ITER = 0 runs one iteration                   Bench run ``test=config``
+       given 0 has no schedule
+=====  ===========================================  ========  ============================================  ==========================================
