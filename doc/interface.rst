@@ -18,14 +18,14 @@ transferred at edge E when ``m_axis_tvalid`` is high just before edge E.
 
 The top (``iskar_pme``) contains ``NUM_TILES`` copies of the tile partition
 (``iskar_tile``), instances ``u_tile_0`` to ``u_tile_<NUM_TILES-1>``.
-``NUM_TILES`` is 8 in this release (section 9 of the specification gives
-the sizing that set it).
+``NUM_TILES`` is 6 in this release (section 9 of the specification gives
+the cell counts that set it).
 
 2 Top-level ports
 =================
 
 The ports of ``iskar_pme`` are listed below. S is the scan width,
-4 x ``NUM_TILES`` + 2 (34 for eight tiles).
+4 x ``NUM_TILES`` + 2 (26 for six tiles).
 
 =======================  =====  ======  ====  ==========================================
 Port                     Dir    Width   Edge  Description

@@ -35,7 +35,8 @@ Core clock                      1.125 GHz (888 ps), uncertainty 27 ps setup, 8 p
 Scan shift clock                200 MHz (5.0 ns) on ``clk``, same uncertainty
 West stream                     input delay 400 ps, output delay 400 ps
 East stream                     output delay 355 ps
-Throughput                      about 200 pixels per 1,000 cycles with 8 tiles
+Throughput                      about 200 pixels per 1,000 cycles with 8 tiles,
+                                about 157 with 6
 Latency                         at most 44 cycles from a pixel's offset read to
                                 its winner's write
 Cell mix                        SLVT at most 32% of cells at every level
@@ -311,10 +312,12 @@ Unit                    Function
 ``iskar_top_reset``     Reset synchroniser and distribution registers
 ======================  ==================================================
 
-The tiles are instantiated in a generate loop over ``NUM_TILES``. Tile t
-lies in row t / 4 and column t mod 4, and uses pin channel 0 when its
-column is 0 or 1 and pin channel 1 otherwise. With eight tiles, channel 0
-serves tiles 0, 1, 4 and 5 and channel 1 serves tiles 2, 3, 6 and 7.
+The tiles are instantiated in a generate loop over ``NUM_TILES``, as
+``g_tile[t].u_tile`` in the RTL, and the top's synthesis names each
+instance ``u_tile_<t>`` in the netlist. Tile t lies in row t / C and
+column t mod C, with C = (``NUM_TILES`` + 1) / 2 columns, and uses pin
+channel (t mod C) / 2. With six tiles, channel 0 serves tiles 0, 1, 3
+and 4 and channel 1 serves tiles 2 and 5.
 
 5.1 Register stages
 -------------------

@@ -230,9 +230,9 @@ def edge_packet(rng):
 def edge_case():
     rng = np.random.default_rng(1003)
     beats = global_packet(2, (255, 0, 128, 255))
-    beats += config_packet(0x81, EDGE_TERMS)
+    beats += config_packet(1 | 1 << (im.NUM_TILES - 1), EDGE_TERMS)
     beats += data_packet(0, edge_packet(rng))
-    beats += data_packet(7, edge_packet(rng))
+    beats += data_packet(im.NUM_TILES - 1, edge_packet(rng))
     return beats
 
 
@@ -258,6 +258,13 @@ def malformed_case():
     for tile in (9, 10, 11, 13, 14):
         beats += [(im.header_beat(im.TYPE_DATA, tile=tile), 0)]
         beats += [(disguised, 0) for _ in range(tile - 9)] + [(junk(rng), 1)]
+
+    # indices and mask bits between NUM_TILES and the field's reach of 8
+    for tile in range(im.NUM_TILES, 8):
+        beats += [(im.header_beat(im.TYPE_DATA, tile=tile), 0), (disguised, 0), (junk(rng), 1)]
+    high_mask = 0xFF & ~((1 << im.NUM_TILES) - 1)
+    if high_mask:
+        beats += [(im.header_beat(im.TYPE_CONFIG, mask=high_mask), 0), (junk(rng), 1)]
     beats += [(im.header_beat(15), 0)] + [(junk(rng), 0) for _ in range(5)] + [(junk(rng), 1)]
 
     # tlast early in the payload and missing at its end
@@ -276,7 +283,7 @@ def malformed_case():
 def noconfig_case():
     rng = np.random.default_rng(1005)
     beats = []
-    for tile in (3, 6):
+    for tile in (3, im.NUM_TILES - 1):
         windows = rng.integers(-128, 128, (2, 32, 32, 16))
         reference = np.clip(windows[0, 0, 0] + rng.integers(-60, 61, (256, 16)), -128, 127)
         reference[rng.random(256) < 0.2] *= -1
@@ -297,7 +304,7 @@ def round_case():
     reserved_words = tuple(int(word) for word in rng.integers(0, 2**32, 6, dtype=np.uint64))
     beats = global_packet(2, (200, 150, 100, 50), round_bit=1, reserved=0x5A5A5A5E >> 3,
                           words=reserved_words)
-    beats += config_packet(0x40, ROUND_TERMS)
+    beats += config_packet(1 << (im.NUM_TILES - 1), ROUND_TERMS)
 
     # depths in steps of 64 keep every fraction at one half
     texture = Texture(rng)
@@ -311,7 +318,7 @@ def round_case():
     guess = np.where(rng.random(256) < 0.5, steps, rng.integers(0, 5, 256))
     hypotheses = np.stack([64 * guess, rng.integers(0, 65536, 256), rng.integers(0, 65536, 256),
                            rng.integers(64, 256, 256), rng.integers(64, 256, 256)], axis=1)
-    beats += data_packet(6, (windows, reference, offsets, hypotheses.astype(np.int64)))
+    beats += data_packet(im.NUM_TILES - 1, (windows, reference, offsets, hypotheses.astype(np.int64)))
     return beats
 
 

@@ -8,7 +8,7 @@ import numpy as np
 # Sizes, codes and reset values
 # ----------------------------------------------------------------
 
-NUM_TILES = 8
+NUM_TILES = 6
 DATA_BEATS = 1280
 PIXELS = 256
 CANDIDATES = 8

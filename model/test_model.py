@@ -212,9 +212,9 @@ def worked_pixel_iter_zero_and_two(m):
     east = m.IskarModel("A").run(worked_stream(m, 0, tile=2))
     assert east[0] == beat(64, 2016, 0, 2)
     assert east[255] == beat(40000, 0, 255, 2)
-    east = m.IskarModel("A").run(worked_stream(m, 2, tile=7))
-    assert east[0] == beat(64, 2016, 0, 7)
-    assert east[16] == beat(81, 0, 16, 7)
+    east = m.IskarModel("A").run(worked_stream(m, 2, tile=4))
+    assert east[0] == beat(64, 2016, 0, 4)
+    assert east[16] == beat(81, 0, 16, 4)
 
 
 # ----------------------------------------------------------------

@@ -5,7 +5,7 @@
 package iskar_pkg;
 
   // sizing
-  localparam int NUM_TILES  = 8;
+  localparam int NUM_TILES  = 6;
   localparam int SCAN_WIDTH = 4 * NUM_TILES + 2;
 
   // Tile t sits in row t / NUM_COLUMNS and column t % NUM_COLUMNS; columns

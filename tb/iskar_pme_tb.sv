@@ -274,6 +274,8 @@ module iskar_pme_tb;
     if (bench_done)
       return;
     $display("case %s: %0d west beats, %0d expected east beats", name, loaded.beat_count, loaded.expect_count);
+    if (loaded.expect_count == 0)
+      fail($sformatf("case %s expects no east beat, so it checks nothing", name));
   endtask
 
   // length of the packet at index
