@@ -312,9 +312,9 @@ Unit                    Function
 ``iskar_top_reset``     Reset synchroniser and distribution registers
 ======================  ==================================================
 
-The tiles are instantiated in a generate loop over ``NUM_TILES``, as
-``g_tile[t].u_tile`` in the RTL, and the top's synthesis names each
-instance ``u_tile_<t>`` in the netlist. Tile t lies in row t / C and
+The tiles are the instances ``u_tile_0`` to ``u_tile_5``, with
+``u_tile_6`` and ``u_tile_7`` inside generate blocks that exist only when
+``NUM_TILES`` reaches them. Tile t lies in row t / C and
 column t mod C, with C = (``NUM_TILES`` + 1) / 2 columns, and uses pin
 channel (t mod C) / 2. With six tiles, channel 0 serves tiles 0, 1, 3
 and 4 and channel 1 serves tiles 2 and 5.

@@ -134,24 +134,138 @@ module iskar_pme
   // Tiles
   // ----------------------------------------------------------------
 
-  // Tile t sits in column t % NUM_COLUMNS, served by pin channel column / 2
-  for (genvar t = 0; t < NUM_TILES; t++) begin : g_tile
-    localparam int CHANNEL = (t % NUM_COLUMNS) / 2;
+  // Tile t sits in column t % NUM_COLUMNS and uses pin channel column / 2.
+  // The instances are written out so that they keep the names u_tile_<t>;
+  // tiles 6 and 7 exist only where NUM_TILES reaches them.
+  iskar_tile u_tile_0 (
+    .clk        (clk),
+    .rst_n      (tile_reset_n[0]),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in[3:0]),
+    .scan_out   (scan_out[3:0]),
+    .load_valid (load_valid[0]),
+    .load_kind  (load_kind[(0 % NUM_COLUMNS) / 2]),
+    .load_data  (load_data[(0 % NUM_COLUMNS) / 2]),
+    .res_valid  (res_valid[0]),
+    .res_depth  (res_depth[0]),
+    .res_conf   (res_conf[0]),
+    .res_pixel  (res_pixel[0]),
+    .busy       (busy[0])
+  );
 
-    iskar_tile u_tile (
+  iskar_tile u_tile_1 (
+    .clk        (clk),
+    .rst_n      (tile_reset_n[1]),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in[7:4]),
+    .scan_out   (scan_out[7:4]),
+    .load_valid (load_valid[1]),
+    .load_kind  (load_kind[(1 % NUM_COLUMNS) / 2]),
+    .load_data  (load_data[(1 % NUM_COLUMNS) / 2]),
+    .res_valid  (res_valid[1]),
+    .res_depth  (res_depth[1]),
+    .res_conf   (res_conf[1]),
+    .res_pixel  (res_pixel[1]),
+    .busy       (busy[1])
+  );
+
+  iskar_tile u_tile_2 (
+    .clk        (clk),
+    .rst_n      (tile_reset_n[2]),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in[11:8]),
+    .scan_out   (scan_out[11:8]),
+    .load_valid (load_valid[2]),
+    .load_kind  (load_kind[(2 % NUM_COLUMNS) / 2]),
+    .load_data  (load_data[(2 % NUM_COLUMNS) / 2]),
+    .res_valid  (res_valid[2]),
+    .res_depth  (res_depth[2]),
+    .res_conf   (res_conf[2]),
+    .res_pixel  (res_pixel[2]),
+    .busy       (busy[2])
+  );
+
+  iskar_tile u_tile_3 (
+    .clk        (clk),
+    .rst_n      (tile_reset_n[3]),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in[15:12]),
+    .scan_out   (scan_out[15:12]),
+    .load_valid (load_valid[3]),
+    .load_kind  (load_kind[(3 % NUM_COLUMNS) / 2]),
+    .load_data  (load_data[(3 % NUM_COLUMNS) / 2]),
+    .res_valid  (res_valid[3]),
+    .res_depth  (res_depth[3]),
+    .res_conf   (res_conf[3]),
+    .res_pixel  (res_pixel[3]),
+    .busy       (busy[3])
+  );
+
+  iskar_tile u_tile_4 (
+    .clk        (clk),
+    .rst_n      (tile_reset_n[4]),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in[19:16]),
+    .scan_out   (scan_out[19:16]),
+    .load_valid (load_valid[4]),
+    .load_kind  (load_kind[(4 % NUM_COLUMNS) / 2]),
+    .load_data  (load_data[(4 % NUM_COLUMNS) / 2]),
+    .res_valid  (res_valid[4]),
+    .res_depth  (res_depth[4]),
+    .res_conf   (res_conf[4]),
+    .res_pixel  (res_pixel[4]),
+    .busy       (busy[4])
+  );
+
+  iskar_tile u_tile_5 (
+    .clk        (clk),
+    .rst_n      (tile_reset_n[5]),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in[23:20]),
+    .scan_out   (scan_out[23:20]),
+    .load_valid (load_valid[5]),
+    .load_kind  (load_kind[(5 % NUM_COLUMNS) / 2]),
+    .load_data  (load_data[(5 % NUM_COLUMNS) / 2]),
+    .res_valid  (res_valid[5]),
+    .res_depth  (res_depth[5]),
+    .res_conf   (res_conf[5]),
+    .res_pixel  (res_pixel[5]),
+    .busy       (busy[5])
+  );
+
+  if (NUM_TILES > 6) begin : g_tile_6
+    iskar_tile u_tile_6 (
       .clk        (clk),
-      .rst_n      (tile_reset_n[t]),
+      .rst_n      (tile_reset_n[6]),
       .scan_en    (scan_en),
-      .scan_in    (scan_in[4 * t +: 4]),
-      .scan_out   (scan_out[4 * t +: 4]),
-      .load_valid (load_valid[t]),
-      .load_kind  (load_kind[CHANNEL]),
-      .load_data  (load_data[CHANNEL]),
-      .res_valid  (res_valid[t]),
-      .res_depth  (res_depth[t]),
-      .res_conf   (res_conf[t]),
-      .res_pixel  (res_pixel[t]),
-      .busy       (busy[t])
+      .scan_in    (scan_in[27:24]),
+      .scan_out   (scan_out[27:24]),
+      .load_valid (load_valid[6]),
+      .load_kind  (load_kind[(6 % NUM_COLUMNS) / 2]),
+      .load_data  (load_data[(6 % NUM_COLUMNS) / 2]),
+      .res_valid  (res_valid[6]),
+      .res_depth  (res_depth[6]),
+      .res_conf   (res_conf[6]),
+      .res_pixel  (res_pixel[6]),
+      .busy       (busy[6])
+    );
+  end
+
+  if (NUM_TILES > 7) begin : g_tile_7
+    iskar_tile u_tile_7 (
+      .clk        (clk),
+      .rst_n      (tile_reset_n[7]),
+      .scan_en    (scan_en),
+      .scan_in    (scan_in[31:28]),
+      .scan_out   (scan_out[31:28]),
+      .load_valid (load_valid[7]),
+      .load_kind  (load_kind[(7 % NUM_COLUMNS) / 2]),
+      .load_data  (load_data[(7 % NUM_COLUMNS) / 2]),
+      .res_valid  (res_valid[7]),
+      .res_depth  (res_depth[7]),
+      .res_conf   (res_conf[7]),
+      .res_pixel  (res_pixel[7]),
+      .busy       (busy[7])
     );
   end
 
