@@ -155,15 +155,17 @@ module iskar_tile
   logic [7:0]  hyp_address;
   logic [63:0] hyp_write_data;
 
-  // Loads and compute accesses never share a cycle, so their pin inputs are ORed
+  // Loads and compute accesses never share a cycle, so their enables are
+  // ORed. The address select is the registered read enable beside the
+  // banks, which keeps the load decode off the address pins.
   for (genvar view = 0; view < 2; view++) begin : g_view
     for (genvar row = 0; row < 2; row++) begin : g_row
       for (genvar column = 0; column < 2; column++) begin : g_column
         assign bank_enable[view][row][column]      = load_bank_write[view][row][column]
                                                    | bank_read[view][row][column];
-        assign bank_pin_address[view][row][column] = load_bank_write[view][row][column]
-                                                   ? load_bank_address
-                                                   : bank_address[view][row][column];
+        assign bank_pin_address[view][row][column] = bank_read[view][row][column]
+                                                   ? bank_address[view][row][column]
+                                                   : load_bank_address;
       end
     end
   end
@@ -289,7 +291,7 @@ module iskar_tile
   logic [3:0]        select_fraction_v;
   logic              select_in_window;
   logic [3:0][127:0] tap;
-  logic [3:0]        tap_fraction_u;
+  logic [15:0][3:0]  tap_fraction_u;
   logic [3:0]        tap_fraction_v;
   logic              tap_in_window;
   logic [127:0]      interpolated;

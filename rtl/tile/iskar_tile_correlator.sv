@@ -27,10 +27,10 @@ module iskar_tile_correlator (
   logic [3:0][3:0][17:0] partial_rows;
   logic                  partial_in_window;
 
-  // Reference word of the pixel, read in phase 10
+  // Reference word of the pixel, read in phase 11
   iskar_clock_gate u_reference_gate (
     .clk         (clk),
-    .enable      ((issuing & (phase == 4'd11)) | in_reset),
+    .enable      ((issuing & (phase == 4'd12)) | in_reset),
     .test_enable (scan_en),
     .gated_clk   (reference_clk)
   );

@@ -9,7 +9,7 @@ module iskar_tile_interpolator (
   input  logic run,
 
   input  logic [3:0][127:0] tap,
-  input  logic [3:0]        fraction_u,
+  input  logic [15:0][3:0]  fraction_u,
   input  logic [3:0]        fraction_v,
   input  logic              tap_in_window,
 
@@ -25,8 +25,10 @@ module iskar_tile_interpolator (
 
   logic                   pipeline_clk;
   logic [15:0][1:0][11:0] row_sum;
-  logic [3:0]             row_fraction_v;
+  logic [15:0][1:0][15:0] column_rows;
+  logic [7:0][3:0]        row_fraction_v;
   logic                   row_in_window;
+  logic                   column_in_window;
 
   iskar_clock_gate u_pipeline_gate (
     .clk         (clk),
@@ -51,7 +53,7 @@ module iskar_tile_interpolator (
       assign rows[0] = 12'({~left[7], left[6:0]});
       for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_weight
         logic [7:0] chosen;
-        assign chosen             = fraction_u[bit_index] ? right : left;
+        assign chosen             = fraction_u[channel][bit_index] ? right : left;
         assign rows[1 + bit_index] = 12'({~chosen[7], chosen[6:0]}) << bit_index;
       end
       assign rows[5] = ROW_CONSTANT;
@@ -79,15 +81,14 @@ module iskar_tile_interpolator (
       end
     end
 
-    // Column blend and floor, kept shallow for the rounding option
+    // Column blend, reduced to two rows
     logic [5:0][15:0] rows;
     logic [1:0][15:0] carry_save;
-    logic [15:0]      total;
 
     assign rows[0] = 16'({~row_sum[channel][0][11], row_sum[channel][0][10:0]});
     for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_weight
       logic [11:0] chosen;
-      assign chosen              = row_fraction_v[bit_index] ? row_sum[channel][1] : row_sum[channel][0];
+      assign chosen              = row_fraction_v[channel/2][bit_index] ? row_sum[channel][1] : row_sum[channel][0];
       assign rows[1 + bit_index] = 16'({~chosen[11], chosen[10:0]}) << bit_index;
     end
     assign rows[5] = COLUMN_CONSTANT;
@@ -101,11 +102,19 @@ module iskar_tile_interpolator (
       .reduced (carry_save)
     );
 
+    always_ff @(posedge pipeline_clk) begin
+      column_rows[channel] <= carry_save;
+    end
+
+    // Output stage, s / 256 rounded down. The stage holds only this adder,
+    // so that the rounding of revision B can follow it in the same cycle.
+    logic [15:0] total;
+
     iskar_tile_adder #(
       .WIDTH (16)
-    ) u_adder (
-      .a        (carry_save[0]),
-      .b        (carry_save[1]),
+    ) u_output_adder (
+      .a        (column_rows[channel][0]),
+      .b        (column_rows[channel][1]),
       .carry_in (1'b0),
       .sum      (total)
     );
@@ -115,10 +124,18 @@ module iskar_tile_interpolator (
     end
   end
 
+  // One fraction copy for each pair of channels, kept apart in synthesis
+  for (genvar slice = 0; slice < 8; slice++) begin : g_slice
+    (* keep *)
+    always_ff @(posedge pipeline_clk) begin
+      row_fraction_v[slice] <= fraction_v;
+    end
+  end
+
   always_ff @(posedge pipeline_clk) begin
-    row_fraction_v <= fraction_v;
-    row_in_window  <= tap_in_window;
-    in_window      <= row_in_window;
+    row_in_window    <= tap_in_window;
+    column_in_window <= row_in_window;
+    in_window        <= column_in_window;
   end
 
 endmodule

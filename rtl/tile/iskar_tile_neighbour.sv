@@ -42,7 +42,7 @@ module iskar_tile_neighbour (
   logic [3:0] neighbour_y;
   logic       neighbour_field;
 
-  logic [7:0][15:0] depth_pipe;
+  logic [8:0][15:0] depth_pipe;
 
   assign even_phase   = ~phase[0];
   assign context_load = issuing & (phase == 4'd1);
@@ -97,11 +97,11 @@ module iskar_tile_neighbour (
   // Depth of each candidate, kept until its score is compared
   always_ff @(posedge candidate_clk) begin
     depth_pipe[0] <= neighbour_field ? hyp_read_data[31:16] : hyp_read_data[15:0];
-    for (int stage = 1; stage < 8; stage++)
+    for (int stage = 1; stage < 9; stage++)
       depth_pipe[stage] <= depth_pipe[stage-1];
   end
 
   assign candidate_depth = depth_pipe[0];
-  assign scored_depth    = depth_pipe[7];
+  assign scored_depth    = depth_pipe[8];
 
 endmodule

@@ -36,7 +36,7 @@ module iskar_tile_projection (
 
   logic [3:0] pixel_x;
   logic [3:0] pixel_y;
-  logic       row_view;
+  logic [3:0] row_view;
   logic       address_view;
   logic       slot_valid;
 
@@ -48,7 +48,6 @@ module iskar_tile_projection (
   logic [1:0][3:0]       odd_index;
 
   // Slot (k, v) enters this unit in phase 2k + v + 5
-  assign row_view     = ~phase[0];
   assign address_view = ~phase[0];
 
   // Pixel position, held from phase 5 to phase 4 of the next frame
@@ -71,6 +70,17 @@ module iskar_tile_projection (
     .gated_clk   (pipeline_clk)
   );
 
+  // The view of the term select is registered from the phase one cycle
+  // ahead, in four copies of 32 loads each, because the phase counter
+  // itself has hundreds of loads. The phase advances every cycle of a run,
+  // and a stale copy in the first cycle of a run meets no valid slot.
+  for (genvar copy = 0; copy < 4; copy++) begin : g_row_view
+    (* keep *)
+    always_ff @(posedge pipeline_clk) begin
+      row_view[copy] <= phase[0];
+    end
+  end
+
   // Per axis: U = u0 2^16 + ux x 2^10 + uy y 2^10 + uq q
   for (genvar axis = 0; axis < 2; axis++) begin : g_axis
     logic [15:0]       term_base;
@@ -82,10 +92,10 @@ module iskar_tile_projection (
     logic [1:0][35:0]  carry_save;
     logic [35:0]       total;
 
-    assign term_base  = row_view ? projection_term[8 + 4*axis]     : projection_term[4*axis];
-    assign term_x     = row_view ? projection_term[8 + 4*axis + 1] : projection_term[4*axis + 1];
-    assign term_y     = row_view ? projection_term[8 + 4*axis + 2] : projection_term[4*axis + 2];
-    assign term_depth = row_view ? projection_term[8 + 4*axis + 3] : projection_term[4*axis + 3];
+    assign term_base  = row_view[2*axis]     ? projection_term[8 + 4*axis]     : projection_term[4*axis];
+    assign term_x     = row_view[2*axis]     ? projection_term[8 + 4*axis + 1] : projection_term[4*axis + 1];
+    assign term_y     = row_view[2*axis + 1] ? projection_term[8 + 4*axis + 2] : projection_term[4*axis + 2];
+    assign term_depth = row_view[2*axis + 1] ? projection_term[8 + 4*axis + 3] : projection_term[4*axis + 3];
 
     // Partial product rows
     for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : g_depth_row
@@ -167,7 +177,7 @@ module iskar_tile_projection (
     );
 
     logic [1:0][1:0][7:0] address_q;
-    logic                 read_q;
+    logic [1:0][1:0]      read_q;
 
     always_ff @(posedge address_clk[view]) begin
       address_q[0][0] <= {even_index[1], even_index[0]};
@@ -176,15 +186,18 @@ module iskar_tile_projection (
       address_q[1][1] <= {odd_index[1],  odd_index[0]};
     end
 
+    // One read enable for each bank, since it also selects the bank's
+    // address pins. The copies are kept apart in synthesis.
+    (* keep *)
     always_ff @(posedge clk) begin
       if (in_reset)
-        read_q <= 1'b0;
+        read_q <= '0;
       else
-        read_q <= slot_valid & (address_view == 1'(view));
+        read_q <= {4{slot_valid & (address_view == 1'(view))}};
     end
 
     assign bank_address[view] = address_q;
-    assign bank_read[view]    = {4{read_q}};
+    assign bank_read[view]    = read_q;
   end
 
   // Tap select and fractions

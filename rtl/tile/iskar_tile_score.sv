@@ -25,6 +25,8 @@ module iskar_tile_score (
   logic             pipeline_clk;
   logic [3:0][27:0] weighted_rows;
   logic             weighted_in_window;
+  logic [1:0][27:0] view_rows;
+  logic             view_rows_in_window;
   logic [27:0]      view_sum;
   logic             view_in_window;
   logic [1:0][36:0] product_rows;
@@ -65,7 +67,7 @@ module iskar_tile_score (
     weighted_in_window <= group_in_window;
   end
 
-  // View sum S_v
+  // View sum S_v, reduced to two rows, then added in a stage of its own
   logic [1:0][27:0] view_carry_save;
   logic [27:0]      view_total;
 
@@ -78,26 +80,35 @@ module iskar_tile_score (
     .reduced (view_carry_save)
   );
 
+  always_ff @(posedge pipeline_clk) begin
+    view_rows           <= view_carry_save;
+    view_rows_in_window <= weighted_in_window;
+  end
+
   iskar_tile_adder #(
     .WIDTH (28)
   ) u_view_adder (
-    .a        (view_carry_save[0]),
-    .b        (view_carry_save[1]),
+    .a        (view_rows[0]),
+    .b        (view_rows[1]),
     .carry_in (1'b0),
     .sum      (view_total)
   );
 
   always_ff @(posedge pipeline_clk) begin
     view_sum       <= view_total;
-    view_in_window <= weighted_in_window;
+    view_in_window <= view_rows_in_window;
   end
 
-  // View weighting VW_v x S_v, slot (k, v) in phase 2k + v
+  // View weighting VW_v x S_v, slot (k, v) in phase 2k + v. The weight is
+  // selected one cycle ahead, so that the phase counter stays off this path.
   logic [7:0]       weight;
   logic [8:0][36:0] product_input;
 
-  assign product_view = odd_phase;
-  assign weight       = view_weight[product_view];
+  assign product_view = ~odd_phase;
+
+  always_ff @(posedge pipeline_clk) begin
+    weight <= view_weight[product_view];
+  end
 
   for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_product_row
     assign product_input[bit_index] = 37'({~(weight[bit_index] & view_sum[27]),
@@ -126,7 +137,11 @@ module iskar_tile_score (
   logic [1:0][36:0] sum_carry_save;
   logic [36:0]      sum_total;
 
-  assign sum_view     = ~odd_phase;
+  // Registered from the phase one cycle ahead, like the weight
+  always_ff @(posedge pipeline_clk) begin
+    sum_view <= odd_phase;
+  end
+
   assign sum_input[0] = sum_view ? score : 37'd0;
   assign sum_input[1] = product_rows[0];
   assign sum_input[2] = product_rows[1];

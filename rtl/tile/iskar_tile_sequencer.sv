@@ -154,9 +154,9 @@ module iskar_tile_sequencer
 
   // Compute accesses
   assign offset_read    = issuing & (phase == 4'd0);
-  assign reference_read = issuing & (phase == 4'd10);
+  assign reference_read = issuing & (phase == 4'd11);
   assign own_read       = issuing & (phase == 4'd14);
-  assign winner_write   = run & frame_valid_2 & (phase == 4'd2);
+  assign winner_write   = run & frame_valid_2 & (phase == 4'd4);
 
   // Readout
   assign readout_read  = (state == STATE_READ);

@@ -30,6 +30,7 @@ module iskar_tile_winner (
   } own_word_t;
 
   logic      own_clk;
+  logic      weight_clk;
   logic      best_clk;
   own_word_t own_word;
   own_word_t winner_own;
@@ -62,9 +63,19 @@ module iskar_tile_winner (
     winner_own        <= own_word;
   end
 
-  assign view_weight = {own_word.weight_1, own_word.weight_0};
+  // View weights for the weight select, in cycles 17 to 32 of the pixel
+  iskar_clock_gate u_weight_gate (
+    .clk         (clk),
+    .enable      ((run & (phase == 4'd0)) | in_reset),
+    .test_enable (scan_en),
+    .gated_clk   (weight_clk)
+  );
 
-  // Candidate k is compared in phase 2k + 3
+  always_ff @(posedge weight_clk) begin
+    view_weight <= {own_word.weight_1, own_word.weight_0};
+  end
+
+  // Candidate k is compared in phase 2k + 5
   iskar_clock_gate u_best_gate (
     .clk         (clk),
     .enable      ((run & phase[0]) | in_reset),
@@ -81,7 +92,7 @@ module iskar_tile_winner (
     .sum      (difference)
   );
 
-  assign first   = (phase == 4'd3);
+  assign first   = (phase == 4'd5);
   assign greater = difference[37];
   assign take    = first | (score_valid & (~best_valid | greater));
 
