@@ -194,29 +194,45 @@ Cycle        Work                                        Registered
 8 + s        Source bank read                            (SRAM)
 9 + s        View and parity select                      Four tap registers
 10 + s       Row blends a and b                          Row sums
-11 + s       Column blend and floor                      Interpolated channels I
-12 + s       R x I products, reduced per group           Four carry-save rows per group
-13 + s       Group sums                                  C0 to C3
-14 + s       Group weighting, reduced                    Four carry-save rows
-15 + s       View sum                                    S_v
-16 + s       View weighting                              Two carry-save rows
-17 + s       Sum over views                              score_k, after view 1
-19 + 2k      Compare with the best so far                Best score, depth and validity
-34           Winner word                                 (``hyp`` write)
+11 + s       Column blend, reduced                       Two carry-save rows per
+                                                         channel
+12 + s       Output adder and floor                      Interpolated channels I
+13 + s       R x I products, reduced per group           Four carry-save rows per group
+14 + s       Group sums                                  C0 to C3
+15 + s       Group weighting, reduced                    Four carry-save rows
+16 + s       View sum, reduced                           Two carry-save rows
+17 + s       View sum adder                              S_v
+18 + s       View weighting                              Two carry-save rows
+19 + s       Sum over views                              score_k, after view 1
+21 + 2k      Compare with the best so far                Best score, depth and validity
+36           Winner word                                 (``hyp`` write)
 ===========  ==========================================  ==============================
 
-The reference word is read in cycle 10 and registered in cycle 11, so it
-serves cycles 12 to 27. The pixel's own ``hyp`` word (view weights and
-DEPTH<f>) is read in cycle 14 and registered in cycle 15, so it serves the
-view weighting in cycles 16 to 31, and a second copy made at the end of
-cycle 31 serves the winner write. Candidate k's depth is kept in an
-eight-entry register chain that advances every second cycle, and reaches
-the compare in cycle 19 + 2k.
+The reference word is read in cycle 11 and registered in cycle 12, so it
+serves cycles 13 to 28. The pixel's own ``hyp`` word (view weights and
+DEPTH<f>) is read in cycle 14 and registered in cycle 15. Its view weights
+are copied at the end of cycle 16, and the weight of the next slot's view
+is selected into a register one cycle ahead of the view weighting, which
+therefore uses them in cycles 18 to 33. A second copy of the own word,
+made at the end of cycle 31, serves the winner write. Candidate k's depth
+is kept in a nine-entry register chain that advances every second cycle,
+and reaches the compare in cycle 21 + 2k.
 
-The latency from a pixel's offset read to its winner write is 34 cycles,
+The latency from a pixel's offset read to its winner write is 36 cycles,
 within the specification's limit of 44. The interpolator's output stage
-(cycle 11 + s) is a five-row carry-save blend and a 16-bit adder, so the
-rounding of revision B can be added after it.
+(cycle 12 + s) holds only a 16-bit adder, because the column blend is
+registered in carry-save form, so the rounding of revision B can follow
+the adder in the same cycle.
+
+Selects that would otherwise drive hundreds of loads are registered in
+copies. The view and parity selects of the tap stage and the fraction fv
+of the column blend are kept in eight copies, one for each pair of
+channels, and the fraction fu of the row blends in sixteen, one for each
+channel. The projection's term select and the score's view selects are
+registered from the phase counter one cycle ahead, which is exact because
+the counter advances every cycle of a run. Each bank has its own read
+enable register, which also selects the compute address at the bank's
+pins in place of the load address.
 
 4.2 ``hyp`` port slots
 ----------------------
@@ -230,17 +246,17 @@ Frame cycle             Access
 ======================  ==================================================
 1                       Neighbour read of candidate 7 of the previous pixel
 3, 5, ..., 15           Neighbour reads of candidates 0 to 6
-2                       Winner write of the pixel two frames earlier
+4                       Winner write of the pixel two frames earlier
 14                      Own read of the pixel
-0, 4, 6, 8, 10, 12      Free
+0, 2, 6, 8, 10, 12      Free
 ======================  ==================================================
 
 The load writes ``hyp`` before the computation starts, and the readout
 reads it after the last winner write, so neither meets a slot. The other
 SRAMs see at most one access a frame (``offset`` in frame cycle 0, ``ref``
-in frame cycle 10), and the banks of view 0 are read in even cycles and
+in frame cycle 11), and the banks of view 0 are read in even cycles and
 those of view 1 in odd cycles. Every write of iteration i lands at least
-2,161 cycles before the first read of that word in iteration i + 1.
+2,159 cycles before the first read of that word in iteration i + 1.
 
 4.3 Schedule
 ------------
@@ -248,8 +264,8 @@ those of view 1 in odd cycles. Every write of iteration i lands at least
 If the tile samples its last data beat at edge B, the offset read of pixel
 p in iteration i is presented in the cycle that starts at edge
 B + 1 + 4,096 i + 16 p, and its winner is written in the cycle that starts
-at edge B + 35 + 4,096 i + 16 p. The last winner write therefore starts at
-edge B + 4,096 N + 19. The readout read of pixel k starts at edge
+at edge B + 37 + 4,096 i + 16 p. The last winner write therefore starts at
+edge B + 4,096 N + 21. The readout read of pixel k starts at edge
 B + 4,096 N + 63 + k, and the result register takes it at edge
 B + 4,096 N + 65 + k, so ``res_valid`` is high for pixel k just before edge
 B + 4,096 N + 66 + k (interface section 6).
@@ -479,8 +495,9 @@ kind). The rest are valid bits, the decoder, the busy state, the merge
 ================
 
 Both levels are timed in two modes on the one clock ``clk``, at SS
-(0.63 V, 100 C) with maximum RC and at FF with minimum RC. The constraints are in ``constraints/``, one file per level and mode.
-Every port budget counts from the mean clock arrival at the registers of
+(0.63 V, 100 C) with maximum RC and at FF with minimum RC. The
+constraints are in ``constraints/``, one file per level and mode. Every
+port budget counts from the mean clock arrival at the registers of
 its own level, and the port registers of the top and of the tiles are
 clocked within 30 ps of one latency, so a budget at one level and the
 matching path at the other add up to the period.
@@ -564,7 +581,7 @@ Item                                           ``load_*``,   ``res_*``,
 Top register, clock to output (1.5 fF)         76 ps
 Repeater into the channel branch (27 fF)       88 ps         88 ps
 Channel wire, 150 um from spine to tile pin    60 ps         60 ps
-OR of the four tiles of a pin channel                        67 ps
+OR gate of a pin channel, four inputs                        67 ps
 Top register setup                                           11 ps
 Clock latency mismatch between levels          30 ps         30 ps
 Late derate, 5%                                11 ps         11 ps

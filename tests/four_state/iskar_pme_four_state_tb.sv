@@ -88,6 +88,7 @@ module iskar_pme_four_state_tb;
   int           last_due_edge;
 
   // west packet parser
+  int           packet_limit;
   int           payload_left;
   bit           in_payload;
   bit           consuming;
@@ -213,6 +214,21 @@ module iskar_pme_four_state_tb;
       end
       last_due_edge = due_edge[due_count - 1];
     end
+  endfunction
+
+  function automatic int packet_length(int first);
+    logic [3:0] header_type;
+    int         length;
+
+    header_type = beats[first][3:0];
+    if (header_type == TYPE_GLOBAL || header_type == TYPE_CONFIG)
+      return 2;
+    if (header_type == TYPE_DATA && int'(beats[first][11:8]) < NUM_TILES)
+      return 1 + DATA_BEATS;
+    length = 1;
+    while (!beats[first + length - 1][256] && first + length < beat_count)
+      length++;
+    return length;
   endfunction
 
   // ----------------------------------------------------------------
@@ -360,12 +376,30 @@ module iskar_pme_four_state_tb;
 
     read_hex($sformatf("%s/%s.stream.hex", case_dir, case_name), 257, beat_count);
     read_hex($sformatf("%s/%s.expect.hex", case_dir, case_name), 64, result_count);
-    $display("case %s: %0d west beats, %0d east beats", case_name, beat_count, result_count);
+
+    // +packets=N sends the first N packets of the case and expects only their results
+    packet_limit = -1;
+    if ($value$plusargs("packets=%d", packet_limit)) begin
+      beat_next = 0;
+      for (int packet = 0; packet < packet_limit && beat_next < beat_count; packet++)
+        beat_next += packet_length(beat_next);
+      beat_count = beat_next;
+    end
+    if (packet_limit < 0)
+      $display("case %s: %0d west beats", case_name, beat_count);
+    else
+      $display("case %s: %0d west beats, first %0d packets", case_name, beat_count, packet_limit);
     beat_next = 0;
     offer_on  = 1'b1;
     while (beat_next < beat_count)
       cycle();
     offer_on = 1'b0;
+
+    if (packet_limit >= 0 && due_count < result_count)
+      result_count = due_count;
+    if (due_count != result_count)
+      fail($sformatf("the packets sent schedule %0d east beats, the vectors hold %0d", due_count, result_count));
+    $display("expecting %0d east beats", result_count);
 
     while (east_count < result_count && edge_count < last_due_edge + TAIL_CYCLES)
       cycle();

@@ -1,0 +1,190 @@
+# ----------------------------------------------------------------
+# floorplan_top.tcl    Top outline, tile array, channels and pins
+# ----------------------------------------------------------------
+
+source [file dirname [info script]]/load.tcl
+load_design $build/1_synth.v
+
+set block [ord::get_db_block]
+
+# ================================================================
+# Outline
+# ================================================================
+
+set core_x0 $core_margin
+set core_y0 $core_margin
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+set die_x1  [expr {$core_x1 + $core_margin}]
+set die_y1  [expr {$core_y1 + $core_margin}]
+
+initialize_floorplan -site $site_name \
+    -die_area  [list 0 0 $die_x1 $die_y1] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# ================================================================
+# Tile array
+# ================================================================
+
+# Tiles are found by their master and numbered by the index in their
+# name, whatever the generate scope is called. Tile t sits in row
+# t / columns and column t % columns, even columns mirrored so that
+# columns 2c and 2c + 1 face each other across pin channel c.
+set tiles [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "iskar_tile"} {
+        continue
+    }
+    set numbers [regexp -all -inline {\d+} [$inst getName]]
+    if {[llength $numbers] != 1} {
+        error "cannot read a tile index from [$inst getName]"
+    }
+    dict set tiles [lindex $numbers 0] $inst
+}
+set tile_count [dict size $tiles]
+set columns [expr {($tile_count + 1) / 2}]
+if {$tile_count < 2} {
+    error "found $tile_count tiles"
+}
+
+set tile_master [[dict get $tiles 0] getMaster]
+set tile_width  [ord::dbu_to_microns [$tile_master getWidth]]
+set tile_height [ord::dbu_to_microns [$tile_master getHeight]]
+
+set column_x {}
+set channel_x {}
+set gaps {}
+set x [expr {$core_x0 + $west_strip}]
+for {set column 0} {$column < $columns} {incr column} {
+    lappend column_x $x
+    set x [expr {$x + $tile_width}]
+    if {$column % 2 == 0} {
+        lappend channel_x [expr {$x + $pin_channel / 2}]
+        set x [expr {$x + $pin_channel}]
+    } elseif {$column < $columns - 1} {
+        lappend gaps [list $x [expr {$x + $back_gap}]]
+        set x [expr {$x + $back_gap}]
+    }
+}
+set east_strip [expr {$core_x1 - $x}]
+if {$east_strip < 0} {
+    error "tile columns are wider than the core"
+}
+
+# row 0 north, row 1 south, with the spine between them
+set row_y [list [expr {$core_y0 + $tile_height + $spine_channel}] $core_y0]
+if {[lindex $row_y 0] + $tile_height > $core_y1 + 1e-6} {
+    error "tile rows are taller than the core"
+}
+
+# Copies go on track: x on the site grid and y on the row grid, so that
+# the tile's own M4 pins and rows line up with the top's.
+dict for {index inst} $tiles {
+    set column [expr {$index % $columns}]
+    set row    [expr {$index / $columns}]
+    set x [expr {round([lindex $column_x $column] / $site_width) * $site_width}]
+    set y [expr {round([lindex $row_y $row] / $row_height) * $row_height}]
+    $inst setOrient [expr {$column % 2 == 0 ? "MY" : "R0"}]
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus FIRM
+}
+
+# The gaps between tile backs carry only wires.
+foreach gap $gaps {
+    lassign $gap gap_x0 gap_x1
+    odb::dbBlockage_create $block [dbu $gap_x0] [dbu $core_y0] [dbu $gap_x1] [dbu $core_y1]
+}
+
+# ================================================================
+# Rows and taps
+# ================================================================
+
+tapcell -distance $tap_distance \
+    -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
+
+# Channel rows are 12 um at most, under the 14 um that the stock
+# insertion is sure to serve, so every row site is checked and filled.
+insert_missing_taps [dbu $tap_reach]
+
+# ================================================================
+# Pins
+# ================================================================
+
+# Places along the edges that pin groups are centred on
+set spine_y [expr {$core_y0 + $tile_height + $spine_channel / 2}]
+set back_x  [expr {[lindex $gaps 0 0] + $back_gap / 2}]
+set centre [dict create spine $spine_y west [expr {$core_x0 + $west_strip / 2}] back $back_x]
+for {set channel 0} {$channel < [llength $channel_x]} {incr channel} {
+    dict set centre channel$channel [lindex $channel_x $channel]
+}
+
+# Each scan bit goes under the pin channel of the tile that it serves,
+# and the top's own bits under the west strip.
+set scan_groups [dict create west {}]
+foreach bterm [lsort -dictionary [lmap term [$block getBTerms] {$term getName}]] {
+    if {![string match scan_in* $bterm] && ![string match scan_out* $bterm]} {
+        continue
+    }
+    set anchor west
+    set net [[$block findBTerm $bterm] getNet]
+    foreach iterm [expr {$net eq "NULL" ? {} : [$net getITerms]}] {
+        set inst [$iterm getInst]
+        dict for {index tile} $tiles {
+            if {$tile eq $inst} {
+                set anchor channel[expr {($index % $columns) / 2}]
+            }
+        }
+    }
+    dict lappend scan_groups $anchor $bterm
+}
+dict for {anchor ports} $scan_groups {
+    lappend pin_sides [list south $scan_pin_layer $scan_pin_tracks $anchor $ports]
+}
+
+set tech [ord::get_db_tech]
+set placed 0
+foreach side $pin_sides {
+    lassign $side edge layer tracks anchor names
+    set ports [expand_ports $names]
+    set direction [[$tech findLayer $layer] getDirection]
+    set pitch [expr {$tracks * [ord::dbu_to_microns [[$tech findLayer $layer] getPitch]]}]
+    set along [expr {[dict get $centre $anchor] - ([llength $ports] - 1) * $pitch / 2}]
+    foreach port $ports {
+        if {[$block findBTerm $port] eq "NULL"} {
+            error "no port $port"
+        }
+        switch $edge {
+            west  { set location [list 0.120 $along];  set size {0.240 0.024} }
+            east  { set location [list [expr {$die_x1 - 0.120}] $along]; set size {0.240 0.024} }
+            south { set location [list $along 0.120];  set size {0.024 0.240} }
+        }
+        place_pin -pin_name $port -layer $layer -location $location -pin_size $size \
+            -force_to_die_boundary
+        set along [expr {$along + $pitch}]
+        incr placed
+    }
+}
+if {$placed != [llength [$block getBTerms]]} {
+    error "placed $placed of [llength [$block getBTerms]] ports"
+}
+
+# ================================================================
+# Summary
+# ================================================================
+
+set file [open $reports/floorplan.txt w]
+puts $file [format "%-26s %10.2f x %.2f" "core um" $core_width $core_height]
+puts $file [format "%-26s %10.2f x %.2f" "die um" $die_x1 $die_y1]
+puts $file [format "%-26s %10.2f" "aspect" [expr {$die_x1 / $die_y1}]]
+puts $file [format "%-26s %10.2f" "west strip um" $west_strip]
+puts $file [format "%-26s %10.2f" "east strip um" $east_strip]
+puts $file [format "%-26s %10d in %d columns" "tiles" $tile_count $columns]
+puts $file [format "%-26s %10.2f" "pin channels um" $pin_channel]
+puts $file [format "%-26s %10.2f" "spine um" $spine_channel]
+close $file
+puts [exec cat $reports/floorplan.txt]
+
+write_def $build/2_floorplan.def
+write_db $build/2_floorplan.odb

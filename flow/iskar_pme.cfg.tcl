@@ -1,0 +1,80 @@
+# ----------------------------------------------------------------
+# iskar_pme.cfg.tcl    Top-level settings by stage
+# ----------------------------------------------------------------
+
+set design   iskar_pme
+set vt_list  {L R SL}
+
+# ================================================================
+# Synthesis
+# ================================================================
+
+set synth_clock_ps    888
+set synth_blackboxes  {iskar_tile}
+
+# ================================================================
+# Floorplan
+# ================================================================
+
+# Tiles are 158.22 x 234.36 um. Across the core from west to east: the
+# input strip, then the tile columns, with a pin channel between columns
+# 2c and 2c + 1 (or east of an unpaired last column) and a gap between
+# the backs of columns 2c + 1 and 2c + 2, and the merge strip, which
+# takes the width left. Up the core: tile row 1, the spine, tile row 0.
+# The margin of 2.16 um is a multiple of both the row height and the M4
+# pitch, so a tile on a row keeps its pins on the top's M4 tracks.
+set core_margin    2.16
+set west_strip     150.12
+set pin_channel    11.988
+set back_gap       2.970
+set spine_channel  11.880
+set core_width     959.94
+set core_height    480.60
+
+set macro_halo_x   1.08
+set macro_halo_y   1.08
+
+set tap_distance   25
+set tap_reach      28
+
+# Pin groups by edge, each centred on a place along that edge, with the
+# pitch in tracks of the pin layer. The scan bits of each tile are added
+# under its pin channel, and the top's own under the west strip.
+set pin_sides {
+    {west   M4  16  spine  {s_axis_tvalid s_axis_tlast s_axis_tready s_axis_tdata[0:255]}}
+    {east   M4  16  spine  {m_axis_tvalid m_axis_tdata[0:63]}}
+    {south  M5  16  west   {rst_n scan_en}}
+    {south  M5  16  back   {clk}}
+}
+set scan_pin_layer   M5
+set scan_pin_tracks  16
+
+# ================================================================
+# Power grid
+# ================================================================
+
+# M6 to M9 above the tiles, landing on the tiles' M5 straps
+set strap_width    0.120
+set strap_spacing  0.072
+set strap_pitch    5.400
+set strap_offset   0.300
+set top_straps {
+    {M6  0.288  0.096  10.80   1.0}
+    {M7  0.544  0.128  21.60   2.0}
+    {M8  1.600  0.320  43.20   4.0}
+    {M9  1.600  0.320  43.20  12.0}
+}
+
+# ================================================================
+# Placement
+# ================================================================
+
+set sdc_file        constraints/iskar_pme_func.sdc
+set place_density   0.55
+set signal_layers   M2-M7
+set clock_layers    M4-M7
+set scan_chains     2
+
+# The reset synchroniser's two stages stay next to each other, first
+# stage ahead, and away from both ends of a chain.
+set scan_pairs {{*u_sync*stage_1* *u_sync*stage_2*}}

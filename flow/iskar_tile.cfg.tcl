@@ -1,0 +1,85 @@
+# ----------------------------------------------------------------
+# iskar_tile.cfg.tcl    Tile partition settings by stage
+# ----------------------------------------------------------------
+
+set design   iskar_tile
+set vt_list  {L R SL}
+
+# ================================================================
+# Synthesis
+# ================================================================
+
+set synth_clock_ps    888
+set synth_blackboxes  {}
+
+# ================================================================
+# Floorplan
+# ================================================================
+
+# Core 156.06 x 232.20 um (2,890 sites by 860 rows), inside a 1.08 um
+# margin.
+set core_margin  1.08
+set core_width   156.06
+set core_height  232.20
+
+# Columns from west to east: the north macro and its orientation, the
+# south macros from the logic strip outwards and their orientation, and
+# the channel east of the column in um. The ref/offset/hyp column faces
+# east into its own channel, each bank pair faces a shared one, and the
+# east column is flush with the core edge, so the second pair channel
+# takes whatever width is left.
+set macro_columns {
+    {u_ref         MY  {u_hyp u_offset}  R180  14.40}
+    {u_bank_v0_ee  MY  u_bank_v1_ee      R180  29.00}
+    {u_bank_v0_eo  R0  u_bank_v1_eo      MX    0}
+    {u_bank_v0_oe  MY  u_bank_v1_oe      R180  -}
+    {u_bank_v0_oo  R0  u_bank_v1_oo      MX    0}
+}
+
+# keep-out between macros and rows
+set macro_halo_x  2.0
+set macro_halo_y  1.08
+
+# Global placement keeps out of the channels except for their last
+# 20 um next to the strip. Logic placed higher up wires to other
+# channels across the SRAMs, where M2 to M4 have no capacity.
+set channel_open  20.0
+
+# Stock spacing, then a scripted tap wherever a row site is farther
+# than tap_reach from a tap on either well (the kit allows 30 um).
+set tap_distance  25
+set tap_reach     28
+
+# West edge pins from south to north, M4 at a pitch of three tracks.
+# Results leave next to hyp, the load bus takes most of the strip, and
+# clock, reset and scan sit at its centre. A range counts from its
+# first bit to its last.
+set pin_layer   M4
+set pin_tracks  3
+set pin_groups {
+    {res_valid res_pixel[0:7] res_depth[0:15] res_conf[0:15] busy}
+    {load_data[0:127]}
+    {load_valid load_kind[0:1] clk rst_n scan_en scan_in[0:3] scan_out[0:3]}
+    {load_data[128:255]}
+}
+
+# ================================================================
+# Power grid
+# ================================================================
+
+# M5 straps, VDD and VSS as a pair each pitch
+set strap_width    0.120
+set strap_spacing  0.072
+set strap_pitch    5.400
+set strap_offset   0.300
+
+# ================================================================
+# Placement
+# ================================================================
+
+set sdc_file        constraints/iskar_tile_func.sdc
+set place_density   0.55
+set signal_layers   M2-M5
+set clock_layers    M4-M5
+set scan_chains     4
+set scan_pairs      {}

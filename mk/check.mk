@@ -1,0 +1,99 @@
+# ----------------------------------------------------------------
+# check.mk    Landing checks and sign-off runs
+# ----------------------------------------------------------------
+
+SIGNOFF_OUT  := build/signoff
+SIGNOFF_JOBS ?= $(THREADS)
+DESIGN_JOBS  ?= 2
+
+TILE_PLACED  ?= build/iskar_tile/4_place.odb
+TOP_SYNTH    ?= build/iskar_pme/1_synth.v
+TOP_PLACED   ?= build/iskar_pme/4_place.odb
+
+.PHONY: ci ci-design ci-design-tile ci-design-top ci-early ci-early-tile ci-early-top
+.PHONY: check-floorplan check-floorplan-top check-floorplan-selftest signoff-tile signoff-top
+
+# The source and bench checks run beside the flow on two cores each.
+# Every step runs even when another fails, and the target fails at the
+# end if any did.
+ci:
+	@mkdir -p $(SIGNOFF_OUT)
+	@failed=""; \
+	$(MAKE) --no-print-directory ci-design-tile > $(SIGNOFF_OUT)/ci-design-tile.log 2>&1 & tile=$$!; \
+	$(MAKE) --no-print-directory ci-design-top > $(SIGNOFF_OUT)/ci-design-top.log 2>&1 & top=$$!; \
+	for step in ci-flow ci-early-tile ci-early-top check-floorplan; do \
+	  echo "==== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	wait $$tile || failed="$$failed ci-design-tile"; \
+	wait $$top || failed="$$failed ci-design-top"; \
+	for step in ci-design-tile ci-design-top; do \
+	  echo "==== $$step"; cat $(SIGNOFF_OUT)/$$step.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; \
+	echo "CI PASS"
+
+# ================================================================
+# Sources and bench
+# ================================================================
+
+ci-design: ci-design-tile ci-design-top
+
+ci-design-tile:
+	signoff run signoff/iskar_tile.toml --only lock,design,bench -j $(DESIGN_JOBS) --out $(SIGNOFF_OUT)/tile_design
+
+ci-design-top:
+	signoff run signoff/iskar_pme.toml --only lock,design,bench -j $(DESIGN_JOBS) --out $(SIGNOFF_OUT)/pme_design
+
+# ================================================================
+# Constraints before routing
+# ================================================================
+
+ci-early: ci-early-tile ci-early-top
+
+ci-early-tile:
+	signoff run signoff/iskar_tile.toml --early $(TILE_PLACED) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/tile_early
+
+ci-early-top: $(TOP_SYNTH)
+	signoff run signoff/iskar_pme.toml --early $(TOP_SYNTH) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/pme_early
+
+# ================================================================
+# Floorplan and scan targets
+# ================================================================
+
+check-floorplan:
+	CHECK_LEVEL=tile CHECK_DB=$(TILE_PLACED) CHECK_SETTINGS=flow/iskar_tile.cfg.tcl \
+	  openroad -no_init -exit scripts/check_floorplan.tcl
+
+check-floorplan-top:
+	CHECK_LEVEL=top CHECK_DB=$(TOP_PLACED) CHECK_SETTINGS=flow/iskar_pme.cfg.tcl \
+	  openroad -no_init -exit scripts/check_floorplan.tcl
+
+# The check must reject a settings file that breaks the targets. The
+# copy moves the top routing layer to M7 and squares the core.
+SELFTEST_DIR := $(SIGNOFF_OUT)/floorplan_selftest
+
+check-floorplan-selftest:
+	@mkdir -p $(SELFTEST_DIR)
+	sed -e 's/^set signal_layers .*/set signal_layers   M2-M7/' \
+	    -e 's/^set core_height .*/set core_height  156.06/' \
+	    flow/iskar_tile.cfg.tcl > $(SELFTEST_DIR)/iskar_tile.cfg.tcl
+	@if CHECK_LEVEL=tile CHECK_DB=$(TILE_PLACED) CHECK_SETTINGS=$(SELFTEST_DIR)/iskar_tile.cfg.tcl \
+	    openroad -no_init -exit scripts/check_floorplan.tcl > $(SELFTEST_DIR)/check.log 2>&1; then \
+	  cat $(SELFTEST_DIR)/check.log; echo "SELFTEST FAIL: the check passed wrong settings"; exit 1; \
+	fi
+	@grep -E '^FAIL' $(SELFTEST_DIR)/check.log
+	@grep -q '^FAIL  settings/signal_layers' $(SELFTEST_DIR)/check.log && \
+	 grep -q '^FAIL  settings/aspect' $(SELFTEST_DIR)/check.log || \
+	 { echo "SELFTEST FAIL: the check missed a planted fault"; exit 1; }
+	@echo "SELFTEST PASS: both planted faults were reported"
+
+# ================================================================
+# Whole sign-off runs
+# ================================================================
+
+signoff-tile:
+	signoff run signoff/iskar_tile.toml -j $(SIGNOFF_JOBS)
+
+signoff-top: signoff-tile
+	signoff run signoff/iskar_pme.toml -j $(SIGNOFF_JOBS)

@@ -1,0 +1,36 @@
+.. ----------------------------------------------------------------
+.. README.rst    Table of runs
+.. ----------------------------------------------------------------
+
+==============
+Iskar-PME runs
+==============
+
+1 Table
+=======
+
+Every run that decided something is listed below, failed ones too. Timing
+is at SS (0.63 V, 100 C) with 5% derates, 10% on the SRAMs, and the
+specification's uncertainty; before the clock tree the clock is ideal.
+Hold, overflow and DRC columns stay empty until a run reaches the stage
+that measures them. Cells count standard cells without taps and fill. The commit is the
+one whose RTL the run used; the flow scripts of runs R01 to R05 landed
+with the commit that added this table.
+
+=====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
+Run    Level       Commit        Stage         WNS (ps)  TNS (ps)  Hold    Overflow  DRC  Cells      Area (cell um2 / util %)
+=====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
+R01    iskar_tile  8ef9a80       synthesis     --        --        --      --        --   36,614     4,288 / --
+R02    iskar_tile  8ef9a80       placement     -19.9     -160.0    --      --        --   40,223     5,096 / 53.2
+R03    iskar_pme   169fec2       synthesis     --        --        --      --        --   4,175      672 / --
+R04    iskar_tile  acc4aa6       synthesis     --        --        --      --        --   36,407     4,405 / --
+R05    iskar_tile  acc4aa6       placement     +47.4     0.0       --      --        --   37,446     5,180 / 53.4
+=====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
+
+2 Records
+=========
+
+The records below give the cause and the fix of each run that changed the
+design or the flow.
+
+- `R02, first tile placement, and R05 after the fix <r02_tile_place.rst>`_
