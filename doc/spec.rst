@@ -614,3 +614,133 @@ Ports                          Dir    func      shift
 At the tile, ``rst_n`` comes from a register of the top's first
 distribution stage, one for each tile, so it is timed as synchronous data
 with the same budget as ``load_*``.
+
+7 Floorplans
+============
+
+7.1 Tile
+--------
+
+The tile's core area follows from its contents, listed below (figures
+from the plan's estimate until the first placement replaces them).
+
+====================================  ==========
+Item                                  Area (um2)
+====================================  ==========
+Nine 256x128 SRAMs (16.72 x 84.0 um)  12,640
+Two 256x64 SRAMs (16.72 x 42.0 um)    1,405
+Standard cells, scan flip-flops       4,500
+Taps and end caps                     230
+Total                                 18,775
+====================================  ==========
+
+At 52% the core needs 36,100 um2, which a core of 156 x 232 um gives
+(1.49:1, long side north-south). The floorplan uses 156.06 x 232.20 um.
+The synthesised cells of run R04 fill it to 52.1% with taps, and the
+placement of run R05, with its repair buffers, to 53.4%. The SRAMs stand in two rows along the
+north and south edges, five columns each. Every pin of a fakeram lies on
+its west edge on M4, so the macros of a column pair are mirrored about the
+vertical axis and their pin edges face one shared channel. A pin leaves its
+macro on M4 and then runs north or south on M3 and M5 within the channel.
+A pair brings 534 pins into its channel and the single column 267, so the
+channels are about 28 um and 14 um wide. A 28 um channel offers about 780
+M3 and 580 M5 tracks, of which the pins use about 40% after the power
+straps.
+
+View 0's four banks and ``ref`` form the north row, and view 1's four banks
+with ``offset`` and ``hyp`` stacked form the south row, with the banks in
+the middle columns. The north row stands in R0 or MY and the south row in
+MX or R180, so that every macro's read data pins, which lie in the lower
+half of the 256x128, face the logic strip. The strip between the rows is
+about 63 um tall and holds the address generation, the tap registers, the
+interpolator and the correlator. All tile pins lie on the west edge within
+the strip's height.
+
+7.2 Top
+-------
+
+The top places the tiles in two rows, tile t in row t / 3 and column
+t mod 3, with row 0 to the north. Columns 0 and 1 face each other across
+pin channel 0 (column 0 is mirrored, MY), and column 2 sends its pins into
+pin channel 1 to its west. The spine runs west to east between the rows.
+Every channel is at most 12 um: the pin channels are 11.99 um, the spine
+11.88 um and the gap between the backs of two columns 2.97 um. A tile is
+158.22 x 234.36 um, so the rows and the spine need 480.6 um of core
+height.
+
+The width follows from the outline target of about 2:1 rather than from
+the contents. A west strip of 150 um holds the skid buffer, the decoder
+and the load bus's first registers, the three columns and their channels
+take 490 um, and the east strip takes the rest, about 320 um, which holds
+the merge registers and is otherwise free. The core is 959.9 x 480.6 um
+and the die 964.3 x 484.9 um (1.99:1). With six tiles in place of the
+plan's eight, the east strip is wider than the plan's, and a narrower die
+would miss the aspect target. The stream pins lie on the west edge and the
+results on the east edge, both centred on the spine. ``clk``, ``rst_n``,
+``scan_en`` and the scan pins lie on the south edge, each tile's scan bits
+under its pin channel. The top routes on M1 to M7. Channel rows are under
+14 um, so their taps are placed by script.
+
+8 Clock, reset, scan and power
+==============================
+
+The design has one clock, ``clk``, from the south edge. In functional mode
+it runs at 888 ps and in shift mode at 5.0 ns, with ``scan_en`` held by
+case analysis in each mode. Every register of the top, the port registers
+at both edges included, is to be clocked at one latency, matched within
+30 ps to the tiles' register latency. In the tile, the SRAM clock pins are
+to be clocked at least 45 ps ahead, at FF, of the registers that drive
+them. The clock trees have not been built yet.
+
+The reset structure is given in interface section 8 and section 5.3.
+Every flip-flop is a scan flip-flop: the flow swaps each D flip-flop for
+its scan twin (SDFH) after synthesis. A tile is to have four chains and
+the top two of its own, 26 scan inputs and outputs for six tiles, with
+stage 1 of the reset synchroniser directly ahead of stage 2 in its chain.
+Clock gates are ``iskar_clock_gate`` instances with their test enable on
+``scan_en``, so every clock runs in shift mode.
+
+The tile grid uses M1 and M2 rails and M5 straps, crosses the SRAMs' M4
+supply pins with M5, and brings its supply pins out on M5. The top adds M6
+to M9. Each 256x128 SRAM counts 6 mW and each 256x64 3.5 mW. The IR-drop
+budget of 3% per rail is shared out as 0.6% in the tile and 2.4% in the
+top.
+
+9 Size and the sizing parameter
+===============================
+
+``NUM_TILES`` was set from the cell counts of the first synthesis of each
+level, listed below (runs R01 and R03 of the run table), and the
+estimate of a placed tile. A placed tile adds repair buffers at
+placement, hold buffers and the clock tree to its synthesised cells;
+placement R02 counted 40,223 cells without taps, and the clock tree and
+hold repair are estimated at about 2,000 more.
+
+======================================  ==============
+Item                                    Cells
+======================================  ==============
+Tile, first synthesis (R01)             36,614
+Tile, first placement (R02)             40,223
+Tile, placed estimate                   about 42,000
+Top's own, first synthesis (R03)        4,175
+Top's own, placed estimate              about 5,000
+======================================  ==============
+
+The placed totals for the allowed tile counts follow.
+
+============  ==============  =================  ================================
+NUM_TILES     Placed cells    From 220,000       Throughput (pixels / 1,000 cycles)
+============  ==============  =================  ================================
+6             about 257,000   +37,000            156.7
+7             about 299,000   +79,000            about 183
+8             about 341,000   +121,000           199.5, input-bound
+============  ==============  =================  ================================
+
+Six tiles come nearest the planned 220,000 cells, so ``NUM_TILES`` is 6.
+The tile is larger than the plan's 26,000 cells because its arithmetic is
+built from carry-save trees with fast final adders, and because its
+selects and fractions are registered in copies of bounded fan-out to meet
+888 ps. No logic was added or removed to reach a size. With six tiles the
+design is bound by the tile rather than the input, and the workload run
+measures 156.7 pixels per 1,000 cycles, against the specification's goal
+of at least 155.

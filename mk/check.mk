@@ -40,10 +40,10 @@ ci:
 ci-design: ci-design-tile ci-design-top
 
 ci-design-tile:
-	signoff run signoff/iskar_tile.toml --only lock,design,bench -j $(DESIGN_JOBS) --out $(SIGNOFF_OUT)/tile_design
+	signoff run signoff/iskar_tile.toml --only lock,design,bench,mutants -j $(DESIGN_JOBS) --out $(SIGNOFF_OUT)/tile_design
 
 ci-design-top:
-	signoff run signoff/iskar_pme.toml --only lock,design,bench -j $(DESIGN_JOBS) --out $(SIGNOFF_OUT)/pme_design
+	signoff run signoff/iskar_pme.toml --only lock,design,bench,mutants -j $(DESIGN_JOBS) --out $(SIGNOFF_OUT)/pme_design
 
 # ================================================================
 # Constraints before routing
