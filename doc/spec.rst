@@ -661,10 +661,12 @@ the strip's height.
 
 The top places the tiles in two rows, tile t in row t / 3 and column
 t mod 3, with row 0 to the north. Columns 0 and 1 face each other across
-pin channel 0 (column 0 is mirrored, MY), and column 2 sends its pins into
-pin channel 1 to its west. The spine runs west to east between the rows.
-Every channel is at most 12 um: the pin channels are 11.99 um, the spine
-11.88 um and the gap between the backs of two columns 2.97 um. A tile is
+pin channel 0 (column 0 is mirrored, MY). Column 2 has no partner, so it
+is mirrored too and sends its pins east, where the edge of the east strip
+serves as pin channel 1. The spine runs west to east between the rows.
+Every channel between tiles is at most 12 um: pin channel 0 is 11.99 um,
+the spine 11.88 um and the gap between the backs of columns 1 and 2
+2.97 um. A tile is
 158.22 x 234.36 um, so the rows and the spine need 480.6 um of core
 height.
 

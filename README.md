@@ -9,7 +9,7 @@ scoring eight candidate depths per pixel against two source views, and merges
 their depth and confidence onto a 64-bit valid-only stream at the east edge.
 It is built in ASAP7 at 1.125 GHz, with scan shift at 200 MHz.
 
-![Tile placement, run R05: SRAM rows north and south, logic strip between them, pins on the west edge](runs/figures/tile_place.png)
+![Tile placement, run R06: SRAM rows north and south, logic strip between them, pins on the west edge](runs/figures/tile_place.png)
 
 The specification is in [doc/spec.rst](doc/spec.rst) and
 [doc/interface.rst](doc/interface.rst); the review of the plan is in
@@ -24,9 +24,11 @@ The design is **not signed off**. What stands now:
   (spec section 9); the bench passes every run on the RTL. `signoff run
   --only lock,design,bench,coverage,mutants` passes on both levels.
 - Closed: the tile is synthesised and placed on its designed floorplan with
-  scan flip-flops and clock gates, at +47.4 ps WNS at SS (run R05), and
-  passes the floorplan check and `signoff run --early`.
-- Open: the top's floorplan and placement, clock trees, routing, GDS,
+  scan flip-flops, four stitched chains and clock gates, at +59.2 ps WNS
+  at SS with no global-route overflow (run R06), and passes the floorplan
+  check and `signoff run --early`.
+- Open: the top's power grid and placement (its floorplan is made, run
+  R07), clock trees, routing, GDS,
   hand-off views and every sign-off check that needs a layout. Each is a
   row of [signoff/pending](signoff/pending).
 - Open: `make ci` takes about 45 minutes, against an aim of 20, mostly in
@@ -39,19 +41,19 @@ Figures are from the runs named, on the RTL of commit acc4aa6.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, tile | 888 ps at SS with 5% OCV, 27 ps setup uncertainty | WNS +47.4 ps, TNS 0 after placement, ideal clock | run R05 |
+| Core clock, tile | 888 ps at SS with 5% OCV, 27 ps setup uncertainty | WNS +59.2 ps, TNS 0 after placement, ideal clock | run R06 |
 | Core clock, top | 888 ps | not placed yet | |
 | Scan shift clock | 5.0 ns | not timed yet | |
 | Hold at FF | 8 ps uncertainty | not timed yet (no clock tree) | |
 | Throughput | at least 155 pixels per 1,000 cycles, 24 per tile | 156.7, 26.1 per tile (6 tiles) | `make sim`, workload run |
 | Latency, offset read to winner write | at most 44 cycles | 36 cycles, held by an RTL assertion in every bench run | spec section 4.1 |
 | Bench | every run passes | 10 of 10 runs pass on the RTL | `make sim` |
-| SLVT share | at most 32% of cells | tile 7.5% placed; top 4.8% synthesised | runs R05, R03 |
-| Tile outline | about 3:2, 52% utilization | 156.06 x 232.20 um core (1.49:1), 53.4% with taps | run R05 |
-| Top outline | about 2:1, channels at most 12 um | planned 964.3 x 484.9 um (1.99:1), channels 11.99 and 11.88 um; not placed yet | spec section 7.2 |
-| Routing layers | tile M1 to M5, top M1 to M7 | not routed yet | |
+| SLVT share | at most 32% of cells | tile 7.9% placed; top 4.8% synthesised | runs R06, R03 |
+| Tile outline | about 3:2, 52% utilization | 156.06 x 232.20 um core (1.49:1), 53.4% with taps | run R06 |
+| Top outline | about 2:1, channels at most 12 um | 964.3 x 484.9 um die (1.99:1), channels 11.99 and 11.88 um; not placed yet | run R07 |
+| Routing layers | tile M1 to M5, top M1 to M7 | tile: trial global route on M2 to M5 with no overflow; not detail-routed | run R06 |
 | Static IR drop | 3% per rail: 0.6% tile, 2.4% top | not analysed yet | |
-| Cells | about 26,000 a tile, 12,000 of the top's own | tile 36,407 synthesised, 37,446 placed; top 4,175 synthesised | runs R04, R05, R03 |
+| Cells | about 26,000 a tile, 12,000 of the top's own | tile 36,407 synthesised, 37,504 placed; top 4,175 synthesised | runs R04, R06, R03 |
 | West stream budget | input 400 ps, tready output 400 ps | constrained; not timed on a placed top yet | |
 | East stream budget | output 355 ps | constrained; not timed on a placed top yet | |
 
