@@ -31,8 +31,9 @@ The design is **not signed off**. What stands now:
   R07), clock trees, routing, GDS,
   hand-off views and every sign-off check that needs a layout. Each is a
   row of [signoff/pending](signoff/pending).
-- Open: `make ci` takes about 45 minutes, against an aim of 20, mostly in
-  the tile's placement and its trial global route and in the mutant runs.
+- Open: `make ci` takes about 30 minutes in a fresh clone, against an aim
+  of 20, mostly in the tile's placement with its trial global route and in
+  the mutant runs.
 
 ## Targets and results
 
