@@ -55,6 +55,7 @@
       "+test=workload",
       "+test=config",
       "+test=edge",
+      "+test=limits",
       "+test=malformed",
       "+test=round",
       "+test=gaps +seed=1",

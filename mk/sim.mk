@@ -15,6 +15,7 @@ define SIM_RUNS
 +test=workload
 +test=config
 +test=edge
++test=limits
 +test=malformed
 +test=round
 +test=gaps +seed=1

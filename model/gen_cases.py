@@ -236,6 +236,42 @@ def edge_case():
     return beats
 
 
+# View 0 puts every candidate with q >= 1 at u = 0, just above the floor
+# boundary, and view 1 puts column 0 at u = -1, just below it.
+ZERO_TERMS = (1, 0, 0, -1, 128, 0, 1024, 64,
+              0, 64, 0, -1, 128, 0, 1024, 64)
+
+
+def zero_packet(rng):
+    windows = rng.integers(-4, 5, (2, 32, 32, 16))
+    reference = rng.integers(-4, 5, (256, 16))
+    offsets = rng.integers(-8, 8, (256, 8, 2))
+    depth = np.concatenate([rng.integers(57345, 65536, (2, 128)), rng.integers(0, 4, (2, 64)),
+                            rng.integers(0, 65536, (2, 64))], axis=1)
+    depth = rng.permuted(depth, axis=1)
+    hypotheses = np.stack([depth[0], depth[1], rng.integers(0, 65536, 256),
+                           rng.integers(0, 256, 256), rng.integers(0, 256, 256)], axis=1)
+    return windows, reference, offsets, hypotheses
+
+
+def limits_case():
+    rng = np.random.default_rng(1007)
+    every_tile = (1 << im.NUM_TILES) - 1
+
+    # the edge data in every tile
+    beats = global_packet(2, (255, 0, 128, 255))
+    beats += config_packet(every_tile, EDGE_TERMS)
+    for tile in range(im.NUM_TILES):
+        beats += data_packet(tile, edge_packet(rng))
+
+    # positions and scores on both sides of zero
+    beats += global_packet(2, (1, 2, 1, 3))
+    beats += config_packet(every_tile, ZERO_TERMS)
+    for tile in range(im.NUM_TILES):
+        beats += data_packet(tile, zero_packet(rng))
+    return beats
+
+
 def malformed_case():
     rng = np.random.default_rng(1004)
     terms, centre = scene_terms(rng)
@@ -388,6 +424,28 @@ def edge_summary(traces):
             f"saturated confidence {np.count_nonzero(conf == 65535)}"]
 
 
+def limits_summary(traces):
+    require(len(traces) == 2 * im.NUM_TILES, "limits does not load every tile twice")
+    empty = [int(np.count_nonzero(~np.stack(trace["any_valid"]))) for trace in traces[:im.NUM_TILES]]
+    require(min(empty) > 0, "limits has a tile whose edge data leaves no pixel without a valid candidate")
+
+    # winners at u = 0 and negative winning scores in the second round
+    at_zero = []
+    negative = []
+    for trace in traces[im.NUM_TILES:]:
+        found = np.stack(trace["any_valid"])
+        winner = np.stack(trace["winner"])[..., None]
+        u_view0 = np.take_along_axis(np.stack(trace["u"][0::2]), winner, axis=-1)[..., 0]
+        u_view1 = np.take_along_axis(np.stack(trace["u"][1::2]), winner, axis=-1)[..., 0]
+        best = np.take_along_axis(np.stack(trace["score"]), winner, axis=-1)[..., 0]
+        at_zero.append(int(np.count_nonzero(found & (u_view0 == 0) & (u_view1 == 0))))
+        negative.append(int(np.count_nonzero(found & (best < 0))))
+    require(min(at_zero) > 0 and min(negative) > 0, "limits has a tile without winners at u = 0 or below zero")
+    return [f"pixels without a valid candidate in the edge round by tile {empty}",
+            f"winners at u = 0 in both views by tile {at_zero}",
+            f"negative winning scores by tile {negative}"]
+
+
 def round_summary(traces, expect_a, expect_b):
     inside = np.repeat(gather(traces, "inside"), 16)
     s = gather(traces, "s")[inside]
@@ -432,6 +490,7 @@ def main():
     write_case(directory, "workload", workload_case(), summary=workload_summary)
     write_case(directory, "config", config_case())
     write_case(directory, "edge", edge_case(), summary=edge_summary)
+    write_case(directory, "limits", limits_case(), summary=limits_summary)
     write_case(directory, "malformed", malformed_case())
     write_case(directory, "noconfig", noconfig_case())
     write_case(directory, "round", round_case(), revision_b=True)

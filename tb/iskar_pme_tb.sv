@@ -33,6 +33,9 @@ module iskar_pme_tb;
   localparam longint     RELEASE_SLACK    = 16;
   localparam longint     EARLY_MARGIN     = 6;
 
+  // source gap before the last payload beat of a packet in the gaps run
+  localparam int         LAST_BEAT_PAUSE  = 3;
+
   // run limits
   localparam int         FAIL_LIMIT       = 20;
   localparam int         TAIL_CYCLES      = 300;
@@ -104,6 +107,7 @@ module iskar_pme_tb;
   // west stream
   logic [256:0] west_beats[$];
   int           west_segment[$];
+  int           west_pause[$];
   int           west_next;
   bit           west_taken;
   bit           west_block;
@@ -345,6 +349,7 @@ module iskar_pme_tb;
     for (int i = 0; i < beat_count; i++) begin
       west_beats.push_back(library_beats[beat_first + i]);
       west_segment.push_back(id);
+      west_pause.push_back(0);
     end
   endtask
 
@@ -352,11 +357,31 @@ module iskar_pme_tb;
     append_segment(loaded.beat_first, loaded.beat_count, loaded.expect_first, loaded.expect_count);
   endtask
 
+  // The source holds tvalid low for some cycles before the last payload
+  // beat of every tile data packet in the case last appended.
+  task automatic pause_last_beats(case_t loaded, int cycles);
+    int           index;
+    int           limit;
+    int           west_first;
+    logic [255:0] header;
+
+    index = loaded.beat_first;
+    limit = loaded.beat_first + loaded.beat_count;
+    west_first = west_beats.size() - loaded.beat_count;
+    while (index < limit) begin
+      header = library_beats[index][255:0];
+      if (header[3:0] == TYPE_DATA && int'(header[11:8]) < NUM_TILES)
+        west_pause[west_first + index - loaded.beat_first + DATA_BEATS] = cycles;
+      index += packet_length(index, limit);
+    end
+  endtask
+
   // The source drops its open packet and everything queued behind it.
   task automatic abandon_stream();
     while (west_beats.size() > west_next) begin
       void'(west_beats.pop_back());
       void'(west_segment.pop_back());
+      void'(west_pause.pop_back());
     end
     for (int id = 0; id < segment_count; id++)
       segment_abandoned[id] = 1'b1;
@@ -645,6 +670,10 @@ module iskar_pme_tb;
       return;
     // no gap on a beat offered in or right after a reset
     gap = gaps_on && edge_count + 1 > offer_from_edge && (next_random() % 100) < gap_percent;
+    if (!gap && west_next < west_beats.size() && west_pause[west_next] > 0 && edge_count + 1 >= offer_from_edge) begin
+      west_pause[west_next]--;
+      gap = 1'b1;
+    end
     if (west_next < west_beats.size() && edge_count + 1 >= offer_from_edge && !gap) begin
       {s_axis_tlast, s_axis_tdata} = west_beats[west_next];
       s_axis_tvalid = 1'b1;
@@ -831,7 +860,8 @@ module iskar_pme_tb;
     append_case(noconfig);
   endtask
 
-  // random tvalid gaps, with holds in the second case
+  // random tvalid gaps, with holds in the second case and a gap before
+  // every last payload beat
   task automatic run_gaps();
     case_t malformed;
     case_t config_case;
@@ -840,11 +870,13 @@ module iskar_pme_tb;
     load_case("malformed", "expect", malformed);
     load_case("config", "expect", config_case);
     append_case(malformed);
+    pause_last_beats(malformed, LAST_BEAT_PAUSE);
     release_first_reset(1'b0);
     wait_drained();
 
     pulse_reset(1'b1);
     append_case(config_case);
+    pause_last_beats(config_case, LAST_BEAT_PAUSE);
   endtask
 
   // The second copy of the case waits at its first header until tile 3 is idle.
@@ -860,7 +892,8 @@ module iskar_pme_tb;
   task automatic run_test();
     if (test_name == "workload")
       run_workload();
-    else if (test_name == "config" || test_name == "edge" || test_name == "malformed" || test_name == "round")
+    else if (test_name == "config" || test_name == "edge" || test_name == "limits" || test_name == "malformed"
+             || test_name == "round")
       run_case(test_name);
     else if (test_name == "gaps")
       run_gaps();
