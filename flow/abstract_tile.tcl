@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------
 
 source [file dirname [info script]]/load.tcl
-load_design $build/4_place.odb
+load_design $build/7_final.odb
 
 # ================================================================
 # Abstract LEF
@@ -22,9 +22,8 @@ if {$corner eq "SS"} {
 # The clock port's driving cell would be counted into every arc of the
 # view, so the SDC is read with ::timing_view set, which leaves it out.
 set ::timing_view 1
-source $rc_script
-set_wire_rc -clock -layer M5
+set ::clock_tree_built 1
 read_constraints $sdc_file
-estimate_parasitics -placement
+read_spef $build/7_final.spef
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $build/${design}_$corner.lib

@@ -47,7 +47,7 @@ set pin_sides {
     {south  M5  16  back   {clk}}
 }
 set scan_pin_layer   M5
-set scan_pin_tracks  16
+set scan_pin_tracks  6
 
 # ================================================================
 # Power grid
@@ -75,6 +75,38 @@ set signal_layers   M2-M7
 set clock_layers    M4-M7
 set scan_chains     2
 
+# Repair buffers long wires where their route crosses a tile, so the
+# legaliser must be free to move a buffer out over a whole tile, to
+# rows of a channel that is not yet full.
+set legalize_reach  {160 240}
+
 # The reset synchroniser's two stages stay next to each other, first
 # stage ahead, and away from both ends of a chain.
 set scan_pairs {{*u_sync*stage_1* *u_sync*stage_2*}}
+
+# ================================================================
+# Clock tree
+# ================================================================
+
+set clock_port       clk
+set cts_buffers      {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set cts_root_buffer  BUFx12_ASAP7_75t_SL
+
+# Each tile's clock pin leads the top's registers by the tile's own mean
+# register latency at FF, so that the registers of both levels are
+# clocked together.
+set tap_corner       FF
+set macro_clock_lead {iskar_tile block}
+
+set macro_leaf_buffer  BUFx8_ASAP7_75t_SL
+set macro_delay_step   15
+set max_clock_delay_buffers 40
+
+set setup_margin     10
+set hold_margin      10
+
+# ================================================================
+# Routing
+# ================================================================
+
+set route_adjustment 0.25

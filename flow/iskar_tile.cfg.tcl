@@ -82,4 +82,32 @@ set place_density   0.55
 set signal_layers   M2-M5
 set clock_layers    M4-M5
 set scan_chains     4
+set legalize_reach  {27 27}
 set scan_pairs      {}
+
+# ================================================================
+# Clock tree
+# ================================================================
+
+set clock_port       clk
+set cts_buffers      {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set cts_root_buffer  BUFx12_ASAP7_75t_SL
+
+# The SRAM clock pins lead the registers that drive them by at least
+# 45 ps at FF, for the macros' hold time, and 10 ps more are kept for
+# the routed clock wires, which the estimate here does not see.
+set tap_corner       FF
+set macro_clock_lead {fakeram_256x128 55 fakeram_256x64 55}
+
+set macro_leaf_buffer  BUFx8_ASAP7_75t_SL
+set macro_delay_step   15
+set max_clock_delay_buffers 40
+
+set setup_margin     10
+set hold_margin      10
+
+# ================================================================
+# Routing
+# ================================================================
+
+set route_adjustment 0.25

@@ -11,8 +11,11 @@ file mkdir $reports
 
 set_thread_count $::env(FLOW_THREADS)
 
-# One corner a session, so that no view mixes two of them
-set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "SS"}]
+# One corner a session, so that no view mixes two of them. Repair
+# stages load SS and FF together (FLOW_CORNERS), for setup at SS and
+# hold at FF.
+set corner  [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "SS"}]
+set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : $corner}]
 
 # ================================================================
 # Views
@@ -22,14 +25,25 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $sram_lefs] {
     read_lef $lef
 }
-foreach lib [concat [cell_libs $corner] $sram_libs] {
-    read_liberty $lib
+foreach block $synth_blackboxes {
+    read_lef $build/../$block/$block.lef
 }
 
-# hardened blocks below this level
-foreach block $synth_blackboxes {
-    read_lef    $build/../$block/$block.lef
-    read_liberty $build/../$block/${block}_$corner.lib
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+foreach view_corner $corners {
+    set libs [concat [cell_libs $view_corner] $sram_libs]
+    foreach block $synth_blackboxes {
+        lappend libs $build/../$block/${block}_$view_corner.lib
+    }
+    foreach lib $libs {
+        if {[llength $corners] > 1} {
+            read_liberty -corner $view_corner $lib
+        } else {
+            read_liberty $lib
+        }
+    }
 }
 
 # ================================================================

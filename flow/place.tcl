@@ -38,7 +38,7 @@ foreach inst [$block getInsts] {
 }
 
 # DFFHQN and SDFH share D, CLK and QN, and QN is the inverse of the
-# selected input in both, so the swap keeps function and name.
+# selected input in both, so the swap keeps function, name and group.
 set swapped 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -49,7 +49,8 @@ foreach inst [$block getInsts] {
     if {$twin eq "NULL"} {
         error "no scan twin for [$master getName]"
     }
-    set name [$inst getName]
+    set name  [$inst getName]
+    set group [$inst getGroup]
     set nets {}
     foreach pin {D CLK QN} {
         dict set nets $pin [[$inst findITerm $pin] getNet]
@@ -60,6 +61,9 @@ foreach inst [$block getInsts] {
         [$scan_flop findITerm $pin] connect $net
     }
     [$scan_flop findITerm SE] connect $scan_enable
+    if {$group ne "NULL"} {
+        $group addInst $scan_flop
+    }
     incr swapped
 }
 
@@ -90,17 +94,31 @@ global_placement -timing_driven -density $place_density
 # The flops are cut into horizontal bands of equal count, one chain a
 # band. A chain runs east through the upper half of its band and back
 # west through the lower half, so that it starts and ends near the west
-# pins, and within a half it snakes through columns 2 um wide.
+# pins, and within a half it snakes up and down through columns. A
+# column of width w costs the half's height once and each flop about w,
+# so w = sqrt(height x width / flops) keeps the chain's wire shortest.
 proc flop_centre {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 proc snake {flops eastward} {
-    set column_width [ord::microns_to_dbu 2.0]
-    set columns [dict create]
+    if {[llength $flops] == 0} {
+        return {}
+    }
+    set xs {}
+    set ys {}
     foreach flop $flops {
         lassign [flop_centre $flop] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set column_width [expr {max([ord::microns_to_dbu 1.0], int(sqrt(double($width) * $height / [llength $flops])))}]
+
+    set columns [dict create]
+    foreach flop $flops x $xs y $ys {
         dict lappend columns [expr {$x / $column_width}] [list $flop $x $y]
     }
     set order {}
@@ -185,6 +203,7 @@ if {[llength $chain_bits] != $scan_chains} {
 
 set buffer_master [$db findMaster [lindex $buffer 0]]
 set chain_lengths {}
+set chain_wire {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set band [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
     set half [expr {[llength $band] / 2}]
@@ -201,10 +220,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
     set bit [lindex $chain_bits $chain]
     set previous [[$block findBTerm "scan_in\[$bit\]"] getNet]
+    set length 0
+    set last {}
     foreach flop $order {
         [$flop findITerm SI] connect $previous
         set previous [[$flop findITerm QN] getNet]
+        set centre [flop_centre $flop]
+        if {$last ne {}} {
+            set length [expr {$length + abs([lindex $centre 0] - [lindex $last 0]) + abs([lindex $centre 1] - [lindex $last 1])}]
+        }
+        set last $centre
     }
+    lappend chain_wire [format %.0f [ord::dbu_to_microns $length]]
 
     # The RTL ties scan_out low: drop that driver and drive the port
     # from the chain's last flop through a buffer of its own.
@@ -225,7 +252,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     $out_buffer setPlacementStatus PLACED
     lappend chain_lengths [llength $order]
 }
-puts "scan chains: $chain_lengths flops"
+puts "scan chains: $chain_lengths flops, $chain_wire um from flop to flop"
 
 # Tie cells and buffers that drove scan_out, and whatever fed only them
 set removed 1
@@ -265,7 +292,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
-detailed_placement
+detailed_placement -max_displacement $legalize_reach
 optimize_mirroring
 check_placement -verbose
 global_connect
@@ -317,6 +344,8 @@ puts $file [format "%-28s %10d" "cells without taps" $cells]
 puts $file [format "%-28s %10.1f um2" "cell area" $cell_area]
 puts $file [format "%-28s %10.1f %%" "utilization with taps" $utilization]
 puts $file [format "%-28s %10.1f %%" "SLVT share of cells" [expr {100.0 * $slvt / max($cells, 1)}]]
+puts $file [format "%-28s %s" "scan chain flops" $chain_lengths]
+puts $file [format "%-28s %s" "scan chain wire um" $chain_wire]
 close $file
 
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \

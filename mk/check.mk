@@ -7,11 +7,14 @@ SIGNOFF_JOBS ?= $(THREADS)
 DESIGN_JOBS  ?= 2
 
 TILE_PLACED  ?= build/iskar_tile/4_place.odb
+TILE_FINAL   ?= build/iskar_tile/7_final.odb
+TOP_FINAL    ?= build/iskar_pme/7_final.odb
 TOP_SYNTH    ?= build/iskar_pme/1_synth.v
 TOP_PLACED   ?= build/iskar_pme/4_place.odb
 
 .PHONY: ci ci-design ci-design-tile ci-design-top ci-early ci-early-tile ci-early-top
-.PHONY: check-floorplan check-floorplan-top check-floorplan-selftest signoff-tile signoff-top
+.PHONY: check-floorplan check-floorplan-top check-floorplan-selftest signoff signoff-tile signoff-top
+.PHONY: scan-shift-tile scan-shift-top four-state-reset
 
 # The source and bench checks run beside the flow on two cores each.
 # Every step runs even when another fails, and the target fails at the
@@ -40,10 +43,10 @@ ci:
 ci-design: ci-design-tile ci-design-top
 
 ci-design-tile:
-	signoff run signoff/iskar_tile.toml --only lock,design,bench,mutants -j $(DESIGN_JOBS) --out $(SIGNOFF_OUT)/tile_design
+	signoff run signoff/iskar_tile.toml --only lock,design,bench,coverage,mutants -j $(DESIGN_JOBS) --out $(SIGNOFF_OUT)/tile_design
 
 ci-design-top:
-	signoff run signoff/iskar_pme.toml --only lock,design,bench,mutants -j $(DESIGN_JOBS) --out $(SIGNOFF_OUT)/pme_design
+	signoff run signoff/iskar_pme.toml --only lock,design,bench,coverage,mutants -j $(DESIGN_JOBS) --out $(SIGNOFF_OUT)/pme_design
 
 # ================================================================
 # Constraints before routing
@@ -92,8 +95,34 @@ check-floorplan-selftest:
 # Whole sign-off runs
 # ================================================================
 
-signoff-tile:
-	signoff run signoff/iskar_tile.toml -j $(SIGNOFF_JOBS)
+# make signoff builds both levels to GDS, runs the sign-off command on
+# the tile and then the top, and then the project's own checks. Every
+# step runs even when another fails, and the target fails at the end if
+# any did. signoff-tile and signoff-top run one level each.
+SIGNOFF_STEPS := signoff-tile signoff-top check-floorplan check-floorplan-top \
+                 flat-timing ir-sum scan-shift-tile scan-shift-top four-state-reset
 
-signoff-top: signoff-tile
-	signoff run signoff/iskar_pme.toml -j $(SIGNOFF_JOBS)
+signoff:
+	@mkdir -p $(SIGNOFF_OUT)
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "==== $$step"; \
+	  $(MAKE) --no-print-directory $$step TILE_PLACED=$(TILE_FINAL) TOP_PLACED=$(TOP_FINAL) || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "SIGNOFF STEPS FAILED:$$failed"; exit 1; fi; \
+	echo "SIGNOFF STEPS PASSED"
+
+signoff-tile: gds-tile final-tile abstract-tile
+	signoff run signoff/iskar_tile.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/iskar_tile
+
+signoff-top: gds-top final-top
+	signoff run signoff/iskar_pme.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/iskar_pme
+
+scan-shift-tile: final-tile
+	$(MAKE) --no-print-directory scan-shift LEVEL=iskar_tile
+
+scan-shift-top: final-top
+	$(MAKE) --no-print-directory scan-shift LEVEL=iskar_pme
+
+four-state-reset:
+	$(MAKE) --no-print-directory four-state FOUR_STATE_PACKETS=0

@@ -18,20 +18,34 @@ PLATFORM_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, \
                  fakeram_256x128.lef fakeram_256x64.lef)
 
 OPENROAD_COMMON := flow/platform.tcl flow/load.tcl
+BACKEND_COMMON  := $(OPENROAD_COMMON) flow/clock_taps.tcl flow/summary.tcl
 
-.PHONY: synth-tile floorplan-tile pdn-tile place-tile abstract-tile
-.PHONY: synth-top floorplan-top pdn-top place-top ci-flow FORCE
+# Threads by level. The count is part of every stage's stamp, since a
+# placement with another count can differ.
+THREADS_iskar_tile ?= 8
+THREADS_iskar_pme  ?= 4
+
+.PHONY: synth-tile floorplan-tile pdn-tile place-tile abstract-tile cts-tile route-tile final-tile gds-tile
+.PHONY: synth-top floorplan-top pdn-top place-top cts-top route-top final-top gds-top ci-flow FORCE
 
 synth-tile:     $(TILE_DIR)/1_synth.v
 floorplan-tile: $(TILE_DIR)/2_floorplan.odb
 pdn-tile:       $(TILE_DIR)/3_pdn.odb
 place-tile:     $(TILE_DIR)/4_place.odb
 abstract-tile:  $(TILE_DIR)/iskar_tile.lef
+cts-tile:       $(TILE_DIR)/5_cts.odb
+route-tile:     $(TILE_DIR)/6_route.odb
+final-tile:     $(TILE_DIR)/7_final.odb $(TILE_DIR)/reports/final_timing_FF.txt
+gds-tile:       $(TILE_DIR)/7_final.gds
 
 synth-top:      $(TOP_DIR)/1_synth.v
 floorplan-top:  $(TOP_DIR)/2_floorplan.odb
 pdn-top:        $(TOP_DIR)/3_pdn.odb
 place-top:      $(TOP_DIR)/4_place.odb
+cts-top:        $(TOP_DIR)/5_cts.odb
+route-top:      $(TOP_DIR)/6_route.odb
+final-top:      $(TOP_DIR)/7_final.odb $(TOP_DIR)/reports/final_timing_FF.txt
+gds-top:        $(TOP_DIR)/7_final.gds
 
 ci-flow: place-tile
 
@@ -45,7 +59,7 @@ ci-flow: place-tile
 # though every file in it is new.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo "THREADS=$(THREADS)"; $(call settings,$(2),$(3)) | sha256sum; } > $@.new
+	@{ sha256sum $(1); echo "THREADS=$(THREADS_$(2))"; $(call settings,$(2),$(3)) | sha256sum; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
@@ -58,14 +72,14 @@ awk -v keep="$(2)" '/^# =+$$/ { ruler = !ruler; next } \
   title == "" || index(" " keep " ", " " title " ") { print }' flow/$(1).cfg.tcl
 endef
 
-# $(call openroad,SCRIPT,LEVEL): run one stage, log it, and remove the
+# $(call openroad,SCRIPT,LEVEL[,CORNERS]): run one stage, log it, and remove the
 # stage's output if it fails, so that a rerun does not take it as done.
 # Two makes in one checkout take turns on a level through its lock, so
 # that neither overwrites the other's database or log midway.
 define openroad
 	@mkdir -p $(@D)/logs
 	@echo "openroad $(1) -> $@"
-	@flock $(@D)/.lock sh -c 'FLOW_CFG=flow/$(2).cfg.tcl FLOW_BUILD=$(@D) FLOW_THREADS=$(THREADS) \
+	@flock $(@D)/.lock sh -c 'FLOW_CFG=flow/$(2).cfg.tcl FLOW_BUILD=$(@D) FLOW_THREADS=$(THREADS_$(2)) $(if $(3),FLOW_CORNERS="$(3)") \
 	  openroad -no_init -no_splash -exit $(1) > $(@D)/logs/$(basename $(@F)).log 2>&1' || \
 	  { rm -f $@; tail -20 $(@D)/logs/$(basename $(@F)).log; exit 1; }
 endef
@@ -75,6 +89,26 @@ define picture
 	@IMAGE_DEF=$(1) IMAGE_PNG=$(abspath $(2)) IMAGE_POWER=$(3) IMAGE_LEFS="$(4)" \
 	  klayout -zz -r flow/image.py > $(@D)/logs/$(notdir $(basename $(2))).image.log 2>&1
 endef
+
+# $(call stream,DIR,DESIGN,LEFS,GDS): the final DEF to GDS with the
+# flow's KLayout utilities. The technology file is written next to the
+# DEF, since KLayout finds its LEFs relative to the DEF's folder.
+define stream
+	@echo "klayout def2stream -> $@"
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(1)/klayout.lyt \
+	  --lef-files $(3) --reference-dir $(abspath $(1)) \
+	  --map-files $(wildcard $(FLOW_HOME)/platforms/asap7/*map) > $(1)/logs/7_gds.log 2>&1
+	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(2) -rd in_def=$(1)/7_final.def \
+	  -rd in_files="$(4)" -rd seal_file="" -rd out_file=$@.partial \
+	  -rd tech_file=$(1)/klayout.lyt -rd layer_map=$(wildcard $(FLOW_HOME)/platforms/asap7/*map) \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(1)/logs/7_gds.log 2>&1 || \
+	  { rm -f $@.partial; tail -20 $(1)/logs/7_gds.log; exit 1; }
+	@mv $@.partial $@
+endef
+
+PLATFORM_GDS := $(addprefix $(FLOW_HOME)/platforms/asap7/gds/, \
+                asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
 
 FORCE:
 
@@ -89,7 +123,7 @@ $(TILE_DIR)/1_synth.v: $(TILE_DIR)/1_synth.inputs
 	@mkdir -p $(@D)/logs
 	@echo "yosys flow/synth.tcl -> $@"
 	@flock $(@D)/.lock sh -c 'FLOW_CFG=flow/iskar_tile.cfg.tcl FLOW_BUILD=$(@D) RTL_FILES="$(TILE_RTL)" \
-	  YOSYS_MAX_THREADS=$(THREADS) TMPDIR=/tmp \
+	  YOSYS_MAX_THREADS=$(THREADS_iskar_tile) TMPDIR=/tmp \
 	  yosys -c flow/synth.tcl > $(@D)/logs/1_synth.log 2>&1' || \
 	  { rm -f $@; tail -20 $(@D)/logs/1_synth.log; exit 1; }
 
@@ -115,18 +149,50 @@ $(TILE_DIR)/4_place.odb: $(TILE_DIR)/4_place.inputs
 	$(call picture,$(@D)/4_place.def,$(@D)/4_place.png,0,$(PLATFORM_LEFS))
 	@cat $(@D)/reports/place_timing.txt
 
+$(TILE_DIR)/5_cts.inputs: $(TILE_DIR)/4_place.odb FORCE
+	$(call stamp,$< $(BACKEND_COMMON) flow/cts.tcl constraints/iskar_tile_func.sdc,iskar_tile,Placement Clock tree)
+
+$(TILE_DIR)/5_cts.odb: $(TILE_DIR)/5_cts.inputs
+	$(call openroad,flow/cts.tcl,iskar_tile,SS FF)
+	@cat $(@D)/reports/cts_macro_clocks.txt
+
+$(TILE_DIR)/6_route.inputs: $(TILE_DIR)/5_cts.odb FORCE
+	$(call stamp,$< $(BACKEND_COMMON) flow/route.tcl constraints/iskar_tile_func.sdc,iskar_tile,Placement Clock tree Routing)
+
+$(TILE_DIR)/6_route.odb: $(TILE_DIR)/6_route.inputs
+	$(call openroad,flow/route.tcl,iskar_tile,SS FF)
+
+$(TILE_DIR)/7_final.inputs: $(TILE_DIR)/6_route.odb FORCE
+	$(call stamp,$< $(BACKEND_COMMON) flow/finish.tcl flow/report.tcl constraints/iskar_tile_func.sdc,iskar_tile,Placement Clock tree)
+
+$(TILE_DIR)/7_final.odb: $(TILE_DIR)/7_final.inputs
+	$(call openroad,flow/finish.tcl,iskar_tile)
+	$(call picture,$(@D)/7_final.def,$(@D)/7_final.png,0,$(PLATFORM_LEFS))
+
+$(TILE_DIR)/reports/final_timing_FF.txt: $(TILE_DIR)/7_final.odb
+	@for corner in SS FF; do \
+	  echo "openroad flow/report.tcl ($$corner) -> $(@D)"; \
+	  flock $(TILE_DIR)/.lock sh -c "FLOW_CFG=flow/iskar_tile.cfg.tcl FLOW_BUILD=$(TILE_DIR) FLOW_THREADS=$(THREADS_iskar_tile) \
+	    FLOW_CORNER=$$corner openroad -no_init -no_splash -exit flow/report.tcl \
+	    > $(TILE_DIR)/logs/report_$$corner.log 2>&1" || \
+	    { rm -f $@; tail -20 $(TILE_DIR)/logs/report_$$corner.log; exit 1; }; \
+	done
+
+$(TILE_DIR)/7_final.gds: $(TILE_DIR)/7_final.odb
+	$(call stream,$(TILE_DIR),iskar_tile,$(PLATFORM_LEFS),$(PLATFORM_GDS))
+
 # One session a corner, so that each view holds its own corner's
 # clock-to-output.
 TILE_VIEWS := $(TILE_DIR)/iskar_tile.lef $(foreach corner,SS TT FF,$(TILE_DIR)/iskar_tile_$(corner).lib)
 
-$(TILE_DIR)/abstract.inputs: $(TILE_DIR)/4_place.odb FORCE
-	$(call stamp,$< flow/abstract_tile.tcl $(OPENROAD_COMMON) constraints/iskar_tile_func.sdc,iskar_tile,Placement)
+$(TILE_DIR)/abstract.inputs: $(TILE_DIR)/7_final.odb FORCE
+	$(call stamp,$< $(TILE_DIR)/7_final.spef flow/abstract_tile.tcl $(OPENROAD_COMMON) constraints/iskar_tile_func.sdc,iskar_tile,Placement)
 
 $(TILE_DIR)/iskar_tile.lef: $(TILE_DIR)/abstract.inputs
 	@mkdir -p $(@D)/logs
 	@for corner in SS TT FF; do \
 	  echo "openroad flow/abstract_tile.tcl ($$corner) -> $(@D)"; \
-	  flock $(@D)/.lock sh -c "FLOW_CFG=flow/iskar_tile.cfg.tcl FLOW_BUILD=$(@D) FLOW_THREADS=$(THREADS) \
+	  flock $(@D)/.lock sh -c "FLOW_CFG=flow/iskar_tile.cfg.tcl FLOW_BUILD=$(@D) FLOW_THREADS=$(THREADS_iskar_tile) \
 	    FLOW_CORNER=$$corner openroad -no_init -no_splash -exit flow/abstract_tile.tcl \
 	    > $(@D)/logs/abstract_$$corner.log 2>&1" || \
 	    { rm -f $(TILE_VIEWS); tail -20 $(@D)/logs/abstract_$$corner.log; exit 1; }; \
@@ -143,12 +209,12 @@ $(TOP_DIR)/1_synth.v: $(TOP_DIR)/1_synth.inputs
 	@mkdir -p $(@D)/logs
 	@echo "yosys flow/synth.tcl -> $@"
 	@flock $(@D)/.lock sh -c 'FLOW_CFG=flow/iskar_pme.cfg.tcl FLOW_BUILD=$(@D) RTL_FILES="$(TOP_RTL)" \
-	  YOSYS_MAX_THREADS=$(THREADS) TMPDIR=/tmp \
+	  YOSYS_MAX_THREADS=$(THREADS_iskar_pme) TMPDIR=/tmp \
 	  yosys -c flow/synth.tcl > $(@D)/logs/1_synth.log 2>&1' || \
 	  { rm -f $@; tail -20 $(@D)/logs/1_synth.log; exit 1; }
 
 $(TOP_DIR)/2_floorplan.inputs: $(TOP_DIR)/1_synth.v $(TILE_DIR)/iskar_tile.lef FORCE
-	$(call stamp,$< $(TILE_VIEWS) flow/floorplan_top.tcl $(OPENROAD_COMMON),iskar_pme,Floorplan)
+	$(call stamp,$< $(TILE_DIR)/iskar_tile.lef flow/floorplan_top.tcl $(OPENROAD_COMMON),iskar_pme,Floorplan)
 
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_floorplan.inputs
 	$(call openroad,flow/floorplan_top.tcl,iskar_pme)
@@ -168,3 +234,42 @@ $(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place.inputs
 	$(call openroad,flow/place.tcl,iskar_pme)
 	$(call picture,$(@D)/4_place.def,$(@D)/4_place.png,0,$(PLATFORM_LEFS) $(abspath $(TILE_DIR)/iskar_tile.lef))
 	@cat $(@D)/reports/place_timing.txt
+
+# The top's clock taps read the tile's register latency from its final
+# report.
+TILE_LATENCY := $(TILE_DIR)/reports/final_register_latency_FF.txt
+TOP_LEFS     := $(PLATFORM_LEFS) $(abspath $(TILE_DIR)/iskar_tile.lef)
+
+$(TILE_LATENCY): $(TILE_DIR)/reports/final_timing_FF.txt
+
+$(TOP_DIR)/5_cts.inputs: $(TOP_DIR)/4_place.odb $(TILE_LATENCY) FORCE
+	$(call stamp,$< $(TILE_VIEWS) $(TILE_LATENCY) $(BACKEND_COMMON) flow/cts.tcl constraints/iskar_pme_func.sdc,iskar_pme,Placement Clock tree)
+
+$(TOP_DIR)/5_cts.odb: $(TOP_DIR)/5_cts.inputs
+	$(call openroad,flow/cts.tcl,iskar_pme,SS FF)
+	@cat $(@D)/reports/cts_macro_clocks.txt
+
+$(TOP_DIR)/6_route.inputs: $(TOP_DIR)/5_cts.odb FORCE
+	$(call stamp,$< $(TILE_VIEWS) $(BACKEND_COMMON) flow/route.tcl constraints/iskar_pme_func.sdc,iskar_pme,Placement Clock tree Routing)
+
+$(TOP_DIR)/6_route.odb: $(TOP_DIR)/6_route.inputs
+	$(call openroad,flow/route.tcl,iskar_pme,SS FF)
+
+$(TOP_DIR)/7_final.inputs: $(TOP_DIR)/6_route.odb FORCE
+	$(call stamp,$< $(TILE_VIEWS) $(BACKEND_COMMON) flow/finish.tcl flow/report.tcl constraints/iskar_pme_func.sdc,iskar_pme,Placement Clock tree)
+
+$(TOP_DIR)/7_final.odb: $(TOP_DIR)/7_final.inputs
+	$(call openroad,flow/finish.tcl,iskar_pme)
+	$(call picture,$(@D)/7_final.def,$(@D)/7_final.png,0,$(TOP_LEFS))
+
+$(TOP_DIR)/reports/final_timing_FF.txt: $(TOP_DIR)/7_final.odb
+	@for corner in SS FF; do \
+	  echo "openroad flow/report.tcl ($$corner) -> $(@D)"; \
+	  flock $(TOP_DIR)/.lock sh -c "FLOW_CFG=flow/iskar_pme.cfg.tcl FLOW_BUILD=$(TOP_DIR) FLOW_THREADS=$(THREADS_iskar_pme) \
+	    FLOW_CORNER=$$corner openroad -no_init -no_splash -exit flow/report.tcl \
+	    > $(TOP_DIR)/logs/report_$$corner.log 2>&1" || \
+	    { rm -f $@; tail -20 $(TOP_DIR)/logs/report_$$corner.log; exit 1; }; \
+	done
+
+$(TOP_DIR)/7_final.gds: $(TOP_DIR)/7_final.odb $(TILE_DIR)/7_final.gds
+	$(call stream,$(TOP_DIR),iskar_pme,$(TOP_LEFS),$(PLATFORM_GDS) $(abspath $(TILE_DIR)/7_final.gds))
