@@ -378,16 +378,42 @@ foreach macro $macros {
         if {$gap < $target(pin_channel_min_um)} {
             lappend wrong [format "%s faces %.1f um" $name $gap]
         }
-    } else {
-        if {$across eq "" || [pin_side $across] ne [dict get $opposite $side]} {
-            lappend wrong "$name does not face a tile's pins"
+    } elseif {$across ne ""} {
+        if {[pin_side $across] ne [dict get $opposite $side]} {
+            lappend wrong "$name faces the back of [$across getName]"
         } elseif {$gap > $target(top,channel_max_um) || $gap <= 0} {
             lappend wrong [format "%s faces a %.1f um channel" $name $gap]
         }
+    } elseif {$gap < $target(pin_channel_min_um)} {
+        # A tile without a partner sends its pins into the open core.
+        lappend wrong [format "%s faces %.1f um to the core edge" $name $gap]
     }
 }
 result [expr {[llength $macros] > 0 && ![llength $wrong]}] db/macro_orientation \
     "[llength $wrong] of [llength $macros] macros with pins not on a channel[expr {[llength $wrong] ? ": [lrange $wrong 0 3]" : ""}]"
+
+# Tiles on the row and site grid, inside the core
+if {$level eq "top"} {
+    set row  [lindex [$block getRows] 0]
+    set site [$row getSite]
+    set grid_x [$site getWidth]
+    set grid_y [$site getHeight]
+    set origin [[$block getCoreArea] xMin]
+    set base   [[$block getCoreArea] yMin]
+    set stray {}
+    foreach macro $macros {
+        set box [$macro getBBox]
+        lassign [box_um $box] x0 y0 x1 y1
+        if {([$box xMin] - $origin) % $grid_x || ([$box yMin] - $base) % $grid_y} {
+            lappend stray [format "%s at (%.3f, %.3f) off the %.3f x %.3f um grid" [$macro getName] $x0 $y0 [um $grid_x] [um $grid_y]]
+        }
+        if {$x0 < $core_x0 || $y0 < $core_y0 || $x1 > $core_x1 || $y1 > $core_y1} {
+            lappend stray [format "%s (%.2f %.2f %.2f %.2f) outside the core" [$macro getName] $x0 $y0 $x1 $y1]
+        }
+    }
+    result [expr {[llength $macros] > 0 && ![llength $stray]}] db/tile_grid \
+        "[llength $stray] of [llength $macros] tiles off the row grid or outside the core[expr {[llength $stray] ? ": [lrange $stray 0 3]" : ""}]"
+}
 
 # Channels between tiles
 if {$level eq "top"} {
@@ -410,6 +436,9 @@ if {$level eq "top"} {
 
 set high {}
 foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
             if {[layer_number [[$box getTechLayer] getName]] > $target($level,top_layer)} {
@@ -537,7 +566,8 @@ set unchained [expr {[llength $flops] - [dict size $chained]}]
 result [expr {![llength $broken] && $unchained == 0}] db/scan_chains \
     "[llength $lengths] of [llength $own_chains] chains from scan_in to scan_out, lengths {$lengths}, $unchained scan flops outside them[expr {[llength $broken] ? ": [lrange $broken 0 3]" : ""}]"
 
-# The synchroniser's first stage is followed at once by its second
+# The synchroniser's first stage is followed at once by its second,
+# and neither stands at an end of its chain
 if {$level eq "top"} {
     set stage_1 ""
     set stage_2 ""
@@ -548,9 +578,18 @@ if {$level eq "top"} {
     if {$stage_1 eq "" || $stage_2 eq ""} {
         result 0 db/synchroniser "the two synchroniser stages are not found by name"
     } else {
-        set ahead [driver_of [[$stage_2 findITerm SI] getNet]]
-        result [expr {[lindex $ahead 1] eq $stage_1}] db/synchroniser \
-            "stage 2 takes its scan input from [describe $ahead]"
+        set ahead  [driver_of [[$stage_2 findITerm SI] getNet]]
+        set behind [driver_of [[$stage_1 findITerm SI] getNet]]
+        set last {}
+        foreach chain $own_chains {
+            set port [$block findBTerm "scan_out\[$chain\]"]
+            if {$port ne "NULL"} {
+                lappend last [lindex [driver_of [$port getNet]] 1]
+            }
+        }
+        set at_end [expr {[lindex $behind 0] ne "inst" || $stage_2 in $last}]
+        result [expr {[lindex $ahead 1] eq $stage_1 && !$at_end}] db/synchroniser \
+            "stage 2 takes its scan input from [describe $ahead], stage 1 from [describe $behind][expr {$stage_2 in $last ? ", stage 2 ends a chain" : ""}]"
     }
 }
 
