@@ -36,7 +36,7 @@ puts "macro clock pins taken off the tree: [llength $macros]"
 # ================================================================
 
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
-    -sink_clustering_enable -apply_ndr none
+    -sink_clustering_enable -apply_ndr none {*}$cts_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -73,19 +73,31 @@ foreach inst $macros {
     $pin connect [[$leaf findITerm Y] getNet]
     dict lappend rows [expr {$y > ([$core yMin] + [$core yMax]) / 2}] $leaf
 }
+# A row's buffer stands in the strip between the rows, next to its own
+# row, since wires across the macros have no horizontal layer.
+set north_edge [$core yMax]
+set south_edge [$core yMin]
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box yMin] > $middle} {
+        set north_edge [expr {min($north_edge, [$box yMin])}]
+    } else {
+        set south_edge [expr {max($south_edge, [$box yMax])}]
+    }
+}
+set inset [dbu 3.0]
 set row_index 0
 dict for {row leaves} $rows {
     set loads {}
     set xs {}
-    set ys {}
     foreach leaf $leaves {
         lappend loads [$leaf findITerm A]
         lassign [[$leaf findITerm A] getAvgXY] found x y
         lappend xs $x
-        lappend ys $y
     }
     set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set y [expr {$row ? $north_edge - $inset : $south_edge + $inset}]
     insert_ahead $branch_net $loads $branch_master macro_clock_row_$row_index $x $y
     incr row_index
 }

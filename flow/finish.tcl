@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------
 
 source [file dirname [info script]]/load.tcl
-load_design $build/6_route.odb
+load_design $build/6_eco.odb
 
 set block [ord::get_db_block]
 

@@ -104,6 +104,36 @@ tapcell -distance $tap_distance \
     -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
+# The gap between tile backs keeps a row segment of 0.81 um once the
+# halos are cut out, where the legaliser finds the end caps off the
+# rows. No cell fits there, so those segments and their caps are
+# removed.
+set narrow [dict create]
+foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box dx] < [dbu 2.0]} {
+        dict lappend narrow [$row_box yMin] [list [$row_box xMin] [$row_box xMax]]
+        odb::dbRow_destroy $row
+    }
+}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {![dict exists $narrow [$box yMin]]} {
+        continue
+    }
+    foreach span [dict get $narrow [$box yMin]] {
+        if {[$box xMin] >= [lindex $span 0] && [$box xMax] <= [lindex $span 1]} {
+            odb::dbInst_destroy $inst
+            break
+        }
+    }
+}
+set removed 0
+dict for {y spans} $narrow {
+    incr removed [llength $spans]
+}
+puts "row segments under 2 um removed: $removed"
+
 # Channel rows are 12 um at most, under the 14 um that the stock
 # insertion is sure to serve, so every row site is checked and filled.
 insert_missing_taps [dbu $tap_reach]

@@ -73,6 +73,7 @@ set sdc_file        constraints/iskar_pme_func.sdc
 set place_density   0.55
 set signal_layers   M2-M7
 set clock_layers    M4-M7
+set place_repair_timing 1
 set scan_chains     2
 
 # Repair buffers long wires where their route crosses a tile, so the
@@ -92,6 +93,12 @@ set clock_port       clk
 set cts_buffers      {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set cts_root_buffer  BUFx12_ASAP7_75t_SL
 
+# The stock balancing put 87 delay buffers into the tree, for a
+# register latency of 1.2 ns at FF, to match the few gated branches
+# against the registers spread over the strips and channels. It is left
+# out, and the macro branch step balances the tiles against the mean.
+set cts_options      {-delay_buffer_derate 0.0}
+
 # Each tile's clock pin leads the top's registers by the tile's own mean
 # register latency at FF, so that the registers of both levels are
 # clocked together.
@@ -109,4 +116,4 @@ set hold_margin      10
 # Routing
 # ================================================================
 
-set route_adjustment 0.25
+set route_adjustment 0.15

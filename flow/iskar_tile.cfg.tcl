@@ -81,6 +81,7 @@ set sdc_file        constraints/iskar_tile_func.sdc
 set place_density   0.55
 set signal_layers   M2-M5
 set clock_layers    M4-M5
+set place_repair_timing 0
 set scan_chains     4
 set legalize_reach  {27 27}
 set scan_pairs      {}
@@ -92,6 +93,7 @@ set scan_pairs      {}
 set clock_port       clk
 set cts_buffers      {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set cts_root_buffer  BUFx12_ASAP7_75t_SL
+set cts_options      {}
 
 # The SRAM clock pins lead the registers that drive them by at least
 # 45 ps at FF, for the macros' hold time, and 10 ps more are kept for
@@ -110,4 +112,4 @@ set hold_margin      10
 # Routing
 # ================================================================
 
-set route_adjustment 0.25
+set route_adjustment 0.15

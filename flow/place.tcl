@@ -294,6 +294,13 @@ set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement -max_displacement $legalize_reach
 optimize_mirroring
+
+# Where long wires cross macros, as at the top, setup is repaired here
+# already, with the clock still ideal.
+if {$place_repair_timing} {
+    repair_timing -setup -repair_tns 100
+    detailed_placement -max_displacement $legalize_reach
+}
 check_placement -verbose
 global_connect
 fail_on_unconnected_supply

@@ -156,13 +156,25 @@ $(TILE_DIR)/5_cts.odb: $(TILE_DIR)/5_cts.inputs
 	$(call openroad,flow/cts.tcl,iskar_tile,SS FF)
 	@cat $(@D)/reports/cts_macro_clocks.txt
 
-$(TILE_DIR)/6_route.inputs: $(TILE_DIR)/5_cts.odb FORCE
-	$(call stamp,$< $(BACKEND_COMMON) flow/route.tcl constraints/iskar_tile_func.sdc,iskar_tile,Placement Clock tree Routing)
+$(TILE_DIR)/6_groute.inputs: $(TILE_DIR)/5_cts.odb FORCE
+	$(call stamp,$< $(BACKEND_COMMON) flow/groute.tcl constraints/iskar_tile_func.sdc,iskar_tile,Placement Clock tree Routing)
+
+$(TILE_DIR)/6_groute.odb: $(TILE_DIR)/6_groute.inputs
+	$(call openroad,flow/groute.tcl,iskar_tile,SS FF)
+
+$(TILE_DIR)/6_route.inputs: $(TILE_DIR)/6_groute.odb FORCE
+	$(call stamp,$< flow/droute.tcl $(OPENROAD_COMMON),iskar_tile,Placement Routing)
 
 $(TILE_DIR)/6_route.odb: $(TILE_DIR)/6_route.inputs
-	$(call openroad,flow/route.tcl,iskar_tile,SS FF)
+	$(call openroad,flow/droute.tcl,iskar_tile)
 
-$(TILE_DIR)/7_final.inputs: $(TILE_DIR)/6_route.odb FORCE
+$(TILE_DIR)/6_eco.inputs: $(TILE_DIR)/6_route.odb FORCE
+	$(call stamp,$< $(BACKEND_COMMON) flow/eco.tcl constraints/iskar_tile_func.sdc,iskar_tile,Placement Clock tree Routing)
+
+$(TILE_DIR)/6_eco.odb: $(TILE_DIR)/6_eco.inputs
+	$(call openroad,flow/eco.tcl,iskar_tile,SS FF)
+
+$(TILE_DIR)/7_final.inputs: $(TILE_DIR)/6_eco.odb FORCE
 	$(call stamp,$< $(BACKEND_COMMON) flow/finish.tcl flow/report.tcl constraints/iskar_tile_func.sdc,iskar_tile,Placement Clock tree)
 
 $(TILE_DIR)/7_final.odb: $(TILE_DIR)/7_final.inputs
@@ -249,13 +261,25 @@ $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/5_cts.inputs
 	$(call openroad,flow/cts.tcl,iskar_pme,SS FF)
 	@cat $(@D)/reports/cts_macro_clocks.txt
 
-$(TOP_DIR)/6_route.inputs: $(TOP_DIR)/5_cts.odb FORCE
-	$(call stamp,$< $(TILE_VIEWS) $(BACKEND_COMMON) flow/route.tcl constraints/iskar_pme_func.sdc,iskar_pme,Placement Clock tree Routing)
+$(TOP_DIR)/6_groute.inputs: $(TOP_DIR)/5_cts.odb FORCE
+	$(call stamp,$< $(TILE_VIEWS) $(BACKEND_COMMON) flow/groute.tcl constraints/iskar_pme_func.sdc,iskar_pme,Placement Clock tree Routing)
+
+$(TOP_DIR)/6_groute.odb: $(TOP_DIR)/6_groute.inputs
+	$(call openroad,flow/groute.tcl,iskar_pme,SS FF)
+
+$(TOP_DIR)/6_route.inputs: $(TOP_DIR)/6_groute.odb FORCE
+	$(call stamp,$< $(TILE_VIEWS) flow/droute.tcl $(OPENROAD_COMMON),iskar_pme,Placement Routing)
 
 $(TOP_DIR)/6_route.odb: $(TOP_DIR)/6_route.inputs
-	$(call openroad,flow/route.tcl,iskar_pme,SS FF)
+	$(call openroad,flow/droute.tcl,iskar_pme)
 
-$(TOP_DIR)/7_final.inputs: $(TOP_DIR)/6_route.odb FORCE
+$(TOP_DIR)/6_eco.inputs: $(TOP_DIR)/6_route.odb FORCE
+	$(call stamp,$< $(TILE_VIEWS) $(BACKEND_COMMON) flow/eco.tcl constraints/iskar_pme_func.sdc,iskar_pme,Placement Clock tree Routing)
+
+$(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_eco.inputs
+	$(call openroad,flow/eco.tcl,iskar_pme,SS FF)
+
+$(TOP_DIR)/7_final.inputs: $(TOP_DIR)/6_eco.odb FORCE
 	$(call stamp,$< $(TILE_VIEWS) $(BACKEND_COMMON) flow/finish.tcl flow/report.tcl constraints/iskar_pme_func.sdc,iskar_pme,Placement Clock tree)
 
 $(TOP_DIR)/7_final.odb: $(TOP_DIR)/7_final.inputs

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------
-# route.tcl    Global route, repair, detailed route
+# groute.tcl    Global route and repair on its wires
 # ----------------------------------------------------------------
 
 source [file dirname [info script]]/load.tcl
@@ -18,9 +18,36 @@ read_constraints $sdc_file
 # Global route
 # ================================================================
 
-global_route -congestion_iterations 50 -verbose \
-    -congestion_report_file $reports/route_congestion.rpt
+# Overflow is allowed here so that the congestion report is written,
+# and the stage stops below, ahead of detailed routing, if any is left.
+proc route_overflow {messages} {
+    foreach line [split $messages \n] {
+        if {[regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> overflow]} {
+            return $overflow
+        }
+    }
+    error "no overflow total in the global route's report"
+}
+
+tee -variable route_messages "global_route -congestion_iterations 30 -allow_congestion -verbose \
+    -congestion_report_file $reports/route_congestion.rpt"
+set overflow [route_overflow $route_messages]
+puts "global route overflow: $overflow"
 estimate_parasitics -global_routing
+
+# Macro clock leads on the routed clock wires
+source [file dirname [info script]]/clock_taps.tcl
+set file [open $reports/groute_macro_clocks.txt w]
+puts $file [format "%-28s %9s %9s %9s" macro clock_ps registers_ps lead_ps]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set clock_ps [pin_latency [$inst getName]/clk]
+        set launch_ps [launch_latency $inst]
+        puts $file [format "%-28s %9.1f %9.1f %9.1f" [$inst getName] $clock_ps $launch_ps [expr {$launch_ps - $clock_ps}]]
+    }
+}
+close $file
+puts [exec cat $reports/groute_macro_clocks.txt]
 
 # ================================================================
 # Repair on global routes
@@ -46,18 +73,6 @@ estimate_parasitics -global_routing
 source [file dirname [info script]]/summary.tcl
 write_summary $reports/groute_timing.txt groute
 write_db $build/6_groute.odb
-
-# ================================================================
-# Detailed route
-# ================================================================
-
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
-
-set violations [detailed_route_num_drvs]
-puts "router violations: $violations"
-check_antennas -report_file $reports/route_antenna.txt
-
-write_def $build/6_route.def
-write_db $build/6_route.odb
+if {$overflow > 0} {
+    error "global route left $overflow overflow"
+}
