@@ -15,6 +15,10 @@ proc pin_latency {pin_name} {
         if {[dict exists $corners $tap_corner]} {
             return [expr {[dict get $corners $tap_corner] * 1e12}]
         }
+        # A session of one corner knows it by the timer's own name.
+        if {[dict size $corners] == 1} {
+            return [expr {[lindex [dict values $corners] 0] * 1e12}]
+        }
     }
     error "no clock arrival at $pin_name at $tap_corner"
 }

@@ -38,7 +38,7 @@ write_summary $reports/route_timing.txt route
 set placed [dict create]
 set connected [dict create]
 foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [$inst getLocation]
+    dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL"} {
@@ -57,8 +57,8 @@ repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 detailed_placement -max_displacement $legalize_reach
 check_placement -verbose
 
-# Nets of new and moved cells, and nets that gained or lost a pin, are
-# routed again.
+# Nets of new, moved and resized cells, and nets that gained or lost a
+# pin, are routed again.
 proc drop_wire {net} {
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -70,7 +70,8 @@ proc drop_wire {net} {
 set rerouted 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    set moved [expr {![dict exists $placed $name] || [dict get $placed $name] ne [$inst getLocation]}]
+    set now_placed [list [$inst getLocation] [[$inst getMaster] getName]]
+    set moved [expr {![dict exists $placed $name] || [dict get $placed $name] ne $now_placed}]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         set key $name/[[$iterm getMTerm] getName]

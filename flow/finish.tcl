@@ -11,9 +11,14 @@ set block [ord::get_db_block]
 # Fill
 # ================================================================
 
-# Plain fillers only: decaps placed after routing can break spacing to
-# wires.
-filler_placement [list FILLER_ASAP7_75t_$flop_vt FILLERxp5_ASAP7_75t_$flop_vt]
+# Plain fillers only, since decaps placed after routing can break
+# spacing to wires. The filler of each flavour goes beside cells of its
+# own implant.
+set fillers {}
+foreach vt $vt_list {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 global_connect
 fail_on_unconnected_supply
 check_placement -verbose

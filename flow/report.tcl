@@ -41,7 +41,7 @@ puts [exec cat $reports/final_macro_clocks_$corner.txt]
 set latencies {}
 dict for {clock pins} [::clock_arrival::latencies] {
     dict for {pin corners} $pins {
-        lappend latencies [expr {[dict get $corners $corner] * 1e12}]
+        lappend latencies [expr {[lindex [dict values $corners] 0] * 1e12}]
     }
 }
 set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]

@@ -18,8 +18,10 @@ proc write_summary {path stage} {
         set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
         if {[$master isBlock]} {
             set macro_area [expr {$macro_area + $area}]
-        } elseif {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+        } elseif {[$master getType] eq "CORE_WELLTAP"} {
             set tap_area [expr {$tap_area + $area}]
+        } elseif {[$master getType] eq "CORE_SPACER"} {
+            continue
         } else {
             set cell_area [expr {$cell_area + $area}]
             incr cells

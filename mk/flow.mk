@@ -100,11 +100,11 @@ define stream
 	  --lef-files $(3) --reference-dir $(abspath $(1)) \
 	  --map-files $(wildcard $(FLOW_HOME)/platforms/asap7/*map) > $(1)/logs/7_gds.log 2>&1
 	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(2) -rd in_def=$(1)/7_final.def \
-	  -rd in_files="$(4)" -rd seal_file="" -rd out_file=$@.partial \
+	  -rd in_files="$(4)" -rd seal_file="" -rd out_file=$(basename $@).partial.gds \
 	  -rd tech_file=$(1)/klayout.lyt -rd layer_map=$(wildcard $(FLOW_HOME)/platforms/asap7/*map) \
 	  -r $(FLOW_HOME)/util/def2stream.py >> $(1)/logs/7_gds.log 2>&1 || \
-	  { rm -f $@.partial; tail -20 $(1)/logs/7_gds.log; exit 1; }
-	@mv $@.partial $@
+	  { rm -f $(basename $@).partial.gds; tail -20 $(1)/logs/7_gds.log; exit 1; }
+	@mv $(basename $@).partial.gds $@
 endef
 
 PLATFORM_GDS := $(addprefix $(FLOW_HOME)/platforms/asap7/gds/, \

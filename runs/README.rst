@@ -18,8 +18,12 @@ one whose RTL the run used; the flow scripts of runs R01 to R05 landed
 with the commit that added this table. R06 is the first placement with
 the scan chains stitched (four chains of 893 to 895 flip-flops) and a
 trial global route, which found no overflow on M1 to M5. R07 is the top's
-floorplan (964.3 x 484.9 um, 1.99:1); its power grid and placement had
-not finished when this table was written.
+floorplan (964.3 x 484.9 um, 1.99:1). From R08 on, the commit is the one
+whose flow scripts the run used, and the RTL is that of acc4aa6 for the
+tile and 169fec2 for the top. Runs R08 to R16 ran their stage scripts by
+hand, one after the other in the order that make runs them, while the
+stages were being written; make signoff has not yet rebuilt them from a
+clean checkout.
 
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 Run    Level       Commit        Stage         WNS (ps)  TNS (ps)  Hold    Overflow  DRC  Cells      Area (cell um2 / util %)
@@ -31,6 +35,15 @@ R04    iskar_tile  acc4aa6       synthesis     --        --        --      --   
 R05    iskar_tile  acc4aa6       placement     +47.4     0.0       --      --        --   37,446     5,180 / 53.4
 R06    iskar_tile  ba0671e       placement     +59.2     0.0       --      0         --   37,504     5,176 / 53.4
 R07    iskar_pme   ba0671e       floorplan     --        --        --      --        --   --         -- / --
+R08    iskar_tile  7ad67e0       clock tree    +16.8     0.0       +8.8    --        --   40,068     5,453 / 54.2
+R09    iskar_tile  7ad67e0       global route  -2.1      -2.1      -28.5   0         --   40,760     5,638 / 54.7
+R10    iskar_tile  7ad67e0       detail route  -7.7      -15.3     -1.6    --        1    40,760     5,638 / 54.7
+R11    iskar_tile  7ad67e0       ECO           --        --        --      --        --   --         -- / --
+R12    iskar_pme   c04fce8       placement     --        --        --      --        --   --         -- / --
+R13    iskar_pme   06db9ed       placement     --        --        --      --        --   --         -- / --
+R14    iskar_pme   06db9ed       placement     -355.5    -29,329   --      0         --   8,688      1,742 / 48.8
+R15    iskar_pme   7ad67e0       placement     -44.1     -252.7    --      --        --   8,696      1,751 / 48.8
+R16    iskar_pme   7ad67e0       clock tree    --        --        --      --        --   --         -- / --
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 
 2 Records
@@ -40,3 +53,5 @@ The records below give the cause and the fix of each run that changed the
 design or the flow.
 
 - `R02, first tile placement, and R05 after the fix <r02_tile_place.rst>`_
+- `R08 and R09, tile clock tree and SRAM lead <r08_tile_cts.rst>`_
+- `R10 to R16, routing the tile and placing the top <r10_route_and_top.rst>`_
