@@ -40,16 +40,16 @@ R3     The top leaves reset two cycles before the   serious   Every flip-flop en
        east edge after a short pulse                          ``m_axis_tvalid`` gated by the final stage;   first cycle after release
                                                               ``res_*`` zero when not valid; minimum
                                                               ``rst_n`` pulse of 8 cycles
-R4     Two plain synchroniser flip-flops break      minor     Both stages are scan flip-flops, stage 1      Scan shift simulation and the crossings
-       full scan, and a chain that ends on stage 1            directly followed by stage 2 in its chain,    check (*open*)
-       fails the crossings check                              never at a chain end
+R4     Two plain synchroniser flip-flops break      minor     Both stages are scan flip-flops, stage 1      Top floorplan check on run R15 (stage 2
+       full scan, and a chain that ends on stage 1            directly followed by stage 2 in its chain,    takes its scan input from stage 1);
+       fails the crossings check                              never at a chain end                          crossings on the top (*open*)
 R5     u = 504 needs a tap at x = 32, whose bank    minor     A view is inside when 0 <= u, v <= 495;       Model checks of the clamp; bench run
        address carries into the row field; at                 others are clamped and the candidate is       ``test=edge``
        y0 = 31 the row address wraps to row 0                 invalid
-R6     Clock skew on the SRAM clocks built at SS    serious   Skew set by its FF value, at least 45 ps;     Hold at FF after the clock tree, with the
-       shrinks to 30 ps at FF while the SRAM's                no SRAM pin on a tile port path               hold-buffer count (*open*)
-       50 ps hold stays, so every SRAM input
-       misses hold by 4 to 6 ps
+R6     Clock skew on the SRAM clocks built at SS    serious   Skew set by its FF value, at least 45 ps;     Runs R08 to R10: +8.8 ps hold at FF after
+       shrinks to 30 ps at FF while the SRAM's                no SRAM pin on a tile port path               the tree with 1,586 hold buffers; routed,
+       50 ps hold stays, so every SRAM input                                                                leads of 26 to 35 ps on the south row
+       misses hold by 4 to 6 ps                                                                             and -1.6 ps hold (*open*)
 R7     The top's west and east port registers are   serious   Every top register at one latency, matched    Sign-off clocks check and flat timing
        clocked 140 ps apart, beyond the 5% window             within 30 ps to the tiles' registers          (*open*)
        of their mean arrival
@@ -58,8 +58,9 @@ R8     SRAM power of 1.7 W/mm2 over a tile gives    minor     Sources over the b
        share
 R9     Taps and end caps add about 230 um2, so the  minor     Tile core about 156 x 232 um, top about       Floorplan check
        core is at 52.8%                                       960 x 490 um
-R10    A 20 um channel offers about 676 tracks for  minor     Channels by pin count: 28 um for a pair,      Tile global-route congestion (*open*)
-       a pair's 534 pins (79%) before hold buffers            14 um for the single column
+R10    A 20 um channel offers about 676 tracks for  minor     Channels by pin count: 28 um for a pair,      Tile global route R09, no overflow; one
+       a pair's 534 pins (79%) before hold buffers            14 um for the single column                   router marker after the detailed route
+                                                                                                            R10 (*open*)
 R11    Projection terms have no binary point: read  serious   Fraction bits per term (4 for the base, 10    Model arithmetic checks; bench runs
        literally, a unit step of q moves u by 1/16            for x and y, 20 for inverse depth), q         ``test=workload`` and ``test=edge`` with
        pixel, so only 496 of 65,536 depths can be             unsigned, one floor after the aligned sum     realistic depth ranges

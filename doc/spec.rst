@@ -692,7 +692,34 @@ case analysis in each mode. Every register of the top, the port registers
 at both edges included, is to be clocked at one latency, matched within
 30 ps to the tiles' register latency. In the tile, the SRAM clock pins are
 to be clocked at least 45 ps ahead, at FF, of the registers that drive
-them. The clock trees have not been built yet.
+them, because the SRAMs need 50 ps of hold at every corner.
+
+Both levels build their trees in the same way. The tree builder makes
+the register tree, clock gates included, with the macros' clock pins
+taken off. The macros then get a branch of their own from the clock
+port, with one buffer for each row of macros in the strip or spine
+beside that row and one buffer beside each macro's clock pin. Delay
+buffers are added ahead of the register tree while a macro leads its
+launching registers by less than its required lead, and ahead of the
+macro branch while every macro would keep its lead with one buffer
+less. The tile's SRAMs require 55 ps at FF, the 45 ps above and 10 ps
+for the routed wires. The top's tiles require the tile's own mean
+register latency at FF, from the tile's final report, so that the
+registers of both levels are clocked together.
+
+The table below lists the tile's SRAM clock leads at FF, on the wires of
+the global route (run R09). On the extracted wires of the detailed route
+(run R10) the north row keeps 76 to 84 ps, but the south row, ``u_hyp``
+and ``u_offset`` lead by 26 to 35 ps only, which is an open item.
+
+=======================  ==========  ==========  ==========
+SRAMs                    Clock       Registers   Lead
+=======================  ==========  ==========  ==========
+``u_bank_v0_*``          135-152 ps  227 ps      75-92 ps
+``u_bank_v1_*``          136-164 ps  227 ps      62-90 ps
+``u_hyp``, ``u_offset``  152-156 ps  229-230 ps  73-78 ps
+``u_ref``                173 ps      228 ps      55 ps
+=======================  ==========  ==========  ==========
 
 The reset structure is given in interface section 8 and section 5.3.
 Every flip-flop is a scan flip-flop: the flow swaps each D flip-flop for

@@ -42,7 +42,7 @@ R11    iskar_tile  7ad67e0       ECO           --        --        --      --   
 R12    iskar_pme   c04fce8       placement     --        --        --      --        --   --         -- / --
 R13    iskar_pme   06db9ed       placement     --        --        --      --        --   --         -- / --
 R14    iskar_pme   06db9ed       placement     -355.5    -29,329   --      0         --   8,688      1,742 / 48.8
-R15    iskar_pme   7ad67e0       placement     -44.1     -252.7    --      --        --   8,696      1,751 / 48.8
+R15    iskar_pme   7ad67e0       placement     -44.1     -252.7    --      0         --   8,696      1,751 / 48.8
 R16    iskar_pme   7ad67e0       clock tree    --        --        --      --        --   --         -- / --
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 

@@ -448,11 +448,12 @@ def write_bench(module, width, cycles, directory):
 
 def simulate(netlists, module, width, cycles, seed, directory):
     # Only RVT cells have Verilog models; the other flavours have the same function.
+    # Netlists of two levels may share a file name, so each copy is numbered.
     copies = []
-    for path in netlists:
+    for index, path in enumerate(netlists):
         with open(path) as handle:
             text = THRESHOLD_FLAVOUR.sub("_ASAP7_75t_R", handle.read())
-        copy = os.path.join(directory, "sim_" + os.path.basename(path))
+        copy = os.path.join(directory, "sim_%d_%s" % (index, os.path.basename(path)))
         with open(copy, "w") as handle:
             handle.write(text)
         copies.append(copy)
