@@ -23,7 +23,9 @@ whose flow scripts the run used, and the RTL is that of acc4aa6 for the
 tile and 169fec2 for the top. Runs R08 to R16 ran their stage scripts by
 hand, one after the other in the order that make runs them, while the
 stages were being written; make signoff has not yet rebuilt them from a
-clean checkout.
+clean checkout. R17 is the sign-off command's whole run on the tile's
+final database of R10, whose figures are kept in runs/signoff.csv (written
+by the command with --record).
 
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 Run    Level       Commit        Stage         WNS (ps)  TNS (ps)  Hold    Overflow  DRC  Cells      Area (cell um2 / util %)
@@ -44,6 +46,7 @@ R13    iskar_pme   06db9ed       placement     --        --        --      --   
 R14    iskar_pme   06db9ed       placement     -355.5    -29,329   --      0         --   8,688      1,742 / 48.8
 R15    iskar_pme   7ad67e0       placement     -44.1     -252.7    --      0         --   8,696      1,751 / 48.8
 R16    iskar_pme   7ad67e0       clock tree    --        --        --      --        --   --         -- / --
+R17    iskar_tile  ca87e40       sign-off      -7.7      -15.3     -1.6    --        1    40,760     5,638 / 54.7
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 
 2 Records
@@ -55,3 +58,4 @@ design or the flow.
 - `R02, first tile placement, and R05 after the fix <r02_tile_place.rst>`_
 - `R08 and R09, tile clock tree and SRAM lead <r08_tile_cts.rst>`_
 - `R10 to R16, routing the tile and placing the top <r10_route_and_top.rst>`_
+- `R17, tile whole sign-off run <r17_tile_signoff.rst>`_

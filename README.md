@@ -33,7 +33,11 @@ The design is **not signed off**. What stands now, with the runs of
   period and 0.1 ps beyond the -44 ps bound.
 - The tile is taken to GDS: clock tree (R08), global route with no
   overflow (R09), detailed route with one M4 spacing marker (R10), fill,
-  final netlist, SPEF, timing views for SS, TT and FF, and a GDS. On the
+  final netlist, SPEF, timing views for SS, TT and FF, and a GDS. The
+  sign-off command's whole run on it (R17) says SIGNOFF OPEN: 23 checks
+  pass, among them gate simulation, equivalence, DRC, LVS, clocks, SDC and
+  power (116.2 mW at TT), and routing, slack, electrical and IR drop are
+  open. On the
   extracted layout it misses setup by 7.7 ps at SS and hold by 1.6 ps at
   FF. Its ECO stage stopped (R11) and has been fixed but not run again.
   The SRAMs of the south row lead their launching registers by 26 to 35
@@ -47,9 +51,8 @@ The design is **not signed off**. What stands now, with the runs of
 - Open: `make signoff` (the release run from a clean checkout) has not
   been run; the figures of runs R08 to R16 come from stage scripts run by
   hand in make's order while the stages were written.
-- Open: `make ci` took about 26 minutes in a fresh clone at its last
-  measurement, against an aim of 20, mostly in the top's mutant runs;
-  coverage has joined it since, for about 4 minutes more.
+- Open: `make ci` passes in a fresh clone in 27 minutes (commit ca87e40),
+  against an aim of 20, mostly in the top's mutant and coverage runs.
 
 ## Targets and results
 
@@ -73,7 +76,7 @@ scripts are those named in the run table.
 | Tile outline | about 3:2, 52% utilization | 156.06 x 232.20 um core (1.49:1), 54.7% with taps routed | run R10 |
 | Top outline | about 2:1, channels at most 12 um | 964.3 x 484.9 um die (1.99:1), channels 11.99, 11.88 and 2.97 um | runs R07, R15 |
 | Routing layers | tile M1 to M5, top M1 to M7 | tile routed on M1 to M5 with one router marker; top not routed | run R10 |
-| Static IR drop | 3% per rail: 0.6% tile, 2.4% top | not analysed yet | |
+| Static IR drop | 3% per rail: 0.6% tile, 2.4% top | tile 0.606% on VDD; top not analysed yet | run R17 |
 | Cells | about 26,000 a tile, 12,000 of the top's own | tile 36,407 synthesised, 40,760 routed; top 4,175 synthesised, 8,696 placed | runs R04, R10, R03, R15 |
 | West stream budget | input 400 ps, tready output 400 ps | +6.4 ps at placement without repair, ideal clock | run R14 |
 | East stream budget | output 355 ps | +197.4 ps at placement without repair, ideal clock | run R14 |
@@ -135,7 +138,7 @@ seen to fail on a broken input (its self-test target).
 
 | Check | Target | Result |
 |---|---|---|
-| Scan shift simulation | every chain shifts a pattern end to end | tile final netlist: 4 chains of 895, 895, 895 and 893, pass; top: not run on a final netlist |
+| Scan shift simulation | every chain shifts a pattern end to end | tile final netlist: 4 chains of 895, 895, 895 and 893, pass; placed top with six final tiles: 26 chains (24 of the tiles, 878 and 876 of the top), pass in 10 minutes; the top has no final netlist yet |
 | Four-state reset simulation (R2) | no control output unknown after reset | pass on the RTL with two resets and no packets (73 cycles checked, 23 s); a run with packets takes hours in Icarus |
 | Floorplan check | outlines, channels, pin sides, layers, SLVT, chains | tile pass; top fails one item, 401 cells inside the tiles' keep-out (run R15) |
 | Flat timing | both levels' netlists and SPEFs, both modes | not run: the top is not routed |
