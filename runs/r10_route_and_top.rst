@@ -26,9 +26,12 @@ buffers, and then routed again only the 6 nets it had found changed.
 The detailed route met wires that no longer reached their pins
 (checkConnectivity on ``load_data[213]`` and ``_05945_``) and stopped
 with a segmentation fault. Resized cells had not been counted as
-changed. eco.tcl now counts them, but it has not been run again, so the
-tile's final database of this session is written from R10's routed
-database without the ECO, and the misses above stand.
+changed. eco.tcl now counts them, and the stage was run again after the
+tile's sign-off run (R17). It again found only 6 nets to route again,
+and the first pass of its detailed route reported 1.4 million
+violations, so it was stopped. Its cause has not been found. The tile's
+final database is therefore written from R10's routed database without
+the ECO, and the misses above stand.
 
 2 Top placement, R12 to R15
 ===========================
