@@ -694,18 +694,33 @@ at both edges included, is to be clocked at one latency, matched within
 to be clocked at least 45 ps ahead, at FF, of the registers that drive
 them, because the SRAMs need 50 ps of hold at every corner.
 
-Both levels build their trees in the same way. The tree builder makes
-the register tree, clock gates included, with the macros' clock pins
-taken off. The macros then get a branch of their own from the clock
-port, with one buffer for each row of macros in the strip or spine
-beside that row and one buffer beside each macro's clock pin. Delay
-buffers are added ahead of the register tree while a macro leads its
-launching registers by less than its required lead, and ahead of the
-macro branch while every macro would keep its lead with one buffer
-less. The tile's SRAMs require 55 ps at FF, the 45 ps above and 10 ps
-for the routed wires. The top's tiles require the tile's own mean
-register latency at FF, from the tile's final report, so that the
-registers of both levels are clocked together.
+The tile's register tree is made by the tree builder, clock gates
+included, with the SRAMs' clock pins taken off. The SRAMs then get a
+branch of their own from the clock port, with one buffer for each row of
+SRAMs in the strip beside that row and one buffer beside each SRAM's
+clock pin. Delay buffers are added ahead of the register tree while an
+SRAM leads its launching registers by less than its required lead, and
+ahead of the SRAM branch while every SRAM would keep its lead with one
+buffer less. The SRAMs require 55 ps at FF, the 45 ps above and 10 ps
+for the routed wires.
+
+The top's registers lie in the strips, the spine and the pin channels,
+around tiles that take most of the die, so the tree builder's branch
+points fell on the tiles and the legalizer moved its buffers up to
+160 um (run R16). The top's tree is therefore built by location. The
+registers of each clock net are grouped on a 40 um grid with at most
+24 to a leaf buffer, and the leaf buffers are joined upward in groups
+of at most six, split along the longer side of their spread. Every
+buffer stands next to what it drives, moved out of the tiles' keep-out
+where it falls on one, with a repeater every 120 um of wire. Each clock
+gate moves to the top of its own tree, and the gates join the tree of
+the ungated registers. Delay buffers, SLVT like the tree so that its
+latency grows from FF to SS about as the tiles' own does, then go
+ahead of the highest branch whose registers are all early, until every
+leaf lies within 20 ps of the latest at FF. The tiles' clock pins get a
+branch as in the tile, whose lead over the top's registers is the
+tile's own mean register latency at FF (219.6 ps), from the tile's
+final report.
 
 The table below lists the tile's SRAM clock leads at FF, on the wires of
 the global route (run R09). On the extracted wires of the detailed route

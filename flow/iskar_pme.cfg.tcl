@@ -90,14 +90,24 @@ set scan_pairs {{*u_sync*stage_1* *u_sync*stage_2*}}
 # ================================================================
 
 set clock_port       clk
-set cts_buffers      {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set cts_root_buffer  BUFx12_ASAP7_75t_SL
 
-# The stock balancing put 87 delay buffers into the tree, for a
-# register latency of 1.2 ns at FF, to match the few gated branches
-# against the registers spread over the strips and channels. It is left
-# out, and the macro branch step balances the tiles against the mean.
-set cts_options      {-delay_buffer_derate 0.0}
+# The register tree is built by location (cts_top.tcl): leaves on a
+# 40 um grid, branches of at most six, repeaters every 120 um, and
+# delay buffers until every leaf lies within 20 ps of the latest. The
+# delay buffers are SLVT like the tree, so that the tree's latency
+# grows from FF to SS about as the tiles' own does.
+set tree_leaf_buffer    BUFx8_ASAP7_75t_SL
+set tree_branch_buffer  BUFx12_ASAP7_75t_SL
+set tree_delay_buffer   BUFx2_ASAP7_75t_SL
+set tree_keepout        2.6
+set tree_leaf_bin       40
+set tree_leaf_limit     24
+set tree_fanout         6
+set tree_repeater_um    120
+set tree_delay_step     9
+set tree_window         20
+set tree_balance_rounds 6
 
 # Each tile's clock pin leads the top's registers by the tile's own mean
 # register latency at FF, so that the registers of both levels are
@@ -111,6 +121,7 @@ set max_clock_delay_buffers 40
 
 set setup_margin     10
 set hold_margin      10
+set repair_wire_um   150
 
 # ================================================================
 # Routing

@@ -249,16 +249,18 @@ $(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place.inputs
 
 # The top's clock taps read the tile's register latency from its final
 # report.
-TILE_LATENCY := $(TILE_DIR)/reports/final_register_latency_FF.txt
+TILE_LATENCY := $(TILE_DIR)/reports/final_register_latency_FF.txt $(TILE_DIR)/reports/final_register_latency_SS.txt
 TOP_LEFS     := $(PLATFORM_LEFS) $(abspath $(TILE_DIR)/iskar_tile.lef)
 
 $(TILE_LATENCY): $(TILE_DIR)/reports/final_timing_FF.txt
 
+# The top builds its register tree by location (cts_top.tcl), since the
+# stock builder's branch points fall on the tiles.
 $(TOP_DIR)/5_cts.inputs: $(TOP_DIR)/4_place.odb $(TILE_LATENCY) FORCE
-	$(call stamp,$< $(TILE_VIEWS) $(TILE_LATENCY) $(BACKEND_COMMON) flow/cts.tcl constraints/iskar_pme_func.sdc,iskar_pme,Placement Clock tree)
+	$(call stamp,$< $(TILE_VIEWS) $(TILE_LATENCY) $(BACKEND_COMMON) flow/cts_top.tcl flow/clock_tree.tcl constraints/iskar_pme_func.sdc,iskar_pme,Placement Clock tree)
 
 $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/5_cts.inputs
-	$(call openroad,flow/cts.tcl,iskar_pme,SS FF)
+	$(call openroad,flow/cts_top.tcl,iskar_pme,SS FF)
 	@cat $(@D)/reports/cts_macro_clocks.txt
 
 $(TOP_DIR)/6_groute.inputs: $(TOP_DIR)/5_cts.odb FORCE

@@ -248,14 +248,20 @@ result [expr {[llength $logic] > 0 && $share <= $target(slvt_max_pct)}] db/slvt 
 
 set halo_x [expr {[setting macro_halo_x] eq "" ? 0.0 : [setting macro_halo_x]}]
 set halo_y [expr {[setting macro_halo_y] eq "" ? 0.0 : [setting macro_halo_y]}]
+# In database units, since a cell that abuts the keep-out would
+# otherwise overlap it by a rounding error.
+set halo_x [ord::microns_to_dbu $halo_x]
+set halo_y [ord::microns_to_dbu $halo_y]
 set keepouts {}
 foreach macro $macros {
-    lassign [box_um [$macro getBBox]] x0 y0 x1 y1
-    lappend keepouts [list [expr {$x0 - $halo_x}] [expr {$y0 - $halo_y}] [expr {$x1 + $halo_x}] [expr {$y1 + $halo_y}]]
+    set box [$macro getBBox]
+    lappend keepouts [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+        [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
 }
 set intruders {}
 foreach inst $logic {
-    set cell [box_um [$inst getBBox]]
+    set box [$inst getBBox]
+    set cell [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     foreach keepout $keepouts macro $macros {
         if {[overlaps $cell $keepout]} {
             lappend intruders "[$inst getName] at [$macro getName]"
