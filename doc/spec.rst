@@ -456,9 +456,8 @@ during reset.
 ========================  =====  ==============================================
 Group                     Bits   Enable
 ========================  =====  ==============================================
-Skid output register      257    Output free and a beat in the skid register
-                                 or offered at the port
-Skid register             257    Beat transferred while the output is held
+Skid output register      257    Output free
+Skid register             257    Output held while the port is ready
 Dispatch data             256    Payload beat accepted
 Load-bus west data        256    Any dispatch valid
 Spine data and kind       258    Any west valid of the pin channel's tiles,

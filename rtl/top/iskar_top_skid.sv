@@ -24,7 +24,6 @@ module iskar_top_skid (
   logic         skid_last;
   logic         transfer;
   logic         beat_free;
-  logic         beat_load;
   logic         beat_enable;
   logic         beat_clk;
   logic         skid_enable;
@@ -35,7 +34,6 @@ module iskar_top_skid (
   assign transfer      = s_axis_tvalid & s_axis_tready;
   assign skid_full     = !ready;
   assign beat_free     = !beat_valid | beat_ready;
-  assign beat_load     = beat_free & (skid_full | s_axis_tvalid);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -52,7 +50,12 @@ module iskar_top_skid (
   end
 
   // Output register
-  assign beat_enable = beat_load | !reset_n;
+  // The gate enables leave out the port's valid, because each gate drives
+  // 257 flops and its clock runs well ahead of theirs. The registers then
+  // also take idle data, which nothing reads, since the decoder qualifies
+  // beat_data and beat_last with beat_valid and skid_data is selected only
+  // while ready is low.
+  assign beat_enable = beat_free | !reset_n;
 
   iskar_clock_gate u_beat_gate (
     .clk         (clk),
@@ -73,7 +76,7 @@ module iskar_top_skid (
   end
 
   // Skid register
-  assign skid_enable = (transfer & !beat_free) | !reset_n;
+  assign skid_enable = (ready & !beat_free) | !reset_n;
 
   iskar_clock_gate u_skid_gate (
     .clk         (clk),
