@@ -25,7 +25,10 @@ hand, one after the other in the order that make runs them, while the
 stages were being written; make signoff has not yet rebuilt them from a
 clean checkout. R17 is the sign-off command's whole run on the tile's
 final database of R10, whose figures are kept in runs/signoff.csv (written
-by the command with --record).
+by the command with --record). R18 to R20 are the top's clock tree on the
+placed database of R15 and a trial route of it by hand; R19 and R20 skip
+the repair on the global route, which stopped with GRT-0228, and their
+RTL is that of 169fec2.
 
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 Run    Level       Commit        Stage         WNS (ps)  TNS (ps)  Hold    Overflow  DRC  Cells      Area (cell um2 / util %)
@@ -47,6 +50,8 @@ R14    iskar_pme   06db9ed       placement     -355.5    -29,329   --      0    
 R15    iskar_pme   7ad67e0       placement     -44.1     -252.7    --      0         --   8,696      1,751 / 48.8
 R16    iskar_pme   7ad67e0       clock tree    --        --        --      --        --   --         -- / --
 R17    iskar_tile  ca87e40       sign-off      -7.7      -15.3     -1.6    --        1    40,760     5,638 / 54.7
+R18    iskar_pme   b7ec5df       clock tree    -225.5    -1,238    +8.5    --        --   12,905     2,621 / 49.0
+R19    iskar_pme   b7ec5df       global route  -253.8    -31,611   -91.0   0         --   12,905     2,621 / 49.0
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 
 2 Records
@@ -59,3 +64,4 @@ design or the flow.
 - `R08 and R09, tile clock tree and SRAM lead <r08_tile_cts.rst>`_
 - `R10 to R16, routing the tile and placing the top <r10_route_and_top.rst>`_
 - `R17, tile whole sign-off run <r17_tile_signoff.rst>`_
+- `R18 to R20, top clock tree and routing <r18_top_clock_tree.rst>`_

@@ -1,0 +1,102 @@
+.. ----------------------------------------------------------------
+.. r18_top_clock_tree.rst    Top clock tree and trial route
+.. ----------------------------------------------------------------
+
+=======================================
+R18 to R20, top clock tree and routing
+=======================================
+
+1 Clock tree built by location, R18
+===================================
+
+The stock tree builder of R16 laid an H-tree over each clock net's
+bounding box. At the top that box is mostly tiles, so its branch points
+fell on them, and the legaliser moved the buffers up to 160 um away. In
+a probe on the placed top of R15 its register latency ran from 0.9 to
+2.9 ns at FF before legalisation and to 3.1 ns after, with 724 clock
+buffers. The clock-tree stage of the top is now cts_top.tcl with the
+procedures of clock_tree.tcl, which build the tree by location (see the
+specification, section 8).
+
+Three faults were found while the script was brought up on the same
+placed top, each fixed before the figures below:
+
+- The first balance read latencies with the clock still ideal, so its
+  spread of 274 to 288 ps was meaningless; the tree was in fact 583 to
+  1,022 ps. The script now propagates the clock before it measures.
+- With each clock gate left where placement put it, the gate's
+  unbuffered wire to its own tree added up to 214 ps, and the latest
+  register sat at 901 ps at FF. Each gate now moves to the top of its
+  tree, and the gates' wires get repeaters like the others (668 ps).
+- Halving the sinks at each level made the tree 15 to 20 buffers deep.
+  Splitting them into up to six runs a level took the latest leaf to
+  587 ps, the earliest natural leaf being 287 ps.
+
+The tree on the placed top of R15 (build/scratch_top, commit b7ec5df):
+
+=====================================  ===================================
+Figure                                 Value
+=====================================  ===================================
+Registers                              1,754
+Register latency at FF                 568 to 587 ps, mean 577 ps
+Tree buffers                           171 leaves, 49 branches, 36 repeaters
+Delay buffers                          418 (BUFx2, SLVT)
+Tile clock pins at FF                  344 to 349 ps
+Tile lead at FF (required 219.6 ps)    230 to 234 ps
+Tile lead at SS (required 342.8 ps)    363 to 384 ps
+=====================================  ===================================
+
+At SS the top's registers run 20 to 41 ps later than the tiles' own,
+slightly beyond the 30 ps of design review R7, since the tile branch
+has more wire and fewer cells than the register tree. The first trial
+used RVT delay buffers and gave 55 to 95 ps there.
+
+2 Repair after the tree
+=======================
+
+=====================================  ============  ============
+Figure                                 Without       With 150 um
+                                       wire limit    wire limit
+=====================================  ============  ============
+Setup WNS, SS                          -225.7 ps     -225.5 ps
+Setup TNS, SS                          -22,263 ps    -1,238 ps
+Hold WNS, FF                           +7.4 ps       +8.5 ps
+Cells without taps                     --            12,905
+SLVT share                             --            17.9%
+=====================================  ============  ============
+
+Before the wire limit, nets of the load bus ran unbuffered from the
+spine registers of pin channel 1, which placement had put in the east
+strip, 270 um from their tiles (666 ps of wire to ``u_tile_5``). The
+placement timed these paths with an ideal clock at both levels, which
+hides the tiles' own 220 to 343 ps of clock latency, so it saw no cause
+to keep the registers near their tiles.
+
+With the limit, the worst endpoints are the enables of the skid
+buffer's two clock gates (-229 and -184 ps). Both enables were formed
+from ``s_axis_tvalid``, whose budget counts from the registers' mean
+arrival, while each gate's clock pin runs 100 ps (FF) to 170 ps (SS)
+ahead of its 257 registers. The RTL now forms them from registered
+state (commit 0380eb1); this run used the RTL before that change. The
+next misses are the skid buffer's data inputs (-54 ps), the merge
+(-48.5 ps) and two tile inputs (-10 ps).
+
+3 Global and detailed route, R19 and R20
+========================================
+
+The global route of the stage script (groute.tcl, adjustment 0.15) took
+30 congestion iterations, about 35 minutes on 4 threads, to reach no
+overflow; after 2 iterations 859 gcells overflowed, mostly by one track
+in the spine and over the tiles beside the M6 straps. Its repair then
+stopped with GRT-0228 (edge usage 65535, an underflow) at the first
+incremental reroute, with setup at -662 ps on the global-route
+parasitics, so the stage wrote no database.
+
+To find the routing and sign-off problems of the top, the clock-tree
+database was then routed by hand without repair: a global route with
+an adjustment of 0.05 (279 gcells overflowed after 2 iterations against
+859), which reached no overflow, followed by the detailed route of
+droute.tcl. On the global-route parasitics setup was -253.8 ps (TNS
+-31.6 ns) at SS and hold -91.0 ps (TNS -5.3 ns) at FF. This route is a
+trial, not a result of the flow: it skips the repair on the global
+route and the ECO stage, and its RTL is that of 169fec2.

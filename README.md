@@ -43,10 +43,20 @@ The design is **not signed off**. What stands now, with the runs of
   The SRAMs of the south row lead their launching registers by 26 to 35
   ps at FF on the routed wires, short of the 45 ps of design review R6;
   the north row leads by 76 to 84 ps.
-- Open: the top's clock tree (the stock builder gave 1.2 to 2.9 ns of
-  latency, run R16), its routing and GDS, the tile's and the top's
-  remaining sign-off items, flat timing and the IR sum (they need the
-  routed top), and RTL freeze. Each sign-off item is a row of
+- The top's clock tree is built by location (run R18): its 1,754
+  registers are clocked at 568 to 587 ps at FF, and the tiles' clock pins
+  lead them by 230 to 234 ps against the 219.6 ps required; at SS the
+  top's registers run 20 to 41 ps after the tiles' own, beyond the 30 ps
+  of design review R7. After the tree and repair the top misses setup by
+  225.5 ps (TNS -1.24 ns) at SS, at the enables of the skid buffer's clock
+  gates; the RTL now forms those enables from registered state (commit
+  0380eb1), which the routed runs have not yet seen.
+- Open: the top's global-route stage stops in its repair (GRT-0228, run
+  R19), so the flow gives the top no routed database yet. A trial route
+  by hand without that repair (runs R19 and R20) reached no overflow in
+  global routing; it is not the flow's result. The tile's and the top's
+  remaining sign-off items, flat timing and the IR sum are open, and so
+  is RTL freeze. Each sign-off item is a row of
   [signoff/pending](signoff/pending).
 - Open: `make signoff` (the release run from a clean checkout) has not
   been run; the figures of runs R08 to R16 come from stage scripts run by
@@ -63,10 +73,10 @@ scripts are those named in the run table.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock, tile | 888 ps at SS with 5% OCV, 27 ps setup uncertainty | placed +60.2 ps; clock tree +16.8 ps; routed and extracted -7.7 ps WNS, -15.3 ps TNS | runs R06, R08, R10 |
-| Core clock, top | 888 ps, placed within 44 ps | placed -44.1 ps WNS, -252.7 ps TNS, ideal clock | run R15 |
+| Core clock, top | 888 ps, placed within 44 ps | placed -44.1 ps WNS, -252.7 ps TNS, ideal clock; clock tree -225.5 ps WNS, -1.24 ns TNS | runs R15, R18 |
 | Hold at FF, tile | 8 ps uncertainty | clock tree +8.8 ps (1,586 hold buffers); routed -1.6 ps, -3.9 ps TNS | runs R08, R10 |
 | SRAM clock lead at FF (design review R6) | at least 45 ps | routed: north row 76 to 84 ps, south row 26 to 35 ps | run R10, final report |
-| Top register latency against the tiles' (R7) | within 30 ps | no top clock tree yet | run R16 |
+| Top register latency against the tiles' (R7) | within 30 ps | FF: registers 568 to 587 ps, tiles' registers 563 to 568 ps; SS: top 20 to 41 ps later | run R18 |
 | Scan shift clock | 5.0 ns | not timed on a layout yet | |
 | Throughput | at least 155 pixels per 1,000 cycles, 24 per tile | 156.7, 26.1 per tile (6 tiles) | `make sim`, workload run |
 | Latency, offset read to winner write | at most 44 cycles | 36 cycles, held by an RTL assertion in every bench run | spec section 4.1 |
