@@ -71,4 +71,12 @@ R12    A reset at payload beat 600 of a tile        serious   The source abandon
        decoder takes feature data as a header                 after reset is a header
 R13    MODE ITER = 0 is not defined, and a tile     minor     ITER = 0 runs one iteration                   Bench run ``test=config``
        given 0 has no schedule
+R14    The skid buffer's clock-gate enables come    serious   Enables from registered state only; the       Top clock-tree stage R18 (-229 and
+       from ``s_axis_tvalid``, while each gate's              registers may take idle data, which           -184 ps before the change); bench and
+       clock pin runs 100 to 170 ps ahead of its              nothing reads                                 mutants (*timing open*)
+       257 registers
+R15    Top placement times tile paths on an ideal   serious   None yet: time placement with the tiles'      Clock-tree stage R18, load-bus wires of
+       clock, which hides the tiles' 220 to 343 ps            register latency, and keep each channel's     666 ps to ``u_tile_5`` (*open*)
+       of clock latency, so the registers of pin              spine registers at its channel
+       channel 1 were placed 270 um from its tiles
 =====  ===========================================  ========  ============================================  ==========================================
