@@ -52,6 +52,7 @@ R16    iskar_pme   7ad67e0       clock tree    --        --        --      --   
 R17    iskar_tile  ca87e40       sign-off      -7.7      -15.3     -1.6    --        1    40,760     5,638 / 54.7
 R18    iskar_pme   b7ec5df       clock tree    -225.5    -1,238    +8.5    --        --   12,905     2,621 / 49.0
 R19    iskar_pme   b7ec5df       global route  -253.8    -31,611   -91.0   0         --   12,905     2,621 / 49.0
+R20    iskar_pme   b7ec5df       detail route  -179.1    -33,836   -83.0   --        1    12,905     2,621 / 49.0
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 
 2 Records

@@ -100,3 +100,25 @@ droute.tcl. On the global-route parasitics setup was -253.8 ps (TNS
 -31.6 ns) at SS and hold -91.0 ps (TNS -5.3 ns) at FF. This route is a
 trial, not a result of the flow: it skips the repair on the global
 route and the ECO stage, and its RTL is that of 169fec2.
+
+The detailed route (R20) took about 85 minutes on 7 threads and left
+one M2 spacing marker at the edge of ``u_tile_4`` (322.48, 213.52 um,
+net ``net13131``). It was then filled, extracted and streamed with the
+flow's finish.tcl, report.tcl and GDS step, with the routed database
+standing in for the ECO stage's. The extracted timing, from the trial's
+final reports:
+
+==========================  ============  ============
+Figure                      SS            FF
+==========================  ============  ============
+Setup WNS                   -179.1 ps     +137.2 ps
+Setup TNS                   -33,836 ps    0
+Hold WNS                    --            -83.0 ps
+Hold TNS                    --            -8,120 ps
+==========================  ============  ============
+
+The hold misses at FF are those that the skipped repair on the global
+route would have taken. The picture of the trial is
+figures/top_trial_route.png (fill shown dark, tiles light). A whole
+sign-off run on this trial, from a checkout of b7ec5df, was started and
+had not ended when this record was written.

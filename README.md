@@ -54,7 +54,9 @@ The design is **not signed off**. What stands now, with the runs of
 - Open: the top's global-route stage stops in its repair (GRT-0228, run
   R19), so the flow gives the top no routed database yet. A trial route
   by hand without that repair (runs R19 and R20) reached no overflow in
-  global routing; it is not the flow's result. The tile's and the top's
+  global routing, and a detailed route with one M2 spacing marker and a
+GDS (run R20: -179.1 ps setup at SS, -83.0 ps hold at FF, extracted); it
+is not the flow's result. The tile's and the top's
   remaining sign-off items, flat timing and the IR sum are open, and so
   is RTL freeze. Each sign-off item is a row of
   [signoff/pending](signoff/pending).
