@@ -22,11 +22,36 @@ read_constraints $sdc_file
 
 # The kit has one RC set, so one extraction serves both corners.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/6_route.spef
-foreach view_corner $corners {
-    read_spef -corner $view_corner $build/6_route.spef
+
+# Extraction rewrites every wire of the block, merging its paths and
+# dropping the router's patches, and the detailed router then finds pins
+# that the old wires no longer reach. The wires are therefore copied
+# aside and put back once the parasitics are written.
+proc read_extraction {spef} {
+    global platform_dir corners
+    set block [ord::get_db_block]
+    set kept {}
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            set copy [odb::dbWire_create $block]
+            $copy append $wire
+            lappend kept $net $copy
+        }
+    }
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    foreach {net copy} $kept {
+        $net destroyParasitics
+        odb::dbWire_destroy [$net getWire]
+        $copy attach $net
+    }
+    foreach view_corner $corners {
+        read_spef -corner $view_corner $spef
+    }
 }
+
+read_extraction $build/6_route.spef
 
 source [file dirname [info script]]/summary.tcl
 write_summary $reports/route_timing.txt route
@@ -35,10 +60,14 @@ write_summary $reports/route_timing.txt route
 # Repair
 # ================================================================
 
+proc placement {inst} {
+    return [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
 set placed [dict create]
 set connected [dict create]
 foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    dict set placed [$inst getName] [placement $inst]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL"} {
@@ -54,46 +83,106 @@ set_false_path -from [get_ports scan_en]
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
-detailed_placement -max_displacement $legalize_reach
-check_placement -verbose
 
-# Nets of new, moved and resized cells, and nets that gained or lost a
-# pin, are routed again.
-proc drop_wire {net} {
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        return 1
-    }
-    return 0
-}
-
-set rerouted 0
+# Cells that repair left alone are locked, so that legalisation moves
+# only new and resized cells and keeps the routed ones where they are.
+set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    set now_placed [list [$inst getLocation] [[$inst getMaster] getName]]
-    set moved [expr {![dict exists $placed $name] || [dict get $placed $name] ne $now_placed}]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name]
+        && [dict get $placed $name] eq [placement $inst]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement -max_displacement $legalize_reach
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ================================================================
+# Nets to route again
+# ================================================================
+
+# Nets of new, moved and resized cells, and nets that gained or lost a
+# pin, lose their wires. Repair already removes the wires of some of
+# them. Every other net keeps its wires and its guides, and the detailed
+# router keeps such a route unless it must rip it up.
+set reroute [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set moved [expr {![dict exists $placed $name] || [dict get $placed $name] ne [placement $inst]}]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         set key $name/[[$iterm getMTerm] getName]
         set before [expr {[dict exists $connected $key] ? [dict get $connected $key] : ""}]
         set now [expr {$net eq "NULL" ? "" : [$net getName]}]
-        if {$moved || $before ne $now} {
-            incr rerouted [drop_wire $net]
-            if {$before ne "" && $before ne $now} {
-                incr rerouted [drop_wire [$block findNet $before]]
+        foreach net_name [list $now $before] {
+            if {$net_name ne "" && ($moved || $before ne $now) && [$block findNet $net_name] ne "NULL"} {
+                dict set reroute $net_name 1
             }
         }
     }
 }
-puts "nets routed again: $rerouted"
+
+set dropped 0
+dict for {net_name flag} $reroute {
+    set net [$block findNet $net_name]
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr dropped
+    }
+}
+
 global_route -end_incremental
 global_connect
 fail_on_unconnected_supply
 
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-puts "router violations after the ECO: [detailed_route_num_drvs]"
+set unrouted 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+        if {[llength [$net getGuides]] == 0} {
+            error "net [$net getName] has neither wires nor guides"
+        }
+        incr unrouted
+    }
+}
+puts "changed nets: [dict size $reroute], wires removed here: $dropped, nets to route: $unrouted"
+
+# ================================================================
+# Detailed route
+# ================================================================
+
+# The route stage's own markers stay in the database, and the ECO may
+# leave no more than those.
+set markers [$block findMarkerCategory DRC]
+set violations_before [expr {$markers eq "NULL" ? 0 : [$markers getMarkerCount]}]
+set violations $violations_before
+
+if {$unrouted > 0} {
+    detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+    set violations [detailed_route_num_drvs]
+    puts "router violations: $violations_before before the ECO, $violations after it"
+    check_antennas -report_file $reports/eco_antenna.txt
+} else {
+    puts "repair changed nothing, so the routes stand"
+}
+
+# ================================================================
+# Timing on the new wires
+# ================================================================
 
 set_case_analysis 0 [get_ports scan_en]
+if {$unrouted > 0} {
+    read_extraction $build/6_eco.spef
+} else {
+    file copy -force $build/6_route.spef $build/6_eco.spef
+}
+write_summary $reports/eco_timing.txt eco
 
 write_def $build/6_eco.def
 write_db $build/6_eco.odb
+if {$violations > $violations_before} {
+    error "the ECO route left $violations violations, the route stage $violations_before"
+}

@@ -67,6 +67,105 @@ global_route -end_incremental -congestion_report_file $reports/route_congestion_
 global_connect
 fail_on_unconnected_supply
 
+# ================================================================
+# Clock nets on the clock layers
+# ================================================================
+
+# The global router does not hold every clock net to the clock layers.
+# After the repair's reroute the south SRAM row's net ran its vertical
+# legs on M3 (84 and 42 um), the detailed router followed the guides, and
+# those SRAM clocks came about 30 ps later than the tree was built for.
+# A guide longer than two gcells below the clock layers, on a clock net
+# that feeds no register or macro, is moved up to the clock layer of the
+# same direction. The old layer and those between keep guides at both
+# ends and over the net's pins, for the vias.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set grid_x [[$block getGCellGrid] getGridX]
+set gcell [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+set bottom_clock_layer [$block getMinLayerForClock]
+set top_clock_layer [$block getMaxLayerForClock]
+
+proc feeds_sinks {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]
+            || [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] is_register_clock]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc guide_box {net layer x0 y0 x1 y1} {
+    set box [odb::Rect]
+    $box init $x0 $y0 $x1 $y1
+    odb::dbGuide_create $net $layer $layer $box 0
+}
+
+proc lift_guides {net} {
+    global tech gcell bottom_clock_layer top_clock_layer
+    set lifted 0
+    foreach guide [$net getGuides] {
+        set layer [$guide getLayer]
+        set level [$layer getRoutingLevel]
+        set box [$guide getBox]
+        set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+        set span [expr {$vertical ? [$box dy] : [$box dx]}]
+        if {$level == 0 || $level >= $bottom_clock_layer || $span <= 2 * $gcell} {
+            continue
+        }
+        set target NULL
+        for {set up $bottom_clock_layer} {$up <= $top_clock_layer && $target eq "NULL"} {incr up} {
+            if {[[$tech findRoutingLayer $up] getDirection] eq [$layer getDirection]} {
+                set target [$tech findRoutingLayer $up]
+            }
+        }
+        if {$target eq "NULL"} {
+            continue
+        }
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        if {$vertical} {
+            set stacks [list [list $x0 $y0 $x1 [expr {$y0 + $gcell}]] [list $x0 [expr {$y1 - $gcell}] $x1 $y1]]
+        } else {
+            set stacks [list [list $x0 $y0 [expr {$x0 + $gcell}] $y1] [list [expr {$x1 - $gcell}] $y0 $x1 $y1]]
+        }
+        foreach pin [$net getITerms] {
+            lassign [$pin getAvgXY] found x y
+            if {$found && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                set gx [expr {$x0 + ($x - $x0) / $gcell * $gcell}]
+                set gy [expr {$y0 + ($y - $y0) / $gcell * $gcell}]
+                lappend stacks [list $gx $gy [expr {min($gx + $gcell, $x1)}] [expr {min($gy + $gcell, $y1)}]]
+            }
+        }
+        guide_box $net $target $x0 $y0 $x1 $y1
+        for {set between $level} {$between < [$target getRoutingLevel]} {incr between} {
+            foreach stack $stacks {
+                guide_box $net [$tech findRoutingLayer $between] {*}$stack
+            }
+        }
+        odb::dbGuide_destroy $guide
+        incr lifted
+    }
+    return $lifted
+}
+
+set file [open $reports/groute_clock_layers.txt w]
+puts $file [format "%-40s %8s" net lifted]
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![feeds_sinks $net]} {
+        set lifted [lift_guides $net]
+        if {$lifted > 0} {
+            puts $file [format "%-40s %8d" [$net getName] $lifted]
+        }
+    }
+}
+close $file
+puts [exec cat $reports/groute_clock_layers.txt]
+
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -global_routing
 

@@ -122,3 +122,50 @@ route would have taken. The picture of the trial is
 figures/top_trial_route.png (fill shown dark, tiles light). A whole
 sign-off run on this trial, from a checkout of b7ec5df, was started and
 had not ended when this record was written.
+
+4 Tile ECO stage and SRAM lead, R21
+===================================
+
+The ECO stage's full reroute of R11 had one cause: extract_parasitics
+rewrites every wire of the block (828,208 wire paths became 41,930, and
+the router's 63,875 patches were dropped), so the router met thousands
+of wires that no longer reached their pins. eco.tcl now keeps the wires
+aside around each extraction, locks unchanged cells around the
+legaliser, routes again only the nets that changed, stops when a net has
+neither wires nor guides or when the route leaves more markers than the
+route stage did, and skips routing when repair changes nothing. On a
+scratch copy of R10's routed database it took 21:40 on 8 threads:
+
+==========================  ===================  ============
+Figure (extracted)          Route R10            After ECO
+==========================  ===================  ============
+Setup WNS / TNS at SS       -7.7 / -15.3 ps      +10.7 / 0.0 ps
+Hold WNS / TNS at FF        -1.6 / -3.9 ps       +10.0 / 0.0 ps
+Router markers              1                    1, the same
+Hold buffers                1,642                1,708
+==========================  ===================  ============
+
+The remaining marker is a pin of ``u_offset`` against the obstruction of
+``u_hyp`` beside it, which comes from the floorplan.
+
+The south SRAM row lost its lead because legalisation in the global
+route's repair moved its row buffer down one row, and the incremental
+reroute put both vertical runs of its net on M3 (130 um, against 0.5 um
+on the north row's net). groute.tcl now moves long guides below the
+clock layers, on clock nets that feed no register or macro, to the clock
+layer of the same direction. On a scratch copy with only the three nets
+it changed routed again, the leads at FF were:
+
+==========================  ==========  ==========
+SRAMs                       Before      After
+==========================  ==========  ==========
+``u_bank_v0_*``, ``u_ref``  76-84 ps    unchanged
+``u_bank_v1_ee``, ``_eo``   35 ps       56 ps
+``u_bank_v1_oe``, ``_oo``   26-28 ps    47-49 ps
+``u_hyp``, ``u_offset``     28-31 ps    53-54 ps
+==========================  ==========  ==========
+
+Every SRAM then meets the 45 ps of design review R6, and two are 6 to
+8 ps short of the 55 ps the tree was built for. The tile has not yet
+been rebuilt through these two stages in one chain, and setup at SS was
+not measured on the moved guides.
