@@ -53,7 +53,7 @@ R17    iskar_tile  ca87e40       sign-off      -7.7      -15.3     -1.6    --   
 R18    iskar_pme   b7ec5df       clock tree    -225.5    -1,238    +8.5    --        --   12,905     2,621 / 49.0
 R19    iskar_pme   b7ec5df       global route  -253.8    -31,611   -91.0   0         --   12,905     2,621 / 49.0
 R20    iskar_pme   b7ec5df       detail route  -179.1    -33,836   -83.0   --        1    12,905     2,621 / 49.0
-R21    iskar_tile  this commit   ECO           +10.7     0.0       +10.0   --        1    --         -- / --
+R21    iskar_tile  4139b5e       ECO           +10.7     0.0       +10.0   --        1    --         -- / --
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 
 2 Records
