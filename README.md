@@ -39,7 +39,7 @@ The design is **not signed off**. What stands now, with the runs of
   power (116.2 mW at TT), and routing, slack, electrical and IR drop are
   open. On the
   extracted layout it misses setup by 7.7 ps at SS and hold by 1.6 ps at
-  FF. Its ECO stage stopped in detailed routing twice (R11) and is open.
+  FF. Its ECO stage stopped in detailed routing twice (R11); it now repairs the routed tile on a scratch copy to +10.7 ps setup and +10.0 ps hold (run R21), but the tile has not been rebuilt through it.
   The SRAMs of the south row lead their launching registers by 26 to 35
   ps at FF on the routed wires, short of the 45 ps of design review R6;
   the north row leads by 76 to 84 ps.
