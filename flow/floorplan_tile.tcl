@@ -87,7 +87,7 @@ foreach column $macro_columns {
     foreach name [lreverse $south_names] {
         set inst [find_macro $name]
         place_sram $inst $x $y $south_orient up
-        set y [expr {$y + [ord::dbu_to_microns [[$inst getMaster] getHeight]]}]
+        set y [expr {$y + [ord::dbu_to_microns [[$inst getMaster] getHeight]] + $macro_stack_gap}]
     }
 
     set column_x [expr {$x + $north_width + ($channel eq "-" ? 0 : $channel)}]

@@ -57,15 +57,21 @@ puts [exec cat $reports/groute_macro_clocks.txt]
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
-detailed_placement -max_displacement $legalize_reach
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
-global_connect
-fail_on_unconnected_supply
+# A level whose settings turn this repair off leaves it to the ECO stage
+# on the routed wires (the settings give the reason).
+if {$groute_repair} {
+    global_route -start_incremental
+    repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+    detailed_placement -max_displacement $legalize_reach
+    check_placement -verbose
+    global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+    global_connect
+    fail_on_unconnected_supply
+} else {
+    puts "repair on the global route is off in the settings"
+}
 
 # ================================================================
 # Clock nets on the clock layers

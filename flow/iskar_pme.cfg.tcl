@@ -76,6 +76,10 @@ set clock_layers    M4-M7
 set place_repair_timing 1
 set scan_chains     2
 
+# Placement times the tiles' pins on the clock tree's terms: see
+# place.tcl. The tiles' register latency at SS, the corner timed here.
+set place_block_latency SS
+
 # Repair buffers long wires where their route crosses a tile, so the
 # legaliser must be free to move a buffer out over a whole tile, to
 # rows of a channel that is not yet full.
@@ -121,10 +125,19 @@ set max_clock_delay_buffers 40
 
 set setup_margin     10
 set hold_margin      10
+set slew_margin      10
 set repair_wire_um   150
 
 # ================================================================
 # Routing
 # ================================================================
 
-set route_adjustment 0.15
+# At 0.15 the global route took 30 congestion iterations (35 minutes on
+# 4 threads) to reach no overflow; at 0.05 it started from 279
+# overflowing gcells instead of 859 and also reached none (run R19).
+set route_adjustment 0.05
+
+# The repair on the global route stopped at its first incremental
+# reroute with GRT-0228, an edge usage underflow in the router (run R19),
+# so the top leaves that repair to the ECO stage on the routed wires.
+set groute_repair    0

@@ -36,6 +36,12 @@ set macro_columns {
     {u_bank_v0_oo  R0  u_bank_v1_oo      MX    0}
 }
 
+# Gap between two SRAMs stacked in one south column. Abutted, the pin of
+# the lower one nearest its top edge lay beside the obstruction of the
+# upper one, closer than the M4 spacing rule, and routing could not clear
+# the marker there (run R21).
+set macro_stack_gap  1.08
+
 # keep-out between macros and rows
 set macro_halo_x  2.0
 set macro_halo_y  1.08
@@ -70,7 +76,10 @@ set pin_groups {
 # M5 straps, VDD and VSS as a pair each pitch
 set strap_width    0.120
 set strap_spacing  0.072
-set strap_pitch    5.400
+# At a pitch of 5.4 um VDD dropped 0.606% against the 0.6% share, at a
+# clock buffer on the south edge of the core (run R17); the rail drop
+# grows with the square of the distance between straps.
+set strap_pitch    4.320
 set strap_offset   0.300
 
 # ================================================================
@@ -108,8 +117,14 @@ set max_clock_delay_buffers 40
 set setup_margin     10
 set hold_margin      10
 
+# Routed wires came out longer than their global routes, and five pins
+# went past the 320 ps slew limit at SS (run R17); repair on the global
+# route and on the routed wires keeps this margin in percent.
+set slew_margin      10
+
 # ================================================================
 # Routing
 # ================================================================
 
 set route_adjustment 0.15
+set groute_repair    1

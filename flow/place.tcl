@@ -18,6 +18,42 @@ set_global_routing_layer_adjustment $signal_layers 0.25
 
 read_constraints $sdc_file
 
+# A hardened block clocks its registers its own register latency after
+# its clock pin, and the clock tree stage lets the block's pin lead this
+# level's registers by that latency, so that both levels' registers are
+# clocked together. With an ideal clock here, a path into a block would
+# look that latency shorter and a path out of it that latency longer than
+# on the tree (design review R15). The ideal clock therefore reaches this
+# level's registers, and the port budgets that count from them, at the
+# block's latency from its final report at the corner named, and the
+# blocks' clock pins at once.
+if {[info exists place_block_latency]} {
+    set blocks {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend blocks $inst
+        }
+    }
+    if {[llength $blocks] == 0} {
+        error "place_block_latency is set but the design has no hardened block"
+    }
+    set masters [lsort -unique [lmap inst $blocks {[$inst getMaster] getName}]]
+    if {[llength $masters] != 1} {
+        error "blocks of several masters ($masters): one latency cannot serve them"
+    }
+    set file [open $build/../[lindex $masters 0]/reports/final_register_latency_$place_block_latency.txt]
+    set block_latency [string trim [read $file]]
+    close $file
+    if {![string is double -strict $block_latency] || $block_latency <= 0} {
+        error "unreadable block latency '$block_latency'"
+    }
+    set_clock_latency $block_latency [get_clocks *]
+    foreach inst $blocks {
+        set_clock_latency 0 [get_pins [$inst getName]/$clock_port]
+    }
+    puts "ideal clock: registers at $block_latency ps, [llength $blocks] block clock pins at 0 ps"
+}
+
 # ================================================================
 # Scan flops
 # ================================================================

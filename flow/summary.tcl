@@ -31,7 +31,9 @@ proc write_summary {path stage} {
             if {[string match hold* [$inst getName]]} {
                 incr hold_cells
             }
-            if {[string match clkbuf* [$inst getName]]} {
+            # The stock tree's buffers, and those of the flow's own trees
+            # and macro branches (cts.tcl, cts_top.tcl, clock_tree.tcl)
+            if {[regexp {^(clkbuf|clock_|macro_clock_|register_clock_)} [$inst getName]]} {
                 incr clock_buffers
             }
         }

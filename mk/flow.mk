@@ -23,7 +23,7 @@ BACKEND_COMMON  := $(OPENROAD_COMMON) flow/clock_taps.tcl flow/summary.tcl
 # Threads by level. The count is part of every stage's stamp, since a
 # placement with another count can differ.
 THREADS_iskar_tile ?= 8
-THREADS_iskar_pme  ?= 4
+THREADS_iskar_pme  ?= 7
 
 .PHONY: synth-tile floorplan-tile pdn-tile place-tile abstract-tile cts-tile route-tile final-tile gds-tile
 .PHONY: synth-top floorplan-top pdn-top place-top cts-top route-top final-top gds-top ci-flow FORCE
@@ -239,17 +239,18 @@ $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/3_pdn.inputs
 	$(call openroad,flow/pdn_top.tcl,iskar_pme)
 	$(call picture,$(@D)/3_pdn.def,$(@D)/3_pdn.png,1,$(PLATFORM_LEFS) $(abspath $(TILE_DIR)/iskar_tile.lef))
 
-$(TOP_DIR)/4_place.inputs: $(TOP_DIR)/3_pdn.odb FORCE
-	$(call stamp,$< $(TILE_VIEWS) flow/place.tcl $(OPENROAD_COMMON) constraints/iskar_pme_func.sdc,iskar_pme,Placement)
+# The top's placement and clock taps read the tile's register latency
+# from its final report.
+TILE_LATENCY := $(TILE_DIR)/reports/final_register_latency_FF.txt $(TILE_DIR)/reports/final_register_latency_SS.txt
+
+$(TOP_DIR)/4_place.inputs: $(TOP_DIR)/3_pdn.odb $(TILE_LATENCY) FORCE
+	$(call stamp,$< $(TILE_VIEWS) $(TILE_LATENCY) flow/place.tcl $(OPENROAD_COMMON) constraints/iskar_pme_func.sdc,iskar_pme,Placement)
 
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place.inputs
 	$(call openroad,flow/place.tcl,iskar_pme)
 	$(call picture,$(@D)/4_place.def,$(@D)/4_place.png,0,$(PLATFORM_LEFS) $(abspath $(TILE_DIR)/iskar_tile.lef))
 	@cat $(@D)/reports/place_timing.txt
 
-# The top's clock taps read the tile's register latency from its final
-# report.
-TILE_LATENCY := $(TILE_DIR)/reports/final_register_latency_FF.txt $(TILE_DIR)/reports/final_register_latency_SS.txt
 TOP_LEFS     := $(PLATFORM_LEFS) $(abspath $(TILE_DIR)/iskar_tile.lef)
 
 $(TILE_LATENCY): $(TILE_DIR)/reports/final_timing_FF.txt
