@@ -180,18 +180,41 @@ foreach id $row_nodes {
 detailed_placement -max_displacement $legalize_reach
 estimate_parasitics -placement
 
+# The top's tree and the tiles' own trees do not slow alike from FF to
+# SS: with the lead met at FF alone, the top's registers ran 20 to 41 ps
+# after the tiles' at SS (run R18), past the 30 ps of design review R7.
+# The lead is therefore centred between the corners named: the margin
+# taken is the mean over those corners of each corner's least margin,
+# and delay buffers go in until it lies within half a step of zero,
+# first ahead of the registers while it is short, then ahead of the
+# tiles while it is long.
+proc centred_lead_margin {macros} {
+    global tap_corner lead_corners launch_cache
+    set kept $tap_corner
+    set margins {}
+    foreach tap_corner $lead_corners {
+        array unset launch_cache
+        lappend margins [lead_margin $macros]
+    }
+    set tap_corner $kept
+    array unset launch_cache
+    return [expr {[tcl::mathop::+ {*}$margins] / [llength $margins]}]
+}
+
 set macro_head [$branch findITerm A]
 set tree_head [node $tree_top input]
 set register_delay 0
 set macro_delay 0
+set half_step [expr {$macro_delay_step / 2.0}]
 for {set step 0} {$step < $max_clock_delay_buffers} {incr step} {
-    set margin [lead_margin $macros]
-    if {$margin < 0} {
+    set margin [centred_lead_margin $macros]
+    puts [format "lead margin over %s: %.1f ps" $lead_corners $margin]
+    if {$margin < -$half_step && $macro_delay == 0} {
         set buffer [insert_ahead [$tree_head getNet] [list $tree_head] $root_master \
             register_clock_delay_$register_delay $port_x $spine_y]
         set tree_head [$buffer findITerm A]
         incr register_delay
-    } elseif {$margin > $macro_delay_step} {
+    } elseif {$margin > $half_step} {
         set buffer [insert_ahead [$macro_head getNet] [list $macro_head] $root_master \
             macro_clock_delay_$macro_delay $port_x $spine_y]
         set macro_head [$buffer findITerm A]
@@ -199,7 +222,6 @@ for {set step 0} {$step < $max_clock_delay_buffers} {incr step} {
     } else {
         break
     }
-    array unset launch_cache
     estimate_parasitics -placement
 }
 detailed_placement -max_displacement $legalize_reach
@@ -227,12 +249,11 @@ puts $file [format "%-24s %8s" "tree buffers" [array get tree_names]]
 close $file
 puts [exec cat $reports/cts_register_latency.txt]
 
-# The lead is set at FF, and shown at SS too, where the tiles' own
-# register latency is longer.
+# The lead at each corner that it is centred over
 set tap_report [open $reports/cts_macro_clocks.txt w]
 puts $tap_report [format "%-12s %-4s %9s %9s %9s %9s" macro corner clock_ps registers_ps lead_ps required_ps]
 set balance_corner $tap_corner
-foreach tap_corner [list $balance_corner SS] {
+foreach tap_corner $lead_corners {
     array unset launch_cache
     foreach inst $macros {
         set pin_ps [pin_latency [$inst getName]/clk]

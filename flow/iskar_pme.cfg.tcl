@@ -119,6 +119,9 @@ set tree_balance_rounds 6
 set tap_corner       FF
 set macro_clock_lead {iskar_tile block}
 
+# The lead is centred between these corners (cts_top.tcl).
+set lead_corners     {FF SS}
+
 set macro_leaf_buffer  BUFx8_ASAP7_75t_SL
 set macro_delay_step   15
 set max_clock_delay_buffers 40

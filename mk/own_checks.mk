@@ -10,7 +10,7 @@ TILE_RUN          ?= $(SIGNOFF_OUT)/iskar_tile
 TOP_RUN           ?= $(SIGNOFF_OUT)/iskar_pme
 
 .PHONY: flat-timing flat-timing-placed flat-timing-selftest
-.PHONY: ir-sum ir-sum-selftest check-floorplan-top-selftest
+.PHONY: ir-sum ir-sum-selftest check-floorplan-top-selftest bump-sources
 
 # ================================================================
 # Flat timing
@@ -132,3 +132,14 @@ check-floorplan-top-selftest:
 	 grep -q '^FAIL  settings/channels' $(TOP_SELFTEST)/check.log || \
 	 { echo "SELFTEST FAIL: the check missed a planted fault"; exit 1; }
 	@echo "SELFTEST PASS: both planted faults were reported"
+
+# ================================================================
+# Bump feed points
+# ================================================================
+
+# The top's sign-off configuration includes the feed points that this
+# writes from the top's power grid (design review R8). The file is
+# committed; rerun this after the top's grid changes.
+bump-sources: $(TOP_DIR)/3_pdn.odb
+	BUMP_DB=$(TOP_DIR)/3_pdn.odb BUMP_OUT=signoff/iskar_pme.bumps.toml \
+	  openroad -no_init -no_splash -exit scripts/bump_sources.tcl
