@@ -58,6 +58,9 @@ set strap_width    0.120
 set strap_spacing  0.072
 set strap_pitch    5.400
 set strap_offset   0.300
+# check_power_grid in the grid stage (see pdn_top.tcl)
+set pdn_check_grid 0
+
 set top_straps {
     {M6  0.288  0.096  10.80   1.0}
     {M7  0.544  0.128  21.60   2.0}

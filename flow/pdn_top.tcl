@@ -57,8 +57,14 @@ pdngen
 # Checks
 # ================================================================
 
-check_power_grid -net VDD
-check_power_grid -net VSS
+# The connectivity check takes about 12 minutes a net over the top's
+# grid, in one thread, ahead of every later stage. The top leaves it to
+# the sign-off command's grid check, which runs it on the final database;
+# the tile, whose grid it checks in seconds, keeps it here.
+if {$pdn_check_grid} {
+    check_power_grid -net VDD
+    check_power_grid -net VSS
+}
 
 write_def $build/3_pdn.def
 write_db $build/3_pdn.odb
