@@ -2,7 +2,7 @@
 # iskar_pme.toml    Top-level sign-off configuration
 # ------------------------------------------------------------------
 
-include = "signoff/iskar_pme.limits.toml"
+include = ["signoff/iskar_pme.limits.toml", "signoff/iskar_pme.bumps.toml"]
 design  = "designs/iskar_pme.json"
 
 [files]
