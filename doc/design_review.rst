@@ -9,13 +9,16 @@ Iskar-PME design review
 1 Scope
 =======
 
-The plan was read against the requirements by reviewers who took no part
-in it, and worked through concrete cases: packet sequences, reset in each
-phase of a tile, SRAM timing at both corners, register placement against
-the port budgets, the IR split and the channel capacity. A second reading
-of the plan added the cases R11 and R12. Each row gives the failing case,
-its severity, the fix now in the specification, and the test or run that
-covers it. A run marked *open* has not been made yet.
+Findings R1 to R10 come from the review of the plan, which read it
+against the requirements and worked through concrete cases: packet
+sequences, reset in each phase of a tile, SRAM timing at both corners,
+register placement against the port budgets, the IR split and the
+channel capacity. R11 and R12 came from a second reading of the plan
+while the specification was written; R13 to R15 came from the
+specification's own definitions and from the runs of the top. Each row
+gives the failing case, its severity, the fix now in the specification,
+and the test or run that covers it. A run marked *open* has not been
+made yet.
 
 2 Findings
 ==========
@@ -46,10 +49,10 @@ R4     Two plain synchroniser flip-flops break      minor     Both stages are sc
 R5     u = 504 needs a tap at x = 32, whose bank    minor     A view is inside when 0 <= u, v <= 495;       Model checks of the clamp; bench run
        address carries into the row field; at                 others are clamped and the candidate is       ``test=edge``
        y0 = 31 the row address wraps to row 0                 invalid
-R6     Clock skew on the SRAM clocks built at SS    serious   Skew set by its FF value, at least 45 ps;     Runs R08 to R10: +8.8 ps hold at FF after
-       shrinks to 30 ps at FF while the SRAM's                no SRAM pin on a tile port path               the tree with 1,586 hold buffers; routed,
-       50 ps hold stays, so every SRAM input                                                                leads of 26 to 35 ps on the south row
-       misses hold by 4 to 6 ps                                                                             and -1.6 ps hold (*open*)
+R6     Clock skew on the SRAM clocks built at SS    serious   Skew set by its FF value, at least 45 ps;     Run R22, made from an empty build: leads
+       shrinks to 30 ps at FF while the SRAM's                no SRAM pin on a tile port path; clock        of 61 to 77 ps at FF on the extracted
+       50 ps hold stays, so every SRAM input                  guides kept on the clock layers               wires, hold +10.0 ps at FF; sign-off
+       misses hold by 4 to 6 ps                                                                             slack passes
 R7     The top's west and east port registers are   serious   Every top register at one latency, matched    Sign-off clocks check and flat timing
        clocked 140 ps apart, beyond the 5% window             within 30 ps to the tiles' registers          (*open*)
        of their mean arrival
@@ -58,9 +61,9 @@ R8     SRAM power of 1.7 W/mm2 over a tile gives    minor     Sources over the b
        share
 R9     Taps and end caps add about 230 um2, so the  minor     Tile core about 156 x 232 um, top about       Floorplan check
        core is at 52.8%                                       960 x 490 um
-R10    A 20 um channel offers about 676 tracks for  minor     Channels by pin count: 28 um for a pair,      Tile global route R09, no overflow; one
-       a pair's 534 pins (79%) before hold buffers            14 um for the single column                   router marker after the detailed route
-                                                                                                            R10 (*open*)
+R10    A 20 um channel offers about 676 tracks for  minor     Channels by pin count: 28 um for a pair,      Run R22: no overflow, no router marker,
+       a pair's 534 pins (79%) before hold buffers            14 um for the single column; stacked SRAMs    sign-off routing passes
+                                                              1.08 um apart
 R11    Projection terms have no binary point: read  serious   Fraction bits per term (4 for the base, 10    Model arithmetic checks; bench runs
        literally, a unit step of q moves u by 1/16            for x and y, 20 for inverse depth), q         ``test=workload`` and ``test=edge`` with
        pixel, so only 496 of 65,536 depths can be             unsigned, one floor after the aligned sum     realistic depth ranges
@@ -75,8 +78,8 @@ R14    The skid buffer's clock-gate enables come    serious   Enables from regis
        from ``s_axis_tvalid``, while each gate's              registers may take idle data, which           -184 ps before the change); bench and
        clock pin runs 100 to 170 ps ahead of its              nothing reads                                 mutants (*timing open*)
        257 registers
-R15    Top placement times tile paths on an ideal   serious   None yet: time placement with the tiles'      Clock-tree stage R18, load-bus wires of
-       clock, which hides the tiles' 220 to 343 ps            register latency, and keep each channel's     666 ps to ``u_tile_5`` (*open*)
-       of clock latency, so the registers of pin              spine registers at its channel
-       channel 1 were placed 270 um from its tiles
+R15    Top placement times tile paths on an ideal   serious   The ideal clock at placement reaches the      Clock-tree stage R18, load-bus wires of
+       clock, which hides the tiles' 220 to 343 ps            top's registers at the tiles' register        666 ps to ``u_tile_5``; top placement
+       of clock latency, so the registers of pin              latency from their final report, and the      R23 (*open*)
+       channel 1 were placed 270 um from its tiles            tiles' clock pins at once
 =====  ===========================================  ========  ============================================  ==========================================

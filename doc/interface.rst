@@ -135,7 +135,8 @@ The payload beat holds eight 32-bit words, word w at bits 32w+31:32w.
 ======  ========  ==========================================  ===========
 Word    Bits      Field                                       Reset value
 ======  ========  ==========================================  ===========
-0       1:0       ITER, iteration count; 0 runs one iteration 2
+0       1:0       ITER, iteration count; 0 runs one           2
+                  iteration
 0       2         ROUND, reserved in revision A; in revision  0
                   B, 1 rounds interpolated channels half to
                   even
