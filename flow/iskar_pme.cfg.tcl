@@ -79,9 +79,13 @@ set clock_layers    M4-M7
 set place_repair_timing 1
 set scan_chains     2
 
-# Placement times the tiles' pins on the clock tree's terms: see
-# place.tcl. The tiles' register latency at SS, the corner timed here.
-set place_block_latency SS
+# Placement could time the tiles' pins on the clock tree's terms (see
+# place.tcl: set place_block_latency SS). Run R23 did so and ended at
+# -1.22 ns: the timing-driven placement kept the buffers of its own
+# repair, and the legaliser moved those that fell over the tiles up to
+# 150 um, so chains of them wandered 400 um off their nets' routes. The
+# top is therefore placed on the ideal clock as in run R15, and the
+# clock tree stage repairs the tile paths on the built tree.
 
 # Repair buffers long wires where their route crosses a tile, so the
 # legaliser must be free to move a buffer out over a whole tile, to

@@ -23,7 +23,7 @@ BACKEND_COMMON  := $(OPENROAD_COMMON) flow/clock_taps.tcl flow/summary.tcl
 # Threads by level. The count is part of every stage's stamp, since a
 # placement with another count can differ.
 THREADS_iskar_tile ?= 8
-THREADS_iskar_pme  ?= 7
+THREADS_iskar_pme  ?= 14
 
 .PHONY: synth-tile floorplan-tile pdn-tile place-tile abstract-tile cts-tile route-tile final-tile gds-tile
 .PHONY: synth-top floorplan-top pdn-top place-top cts-top route-top final-top gds-top ci-flow FORCE
