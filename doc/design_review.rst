@@ -78,8 +78,14 @@ R14    The skid buffer's clock-gate enables come    serious   Enables from regis
        from ``s_axis_tvalid``, while each gate's              registers may take idle data, which           -184 ps before the change); bench and
        clock pin runs 100 to 170 ps ahead of its              nothing reads                                 mutants (*timing open*)
        257 registers
-R15    Top placement times tile paths on an ideal   serious   The ideal clock at placement reaches the      Clock-tree stage R18, load-bus wires of
-       clock, which hides the tiles' 220 to 343 ps            top's registers at the tiles' register        666 ps to ``u_tile_5``; top placement
-       of clock latency, so the registers of pin              latency from their final report, and the      R23 (*open*)
-       channel 1 were placed 270 um from its tiles            tiles' clock pins at once
+R15    Top placement times tile paths on an ideal   serious   Tried: the ideal clock at placement reaches   Clock-tree stage R18, load-bus wires of
+       clock, which hides the tiles' 220 to 343 ps            the top's registers at the tiles' register    666 ps to ``u_tile_5``; top placement
+       of clock latency, so the registers of pin              latency, the tiles' pins at once (R23,        R23 with the model, -1.22 ns (*open*)
+       channel 1 were placed 270 um from its tiles            -1.22 ns, turned off again); repair on the
+                                                              built tree stands in
+R16    The busy return's west stage                 serious   None yet: hold the west stage and the         Top placement R24 (-432.2 ps), clock
+       (``u_busy.busy_seen``) is placed by the                decoder's registers in the west strip by a    tree R25 (-505.8 ps) (*open*)
+       tiles' result pins, 500 to 700 um from the             placement region, or give the return a
+       decoder that it feeds through five gate                third register stage at the decoder
+       levels
 =====  ===========================================  ========  ============================================  ==========================================

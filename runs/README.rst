@@ -28,7 +28,10 @@ final database of R10, whose figures are kept in runs/signoff.csv (written
 by the command with --record). R18 to R20 are the top's clock tree on the
 placed database of R15 and a trial route of it by hand; R19 and R20 skip
 the repair on the global route, which stopped with GRT-0228, and their
-RTL is that of 169fec2.
+RTL is that of 169fec2. From R22 on, every stage ran under make in one
+chain from an empty build folder, with the RTL of 0380eb1: R22 is the
+tile from synthesis to its ECO stage, and R23 to R25 are the top on
+R22's views (see r22_tile_rebuild.rst and r23_top_flow.rst).
 
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 Run    Level       Commit        Stage         WNS (ps)  TNS (ps)  Hold    Overflow  DRC  Cells      Area (cell um2 / util %)
@@ -54,6 +57,10 @@ R18    iskar_pme   b7ec5df       clock tree    -225.5    -1,238    +8.5    --   
 R19    iskar_pme   b7ec5df       global route  -253.8    -31,611   -91.0   0         --   12,905     2,621 / 49.0
 R20    iskar_pme   b7ec5df       detail route  -179.1    -33,836   -83.0   --        1    12,905     2,621 / 49.0
 R21    iskar_tile  4139b5e       ECO           +10.7     0.0       +10.0   --        1    --         -- / --
+R22    iskar_tile  dd58bbb       ECO (make)    +12.1     0.0       +10.0   0         0    40,977     5,681 / 54.8
+R23    iskar_pme   7fcb8d1       placement     -1,220.2  -701,569  --      --        --   13,001     2,610 / 49.0
+R24    iskar_pme   99c151a       placement     -432.2    -12,040   --      --        --   10,128     2,062 / 48.8
+R25    iskar_pme   99c151a       clock tree    -505.8    -14,563   +7.6    --        --   14,134     2,916 / 49.0
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 
 2 Records

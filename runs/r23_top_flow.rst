@@ -1,0 +1,99 @@
+.. ----------------------------------------------------------------
+.. r23_top_flow.rst    The top through the flow on the tile of R22
+.. ----------------------------------------------------------------
+
+=================================================
+R23 to R25, the top placed and clocked under make
+=================================================
+
+The top's stages ran under make (``make final-top gds-top``) on the
+tile views of run R22, with the RTL of commit 0380eb1 (the skid buffer's
+gate enables from registered state). The grid stage no longer runs
+check_power_grid, which took about 12 minutes a net in one thread over
+the top's grid; the sign-off command's grid check runs it on the final
+database.
+
+1 Placement with the tiles' latency modelled, R23
+=================================================
+
+Commit 7fcb8d1, 7 threads. place.tcl set the ideal clock to reach the
+top's registers at the tiles' mean register latency at SS (360.8 ps,
+from R22's final report) and the tiles' clock pins at 0, as the tree
+will (design review R15). The run ended at -1,220.2 ps WNS and
+-701.6 ns TNS, 13,001 cells:
+
+- The timing-driven global placement kept the buffers of its own
+  repair (repair_design inserted 4,199 buffers in 1,463 nets). Those
+  that fell over the tiles were moved by the legaliser up to 147.5 um,
+  and chains of them wandered off their nets' routes: the net from
+  ``scan_in[7]`` to ``u_tile_1/scan_in[3]`` ran from the port at
+  (314, 0) um east to (786, 323) um and back to the pin at (323, 370)
+  um, with a slew of 1,187 ps at the pin.
+- The worst register-to-register path, ``u_busy.busy_seen[3]`` to
+  ``u_decoder.payload_target[4]``, crossed the die through 14 buffers
+  (-1,064 ps).
+
+The model was turned off in the top's settings (commit 99c151a); the
+code stays in place.tcl for a later placement that keeps its buffers
+on their nets.
+
+2 Placement on the ideal clock, R24
+===================================
+
+Commit 99c151a, 14 threads, as R15 but for the RTL and the tile views.
+
+====================================  ======================================
+Figure                                Value
+====================================  ======================================
+Setup WNS / TNS at SS, ideal clock    -432.2 ps / -12,040 ps
+Cells without taps                    10,128
+Utilization with taps                 48.8%
+SLVT share                            10.8%
+Scan chains (top's own)               878 and 876 flops, 5,502 and 6,657 um
+====================================  ======================================
+
+Every one of the worst paths starts at the busy return's west stage,
+``u_busy.busy_seen``, and ends in the decoder's dispatch registers
+(``payload_target``, -432.2 ps). The placement put the busy return's
+channel stage at x = 604 to 875 um and its west stage at x = 640 to
+739 um, next to the tiles' result pins and the merge, while the decoder
+it feeds through five gate levels stands in the west strip below
+x = 150 um: 413 ps of the path is one buffered wire (design review
+R16). R15 had placed the same registers near the decoder, and ended at
+-44.1 ps.
+
+The placement script's trial global route, which only writes the
+routability figures after the database is saved, ran 13 of its 50
+extra congestion iterations in 14 minutes and was stopped by hand; the
+database and DEF that it had written were put back and make went on
+from the clock tree. Its overflow figures are missing from this run's
+place_timing.txt.
+
+3 Clock tree, R25
+=================
+
+cts_top.tcl now centres the tiles' lead between FF and SS (design
+review R7): three delay buffers went in ahead of the tile branch, and
+the mean of the two corners' least margins ended at -6.3 ps.
+
+=========================================  ======================================
+Figure                                     Value
+=========================================  ======================================
+Registers                                  1,754, at 580.3 to 594.5 ps at FF
+                                           (mean 587.8)
+Tree buffers                               178 leaves, 45 branches, 35 repeaters,
+                                           492 delay
+Tile lead at FF (tiles' latency 231.6 ps)  223.5 to 229.1 ps
+Tile lead at SS (tiles' latency 360.8 ps)  354.9 to 370.7 ps
+Setup WNS / TNS at SS                      -505.8 ps / -14,563 ps (90 endpoints)
+Hold WNS at FF                             +7.6 ps (1,175 hold buffers)
+Cells without taps                         14,134
+SLVT share                                 22.5%
+=========================================  ======================================
+
+Each tile's lead is within 8.1 ps of the tiles' register latency at
+FF and within 9.9 ps at SS (R18: the top's registers 20 to 41 ps late
+at SS). The top's registers spread over 14.2 ps at FF; the stage does
+not report their spread at SS. The worst endpoints are
+again fed by ``u_busy.busy_seen``: the skid buffer's clock-gate enable
+(-505.8 ps) and the decoder's beat counter.
