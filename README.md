@@ -25,71 +25,63 @@ The design is **not signed off**. What stands now, with the runs of
   (spec section 9); the bench passes all 11 runs on the RTL, and `signoff
   run --only lock,design,bench,coverage,mutants` passes on both levels
   (coverage 100% of lines and branches in the tile, 99.5% in the top;
-  mutants 30 of 30 and 29 of 30).
-- Both levels are placed on their designed floorplans with scan
-  flip-flops, stitched chains and clock gates, at SS with 5% OCV and the
-  specification's uncertainty: the tile at +60.2 ps WNS (run R06) and the
-  top at -44.1 ps WNS, -252.7 ps TNS (run R15), which is 4.97% of the
-  period and 0.1 ps beyond the -44 ps bound.
-- The tile is taken to GDS: clock tree (R08), global route with no
-  overflow (R09), detailed route with one M4 spacing marker (R10), fill,
-  final netlist, SPEF, timing views for SS, TT and FF, and a GDS. The
-  sign-off command's whole run on it (R17) says SIGNOFF OPEN: 23 checks
-  pass, among them gate simulation, equivalence, DRC, LVS, clocks, SDC and
-  power (116.2 mW at TT), and routing, slack, electrical and IR drop are
-  open. On the
-  extracted layout it misses setup by 7.7 ps at SS and hold by 1.6 ps at
-  FF. Its ECO stage stopped in detailed routing twice (R11); it now repairs the routed tile on a scratch copy to +10.7 ps setup and +10.0 ps hold (run R21), but the tile has not been rebuilt through it.
-  The SRAMs of the south row lead their launching registers by 26 to 35
-  ps at FF on the routed wires, short of the 45 ps of design review R6;
-  the north row leads by 76 to 84 ps.
-- The top's clock tree is built by location (run R18): its 1,754
-  registers are clocked at 568 to 587 ps at FF, and the tiles' clock pins
-  lead them by 230 to 234 ps against the 219.6 ps required; at SS the
-  top's registers run 20 to 41 ps after the tiles' own, beyond the 30 ps
-  of design review R7. After the tree and repair the top misses setup by
-  225.5 ps (TNS -1.24 ns) at SS, at the enables of the skid buffer's clock
-  gates; the RTL now forms those enables from registered state (commit
-  0380eb1), which the routed runs have not yet seen.
-- Open: the top's global-route stage stops in its repair (GRT-0228, run
-  R19), so the flow gives the top no routed database yet. A trial route
-  by hand without that repair (runs R19 and R20) reached no overflow in
-  global routing, and a detailed route with one M2 spacing marker and a
-GDS (run R20: -179.1 ps setup at SS, -83.0 ps hold at FF, extracted); it
-is not the flow's result. The tile's and the top's
-  remaining sign-off items, flat timing and the IR sum are open, and so
-  is RTL freeze. Each sign-off item is a row of
-  [signoff/pending](signoff/pending).
-- Open: `make signoff` (the release run from a clean checkout) has not
-  been run; the figures of runs R08 to R16 come from stage scripts run by
-  hand in make's order while the stages were written.
-- Open: `make ci` passes in a fresh clone in 27 minutes (commit ca87e40),
-  against an aim of 20, mostly in the top's mutant and coverage runs.
+  mutants 30 of 30 and 29 of 30). `make ci` passed in a fresh clone of
+  commit 2494fe1 in 26 minutes, against an aim of 20.
+- The tile was rebuilt by make from an empty build folder through every
+  stage to GDS (run R22, commit dd58bbb): no router marker, +12.1 ps
+  setup at SS and +10.0 ps hold at FF on the extracted wires, SRAM clock
+  leads of 61 to 77 ps at FF (at least 45 by design review R6), IR drop
+  within its 0.6% share. The sign-off command's whole run on it passes
+  23 checks, among them gate simulation, equivalence, RTL match, DRC,
+  LVS, routing, IR drop, clocks, SDC and power (116.2 mW at TT); it
+  failed on three rows of signoff/pending under which nothing failed any
+  longer (removed since) and on the recorded setup slack (renewed), and
+  electrical stays open: one pin has a slew of 0.3295 ns at SS against
+  0.32 ns.
+- The top runs under make on the tile of R22 (runs R23 to R25). Placed
+  on the ideal clock it misses setup by 432.2 ps (R24), and after its
+  clock tree by 505.8 ps (R25, TNS -14.6 ns, hold +7.6 ps): every worst
+  path starts at the busy return's west stage, which placement put by
+  the tiles' result pins, 500 to 700 um from the decoder that it feeds
+  (design review R16, open). The tiles' clock pins now lead the top's
+  registers by the tiles' own register latency within 10 ps at both FF
+  and SS (design review R7; in R18 the top's registers were 20 to 41 ps
+  late at SS). A placement that modelled the tiles'
+  clock latency ended at -1.22 ns (R23) and was turned off again
+  (design review R15, open). The top's repair on the global route is
+  left to the ECO stage, since it stopped with GRT-0228 in run R19.
+- Open: the top's route, ECO, GDS and sign-off run, flat timing, the IR
+  sum, scan shift on the top's final netlist, and RTL freeze. Each
+  sign-off item is a row of [signoff/pending](signoff/pending).
+- Open: `make signoff` as one command from a clean checkout has not
+  been run whole. The tile's stages of R22 ran under make from an empty
+  build; the top's of R24 on had one stop by hand (run R24's record).
 
 ## Targets and results
 
 Each measured figure names the run that gave it (see [runs/](runs/README.rst)).
-The RTL is that of commit acc4aa6 (tile) and 169fec2 (top); the flow
-scripts are those named in the run table.
+From run R22 on, the RTL is that of commit 0380eb1; the flow scripts
+are those named in the run table. Rows that name older runs keep their
+figures until a newer run measures them.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, tile | 888 ps at SS with 5% OCV, 27 ps setup uncertainty | placed +60.2 ps; clock tree +16.8 ps; routed and extracted -7.7 ps WNS, -15.3 ps TNS | runs R06, R08, R10 |
-| Core clock, top | 888 ps, placed within 44 ps | placed -44.1 ps WNS, -252.7 ps TNS, ideal clock; clock tree -225.5 ps WNS, -1.24 ns TNS | runs R15, R18 |
-| Hold at FF, tile | 8 ps uncertainty | clock tree +8.8 ps (1,586 hold buffers); routed -1.6 ps, -3.9 ps TNS | runs R08, R10 |
-| SRAM clock lead at FF (design review R6) | at least 45 ps | routed: north row 76 to 84 ps, south row 26 to 35 ps | run R10, final report |
-| Top register latency against the tiles' (R7) | within 30 ps | FF: registers 568 to 587 ps, tiles' registers 563 to 568 ps; SS: top 20 to 41 ps later | run R18 |
-| Scan shift clock | 5.0 ns | not timed on a layout yet | |
+| Core clock, tile | 888 ps at SS with 5% OCV, 27 ps setup uncertainty | placed +51.2 ps; clock tree +26.6 ps; routed +4.7 ps; after the ECO stage +12.1 ps, extracted; sign-off slack passes | run R22 |
+| Core clock, top | 888 ps, placed within 44 ps | placed -432.2 ps WNS, -12.0 ns TNS, ideal clock; clock tree -505.8 ps WNS, -14.6 ns TNS | runs R24, R25 |
+| Hold at FF, tile | 8 ps uncertainty | clock tree +9.1 ps; after the ECO stage +10.0 ps extracted (1,708 hold buffers) | run R22 |
+| SRAM clock lead at FF (design review R6) | at least 45 ps | 61 to 77 ps on the final extracted wires | run R22, final report |
+| Top register latency against the tiles' (R7) | within 30 ps | tiles' pins lead the top's registers by their own latency within 8.1 ps at FF and 9.9 ps at SS; top registers 580 to 595 ps at FF | run R25 |
+| Scan shift clock | 5.0 ns | tile in shift mode: setup +2.25 ns at SS, hold +10.0 ps at FF; top not timed on a layout yet | run R22, sign-off slack |
 | Throughput | at least 155 pixels per 1,000 cycles, 24 per tile | 156.7, 26.1 per tile (6 tiles) | `make sim`, workload run |
 | Latency, offset read to winner write | at most 44 cycles | 36 cycles, held by an RTL assertion in every bench run | spec section 4.1 |
 | Bench | every run passes | 11 of 11 runs pass on the RTL | `make sim` |
 | Coverage | 90% of lines and branches | tile 100% and 100%, top 99.5% and 99.5% | signoff coverage, both levels |
-| SLVT share | at most 32% of cells | tile 9.4% routed; top 6.0% placed | runs R10, R15 |
-| Tile outline | about 3:2, 52% utilization | 156.06 x 232.20 um core (1.49:1), 54.7% with taps routed | run R10 |
+| SLVT share | at most 32% of cells | tile 9.4% routed; top 22.5% after the clock tree | runs R22, R25 |
+| Tile outline | about 3:2, 52% utilization | 156.06 x 232.20 um core (1.49:1), 54.8% with taps routed | run R22 |
 | Top outline | about 2:1, channels at most 12 um | 964.3 x 484.9 um die (1.99:1), channels 11.99, 11.88 and 2.97 um | runs R07, R15 |
-| Routing layers | tile M1 to M5, top M1 to M7 | tile routed on M1 to M5 with one router marker; top not routed | run R10 |
-| Static IR drop | 3% per rail: 0.6% tile, 2.4% top | tile 0.606% on VDD; top not analysed yet | run R17 |
-| Cells | about 26,000 a tile, 12,000 of the top's own | tile 36,407 synthesised, 40,760 routed; top 4,175 synthesised, 8,696 placed | runs R04, R10, R03, R15 |
+| Routing layers | tile M1 to M5, top M1 to M7 | tile routed on M2 to M5 with no router marker; top not routed | run R22 |
+| Static IR drop | 3% per rail: 0.6% tile, 2.4% top | tile 0.446% (3.12 mV); top not analysed yet | run R22, sign-off ir |
+| Cells | about 26,000 a tile, 12,000 of the top's own | tile 36,422 synthesised, 40,977 routed; top 4,175 synthesised (R03), 14,134 after the clock tree | runs R22, R03, R25 |
 | West stream budget | input 400 ps, tready output 400 ps | +6.4 ps at placement without repair, ideal clock | run R14 |
 | East stream budget | output 355 ps | +197.4 ps at placement without repair, ideal clock | run R14 |
 
