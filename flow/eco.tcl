@@ -136,7 +136,16 @@ dict for {net_name flag} $reroute {
     }
 }
 
-global_route -end_incremental
+# The incremental reroute stopped the top's global-route stage with
+# GRT-0228, an edge usage underflow inside the router (run R19). Should
+# it stop here, every net's guides are routed again from the start, and
+# the detailed router is again left the wires that repair did not
+# touch.
+if {[catch {global_route -end_incremental} message]} {
+    puts "incremental global route stopped: $message"
+    puts "global route of every net again"
+    global_route -congestion_iterations 30 -allow_congestion
+}
 global_connect
 fail_on_unconnected_supply
 
