@@ -88,4 +88,7 @@ R16    The busy return's west stage                 serious   None yet: hold the
        tiles' result pins, 500 to 700 um from the             placement region, or give the return a
        decoder that it feeds through five gate                third register stage at the decoder
        levels
+R17    The top's tile clock branch is balanced on   serious   None yet: balance the branch again on the     Top global route R26: leads 100.5 to
+       an M5 wire estimate; routed over M4 to M7              global route's wires, or hold its nets to     235.9 ps at FF (*open*)
+       the tiles' pins come 145 ps apart                      the layers that the estimate uses
 =====  ===========================================  ========  ============================================  ==========================================

@@ -97,3 +97,23 @@ at SS). The top's registers spread over 14.2 ps at FF; the stage does
 not report their spread at SS. The worst endpoints are
 again fed by ``u_busy.busy_seen``: the skid buffer's clock-gate enable
 (-505.8 ps) and the decoder's beat counter.
+
+4 Global route, R26
+===================
+
+groute.tcl with an adjustment of 0.05 and the repair left to the ECO
+stage (top settings, after GRT-0228 in R19). The global route took 18
+of its 30 extra congestion iterations, 23 minutes on 14 threads, to
+reach no overflow; no clock guide lay below M4, so none was lifted.
+
+On the global route's parasitics setup is -565.7 ps (TNS -47.4 ns) at
+SS and hold -74.7 ps (TNS -2.8 ns) at FF, with no repair at this stage.
+The tiles' clock pins came apart: at FF they lead the registers that
+launch into them by 100.5 ps (``u_tile_0``) to 235.9 ps (``u_tile_5``),
+against 223.5 to 229.1 ps at the clock tree. The tree balanced the tile
+branch on the M5 wire estimate of the clock tree stage, and the global
+route laid its nets over M4 to M7: the branch to ``u_tile_0`` runs 440
+um on its row net and has a repeater net of 197 um over M4 to M7, where
+the estimate saw a straight M5 wire. The tile branch needs balancing on
+the global route's wires, or its nets held to one pair of layers that
+the estimate uses (design review R17).
