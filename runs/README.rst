@@ -61,7 +61,7 @@ R22    iskar_tile  dd58bbb       ECO (make)    +12.1     0.0       +10.0   0    
 R23    iskar_pme   7fcb8d1       placement     -1,220.2  -701,569  --      --        --   13,001     2,610 / 49.0
 R24    iskar_pme   99c151a       placement     -432.2    -12,040   --      --        --   10,128     2,062 / 48.8
 R25    iskar_pme   99c151a       clock tree    -505.8    -14,563   +7.6    --        --   14,134     2,916 / 49.0
-R26    iskar_pme   70add0a       global route  -565.7    -47,353   -74.7   0         --   14,134     2,916 / 49.0
+R26    iskar_pme   99c151a       global route  -565.7    -47,353   -74.7   0         --   14,134     2,916 / 49.0
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 
 2 Records
