@@ -62,6 +62,15 @@ x = 150 um: 413 ps of the path is one buffered wire (design review
 R16). R15 had placed the same registers near the decoder, and ended at
 -44.1 ps.
 
+A trial on a scratch copy of R24's grid database put the busy return's
+west stage, its claim registers and every register of ``u_decoder``
+(298 instances) in an inclusive placement region over the west strip.
+The timing-driven placement then inserted 7,890 buffers, and setup
+repair started from -1,316 ps at ``u_tile_3/load_data[44]``: the
+decoder's payload registers, which drive the load bus, were held 300 um
+and more from the tiles. The trial was stopped there; a region for R16
+must leave the payload registers out.
+
 The placement script's trial global route, which only writes the
 routability figures after the database is saved, ran 13 of its 50
 extra congestion iterations in 14 minutes and was stopped by hand; the
