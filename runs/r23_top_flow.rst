@@ -126,3 +126,11 @@ um on its row net and has a repeater net of 197 um over M4 to M7, where
 the estimate saw a straight M5 wire. The tile branch needs balancing on
 the global route's wires, or its nets held to one pair of layers that
 the estimate uses (design review R17).
+
+5 Detailed route, R27
+=====================
+
+droute.tcl on 14 threads took 80 minutes (00:17 to 01:37) and ended
+with no router marker after 14 iterations (8,986 markers after the
+first). On the extracted wires, before the ECO stage, setup is
+-625.1 ps (TNS -47.0 ns) at SS and hold -106.7 ps (TNS -5.8 ns) at FF.
