@@ -50,7 +50,13 @@ The design is **not signed off**. What stands now, with the runs of
   clock latency ended at -1.22 ns (R23) and was turned off again
   (design review R15, open). The top's repair on the global route is
   left to the ECO stage, since it stopped with GRT-0228 in run R19.
-- Open: the top's route, ECO, GDS and sign-off run, flat timing, the IR
+- The top's global route reached no overflow (R26), and its detailed
+  route ended with no router marker (R27, 80 minutes on 14 threads). On
+  the extracted wires it misses setup by 625.1 ps at SS (TNS -47.0 ns)
+  and hold by 106.7 ps at FF before its ECO stage. On the routed clock
+  wires the tiles' clock pins came 145 ps apart (design review R17,
+  open).
+- Open: the top's ECO stage, GDS and sign-off run, flat timing, the IR
   sum, scan shift on the top's final netlist, and RTL freeze. Each
   sign-off item is a row of [signoff/pending](signoff/pending).
 - Open: `make signoff` as one command from a clean checkout has not
@@ -67,7 +73,7 @@ figures until a newer run measures them.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock, tile | 888 ps at SS with 5% OCV, 27 ps setup uncertainty | placed +51.2 ps; clock tree +26.6 ps; routed +4.7 ps; after the ECO stage +12.1 ps, extracted; sign-off slack passes | run R22 |
-| Core clock, top | 888 ps, placed within 44 ps | placed -432.2 ps WNS, -12.0 ns TNS, ideal clock; clock tree -505.8 ps WNS, -14.6 ns TNS | runs R24, R25 |
+| Core clock, top | 888 ps, placed within 44 ps | placed -432.2 ps WNS, -12.0 ns TNS, ideal clock; clock tree -505.8 ps; routed and extracted -625.1 ps WNS, -47.0 ns TNS | runs R24, R25, R27 |
 | Hold at FF, tile | 8 ps uncertainty | clock tree +9.1 ps; after the ECO stage +10.0 ps extracted (1,708 hold buffers) | run R22 |
 | SRAM clock lead at FF (design review R6) | at least 45 ps | 61 to 77 ps on the final extracted wires | run R22, final report |
 | Top register latency against the tiles' (R7) | within 30 ps | tiles' pins lead the top's registers by their own latency within 8.1 ps at FF and 9.9 ps at SS; top registers 580 to 595 ps at FF | run R25 |
@@ -79,7 +85,7 @@ figures until a newer run measures them.
 | SLVT share | at most 32% of cells | tile 9.4% routed; top 22.5% after the clock tree | runs R22, R25 |
 | Tile outline | about 3:2, 52% utilization | 156.06 x 232.20 um core (1.49:1), 54.8% with taps routed | run R22 |
 | Top outline | about 2:1, channels at most 12 um | 964.3 x 484.9 um die (1.99:1), channels 11.99, 11.88 and 2.97 um | runs R07, R15 |
-| Routing layers | tile M1 to M5, top M1 to M7 | tile routed on M2 to M5 with no router marker; top not routed | run R22 |
+| Routing layers | tile M1 to M5, top M1 to M7 | tile routed on M2 to M5 with no router marker; top routed on M2 to M7 with no router marker | runs R22, R27 |
 | Static IR drop | 3% per rail: 0.6% tile, 2.4% top | tile 0.446% (3.12 mV); top not analysed yet | run R22, sign-off ir |
 | Cells | about 26,000 a tile, 12,000 of the top's own | tile 36,422 synthesised, 40,977 routed; top 4,175 synthesised (R03), 14,134 after the clock tree | runs R22, R03, R25 |
 | West stream budget | input 400 ps, tready output 400 ps | +6.4 ps at placement without repair, ideal clock | run R14 |
