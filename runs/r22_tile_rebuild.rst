@@ -96,3 +96,13 @@ those that the top's runs from R23 on use, so the tile was not changed
 again while the top was built.
 
 The picture of the tile is figures/tile_final.png.
+
+4 Sign-off after the pending rows were mended
+=============================================
+
+The command's whole run on the same database, after the three rows were
+removed and the slack figures recorded (commit 5e1fb8b, 3 jobs, 61
+minutes beside the top's detailed route), says SIGNOFF OPEN: 27 checks
+pass, record among them, and electrical is open on the one slew pin
+above. This is the run in build/signoff/iskar_tile that the top's levels
+check reads.

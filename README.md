@@ -31,13 +31,12 @@ The design is **not signed off**. What stands now, with the runs of
   stage to GDS (run R22, commit dd58bbb): no router marker, +12.1 ps
   setup at SS and +10.0 ps hold at FF on the extracted wires, SRAM clock
   leads of 61 to 77 ps at FF (at least 45 by design review R6), IR drop
-  within its 0.6% share. The sign-off command's whole run on it passes
-  23 checks, among them gate simulation, equivalence, RTL match, DRC,
-  LVS, routing, IR drop, clocks, SDC and power (116.2 mW at TT); it
-  failed on three rows of signoff/pending under which nothing failed any
-  longer (removed since) and on the recorded setup slack (renewed), and
-  electrical stays open: one pin has a slew of 0.3295 ns at SS against
-  0.32 ns.
+  within its 0.6% share. The sign-off command's whole run on that
+  database says SIGNOFF OPEN: 27 checks pass, among them gate
+  simulation, equivalence, RTL match, DRC, LVS, routing, slack, IR drop
+  (0.446%), clocks, SDC, power (116.2 mW at TT), mutants and record, and
+  electrical is open: one pin has a slew of 0.3295 ns at SS against 0.32
+  ns (signoff/pending).
 - The top runs under make on the tile of R22 (runs R23 to R25). Placed
   on the ideal clock it misses setup by 432.2 ps (R24), and after its
   clock tree by 505.8 ps (R25, TNS -14.6 ns, hold +7.6 ps): every worst
