@@ -156,6 +156,9 @@ seen to fail on a broken input (its self-test target).
 ## RTL freeze
 
 RTL freeze is not declared. The coverage bars are reached and coverage
-and mutants run in CI, but the top has not been timed after a clock tree,
-and its load bus, at -44.1 ps after placement, may still call for another
-register stage near the tiles.
+and mutants run in CI. The tile's RTL meets timing on its routed and
+extracted layout (run R22), but the top misses setup by 505.8 ps after
+its clock tree (run R25), every worst path starting at the busy
+return's west stage (design review R16). Its fix is open: a placement
+region that holds that stage by the decoder, or a third register stage
+in the busy return, which would change the RTL.
