@@ -134,3 +134,31 @@ droute.tcl on 14 threads took 80 minutes (00:17 to 01:37) and ended
 with no router marker after 14 iterations (8,986 markers after the
 first). On the extracted wires, before the ECO stage, setup is
 -625.1 ps (TNS -47.0 ns) at SS and hold -106.7 ps (TNS -5.8 ns) at FF.
+
+6 ECO stage, R28
+================
+
+eco.tcl on the routed database of R27, on 14 threads, 01:35 to 02:45.
+Repair on the extracted wires resized 1,932 cells and put in 998 hold
+buffers; the incremental global route ran through without GRT-0228, so
+its fallback was not used. 4,162 nets changed and 4,234 were routed
+again; the detailed route started from about 20,000 markers after its
+first iteration and ended with none.
+
+==========================  ===================  ============
+Figure (extracted)          Route R27            After ECO
+==========================  ===================  ============
+Setup WNS / TNS at SS       -625.1 / -46,968 ps  -546.5 / -26,058 ps
+Hold WNS / TNS at FF        -106.7 / -5,827 ps   -17.6 / -964 ps
+Router markers              0                    0
+Hold buffers                1,175                2,173
+Cells without taps          14,134               15,271
+SLVT share                  22.5%                26.9%
+==========================  ===================  ============
+
+The stage repairs in one round, so what its own reroute changes is not
+repaired again. The worst setup paths still start at the busy return's
+west stage (``u_busy.busy_seen[4]`` to the skid buffer's clock-gate
+enable, -546.5 ps, R16); the worst hold paths are west-strip
+register-to-register paths into the decoder's dispatch registers
+(-17.6 ps).
