@@ -162,3 +162,28 @@ west stage (``u_busy.busy_seen[4]`` to the skid buffer's clock-gate
 enable, -546.5 ps, R16); the worst hold paths are west-strip
 register-to-register paths into the decoder's dispatch registers
 (-17.6 ps).
+
+7 Final database, views and GDS, R29
+====================================
+
+finish.tcl filled the top and wrote its netlist, DEF and SPEF, the
+final reports timed it one corner a session, and the GDS (722 MB, with
+the tiles' GDS merged) was streamed; make ended at 03:01. The final
+reports, from extracted parasitics:
+
+==========================  ============  ============
+Figure                      SS            FF
+==========================  ============  ============
+Setup WNS                   -546.5 ps     -112.8 ps
+Setup TNS                   -26,058 ps    -786 ps
+Hold WNS                    +3.9 ps       -17.6 ps
+Hold TNS                    0             -964 ps
+Mean register latency       762.8 ps      518.4 ps
+==========================  ============  ============
+
+The tiles' clock pins lead the registers that launch into them by 144.3
+to 206.8 ps at FF (the tiles' own latency: 231.6 ps) and by 271.4 to
+346.1 ps at SS (360.8 ps): on the routed tree the tiles are clocked 25
+to 87 ps after the top's registers at FF, beyond the 30 ps of design
+review R7 (R17). The picture is figures/top_final.png (fill dark, tiles
+light).
