@@ -147,7 +147,7 @@ seen to fail on a broken input (its self-test target).
 
 | Check | Target | Result |
 |---|---|---|
-| Scan shift simulation | every chain shifts a pattern end to end | tile final netlist of R22: 4 chains of 895, 895, 895 and 893, pass; placed top of R15 with six final tiles: 26 chains (24 of the tiles, 878 and 876 of the top), pass in 10 minutes; the top has no final netlist yet |
+| Scan shift simulation | every chain shifts a pattern end to end | tile final netlist of R22: 4 chains of 895, 895, 895 and 893, pass; top final netlist of R29 with six final tiles: 26 chains (24 of the tiles, 878 and 876 of the top), 23,222 scan flops, pass |
 | Four-state reset simulation (R2) | no control output unknown after reset | pass on the RTL of 0380eb1 with two resets and no packets (73 cycles checked); a run with packets takes hours in Icarus |
 | Floorplan check | outlines, channels, pin sides, layers, SLVT, chains | tile pass (placed tile of R22, in CI); top pass, every item, on the placed top of R24 |
 | Flat timing | both levels' netlists and SPEFs, both modes | not run: the top is not routed |
