@@ -30,7 +30,7 @@ placed database of R15 and a trial route of it by hand; R19 and R20 skip
 the repair on the global route, which stopped with GRT-0228, and their
 RTL is that of 169fec2. From R22 on, every stage ran under make in one
 chain from an empty build folder, with the RTL of 0380eb1: R22 is the
-tile from synthesis to its ECO stage, and R23 to R29 are the top on
+tile from synthesis to its ECO stage, and R23 to R30 are the top on
 R22's views (see r22_tile_rebuild.rst and r23_top_flow.rst).
 
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
@@ -65,6 +65,7 @@ R26    iskar_pme   99c151a       global route  -565.7    -47,353   -74.7   0    
 R27    iskar_pme   99c151a       detail route  -625.1    -46,968   -106.7  --        0    14,134     2,916 / 49.0
 R28    iskar_pme   70add0a       ECO           -546.5    -26,058   -17.6   --        0    15,271     3,039 / 49.1
 R29    iskar_pme   70add0a       final         -546.5    -26,058   -17.6   --        0    15,271     3,039 / 49.1
+R30    iskar_pme   70add0a       sign-off      --        --        --      --        --   15,271     3,039 / 49.1
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 
 2 Records

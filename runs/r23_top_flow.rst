@@ -187,3 +187,41 @@ to 206.8 ps at FF (the tiles' own latency: 231.6 ps) and by 271.4 to
 to 87 ps after the top's registers at FF, beyond the 30 ps of design
 review R7 (R17). The picture is figures/top_final.png (fill dark, tiles
 light).
+
+8 Sign-off run on the final top, R30
+====================================
+
+``signoff run signoff/iskar_pme.toml -j 14`` on the final database of
+R29, started at 03:04. The command prints each check as it ends; by the
+last update of this record it had printed the following (the verdict
+line had not come):
+
+==========  ==========================================================
+Check       Result
+==========  ==========================================================
+lock        pass
+size        pass (4,200 synthesised cells, the tiles' not counted)
+design      pass
+bench       pass
+coverage    pass
+mutants     pass
+equiv       items pass (compared with scan_en = 0); failed only on its
+            stale row in signoff/pending
+rtl         items pass; failed only on its stale row
+gatesim     22 of 23 items; failed only on its stale row
+structure   open: 21 constant outputs, ``m_axis_tdata[63:43]``, which
+            the interface document's east beat format holds at 0; they
+            are now listed under [[allow]], and a run of this check
+            alone (build/signoff/pme_structure) passes its items
+placement   items pass; failed only on its stale row
+antenna     nothing to judge (the kit has no antenna rules); failed only
+            on its stale row
+crossings   3 of 4 items; other/rst_n failed: the shift-mode entry for
+            rst_n matched nothing, since the check does not search shift
+            mode; the entry was removed, and the check not run again
+==========  ==========================================================
+
+The stale rows were removed from signoff/pending. The grid check's
+check_power_grid had run for over 20 minutes on VDD alone, and routing,
+drc, lvs, ir, power, slack, clocks, electrical and the timing checks
+had not reported.

@@ -76,12 +76,6 @@ from   = ["rst_n"]
 modes  = ["func"]
 reason = "rst_n is asynchronous at the pin and is taken in by the two-flop synchroniser of iskar_reset_sync"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-modes  = ["shift"]
-reason = "in shift every flop takes its scan input, so rst_n reaches no register, and the tester holds it high while shifting"
-
 # ==================================================================
 # Scan
 # ==================================================================
@@ -91,3 +85,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flow swaps every flop for a scan flop and stitches the top's two chains after placement, and each tile brings its own four"
+
+# ==================================================================
+# Structure
+# ==================================================================
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axis_tdata[43]", "m_axis_tdata[44]", "m_axis_tdata[45]", "m_axis_tdata[46]", "m_axis_tdata[47]", "m_axis_tdata[48]", "m_axis_tdata[49]", "m_axis_tdata[50]", "m_axis_tdata[51]", "m_axis_tdata[52]", "m_axis_tdata[53]", "m_axis_tdata[54]", "m_axis_tdata[55]", "m_axis_tdata[56]", "m_axis_tdata[57]", "m_axis_tdata[58]", "m_axis_tdata[59]", "m_axis_tdata[60]", "m_axis_tdata[61]", "m_axis_tdata[62]", "m_axis_tdata[63]"]
+reason = "bits 63:43 of an east beat are 0 by the interface document's east beat format (depth, confidence, pixel and tile take bits 42:0)"

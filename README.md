@@ -49,15 +49,29 @@ The design is **not signed off**. What stands now, with the runs of
   clock latency ended at -1.22 ns (R23) and was turned off again
   (design review R15, open). The top's repair on the global route is
   left to the ECO stage, since it stopped with GRT-0228 in run R19.
-- The top's global route reached no overflow (R26), and its detailed
-  route ended with no router marker (R27, 80 minutes on 14 threads). On
-  the extracted wires it misses setup by 625.1 ps at SS (TNS -47.0 ns)
-  and hold by 106.7 ps at FF before its ECO stage. On the routed clock
-  wires the tiles' clock pins came 145 ps apart (design review R17,
-  open).
-- Open: the top's ECO stage, GDS and sign-off run, flat timing, the IR
-  sum, scan shift on the top's final netlist, and RTL freeze. Each
-  sign-off item is a row of [signoff/pending](signoff/pending).
+- The top's global route reached no overflow (R26), its detailed route
+  ended with no router marker (R27, 80 minutes on 14 threads), and its
+  ECO stage repaired the routed database and routed 4,234 nets again
+  with no marker (R28). The final database, netlist, SPEF, timing
+  reports and a GDS with the tiles merged came from make (R29): setup
+  -546.5 ps at SS (TNS -26.1 ns), hold -17.6 ps at FF (TNS -0.96 ns),
+  15,271 cells, SLVT 26.9%. On the routed clock wires the tiles are
+  clocked up to 87 ps after the top's registers at FF (design review
+  R17, open). Scan shift passes on the top's final netlist with the six
+  tiles (26 chains, 23,222 scan flops).
+- The sign-off command's whole run on the top's final database was
+  started at 03:04 on 14 jobs. By the time of this README's last
+  update, lock, size, design, bench, coverage, mutants, equivalence,
+  RTL match, gate simulation, structure (with the east beat's 21 zero
+  bits listed) and placement had passed their items, antenna had
+  nothing to judge (their rows in signoff/pending were removed), and
+  crossings failed one item on a shift-mode entry that matched nothing
+  (removed, not run again). The other checks (grid, routing, DRC, LVS, IR drop, slack, clocks and the
+  rest) had not reported, and their rows say so
+  ([runs/r23_top_flow.rst](runs/r23_top_flow.rst), section 8).
+- Open: the rest of the top's sign-off run, flat timing, the IR sum,
+  and RTL freeze. Each sign-off item is a row of
+  [signoff/pending](signoff/pending).
 - Open: `make signoff` as one command from a clean checkout has not
   been run whole. The tile's stages of R22 ran under make from an empty
   build; the top's of R24 on had one stop by hand (run R24's record).
@@ -72,21 +86,21 @@ figures until a newer run measures them.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock, tile | 888 ps at SS with 5% OCV, 27 ps setup uncertainty | placed +51.2 ps; clock tree +26.6 ps; routed +4.7 ps; after the ECO stage +12.1 ps, extracted; sign-off slack passes | run R22 |
-| Core clock, top | 888 ps, placed within 44 ps | placed -432.2 ps WNS, -12.0 ns TNS, ideal clock; clock tree -505.8 ps; routed and extracted -625.1 ps WNS, -47.0 ns TNS | runs R24, R25, R27 |
+| Core clock, top | 888 ps, placed within 44 ps | placed -432.2 ps WNS, -12.0 ns TNS, ideal clock; clock tree -505.8 ps; routed -625.1 ps; final, extracted, -546.5 ps WNS, -26.1 ns TNS | runs R24, R25, R27, R29 |
 | Hold at FF, tile | 8 ps uncertainty | clock tree +9.1 ps; after the ECO stage +10.0 ps extracted (1,708 hold buffers) | run R22 |
 | SRAM clock lead at FF (design review R6) | at least 45 ps | 61 to 77 ps on the final extracted wires | run R22, final report |
-| Top register latency against the tiles' (R7) | within 30 ps | tiles' pins lead the top's registers by their own latency within 8.1 ps at FF and 9.9 ps at SS; top registers 580 to 595 ps at FF | run R25 |
+| Top register latency against the tiles' (R7) | within 30 ps | clock tree: within 8.1 ps at FF and 9.9 ps at SS; final routed tree: tiles clocked 25 to 87 ps after the top's registers at FF | runs R25, R29 |
 | Scan shift clock | 5.0 ns | tile in shift mode: setup +2.25 ns at SS, hold +10.0 ps at FF; top not timed on a layout yet | run R22, sign-off slack |
 | Throughput | at least 155 pixels per 1,000 cycles, 24 per tile | 156.7, 26.1 per tile (6 tiles) | `make sim`, workload run |
 | Latency, offset read to winner write | at most 44 cycles | 36 cycles, held by an RTL assertion in every bench run | spec section 4.1 |
 | Bench | every run passes | 11 of 11 runs pass on the RTL | `make sim` |
 | Coverage | 90% of lines and branches | tile 100% and 100%, top 99.5% and 99.5% | signoff coverage, both levels |
-| SLVT share | at most 32% of cells | tile 9.4% routed; top 22.5% after the clock tree | runs R22, R25 |
+| SLVT share | at most 32% of cells | tile 9.4% routed; top 26.9% final | runs R22, R29 |
 | Tile outline | about 3:2, 52% utilization | 156.06 x 232.20 um core (1.49:1), 54.8% with taps routed | run R22 |
 | Top outline | about 2:1, channels at most 12 um | 964.3 x 484.9 um die (1.99:1), channels 11.99, 11.88 and 2.97 um | runs R07, R15 |
 | Routing layers | tile M1 to M5, top M1 to M7 | tile routed on M2 to M5 with no router marker; top routed on M2 to M7 with no router marker | runs R22, R27 |
 | Static IR drop | 3% per rail: 0.6% tile, 2.4% top | tile 0.446% (3.12 mV); top not analysed yet | run R22, sign-off ir |
-| Cells | about 26,000 a tile, 12,000 of the top's own | tile 36,422 synthesised, 40,977 routed; top 4,175 synthesised (R03), 14,134 after the clock tree | runs R22, R03, R25 |
+| Cells | about 26,000 a tile, 12,000 of the top's own | tile 36,422 synthesised, 40,977 routed; top 4,200 synthesised, 15,271 final | runs R22, R29 |
 | West stream budget | input 400 ps, tready output 400 ps | +6.4 ps at placement without repair, ideal clock | run R14 |
 | East stream budget | output 355 ps | +197.4 ps at placement without repair, ideal clock | run R14 |
 
