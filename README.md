@@ -42,11 +42,11 @@ The design is **not signed off**. What stands now, with the runs of
   clock tree by 505.8 ps (R25, TNS -14.6 ns, hold +7.6 ps): every worst
   path starts at the busy return's west stage, which placement put by
   the tiles' result pins, 500 to 700 um from the decoder that it feeds
-  (design review R16, open). The tiles' clock pins now lead the top's
-  registers by the tiles' own register latency within 10 ps at both FF
-  and SS (design review R7; in R18 the top's registers were 20 to 41 ps
-  late at SS). A placement that modelled the tiles'
-  clock latency ended at -1.22 ns (R23) and was turned off again
+  (design review R16, open). On the clock tree stage's wire estimate
+  the tiles' clock pins lead the top's registers by the tiles' own
+  register latency within 10 ps at both FF and SS (design review R7; in
+  R18 the top's registers were 20 to 41 ps late at SS). A placement
+  that modelled the tiles' clock latency ended at -1.22 ns (R23) and was turned off again
   (design review R15, open). The top's repair on the global route is
   left to the ECO stage, since it stopped with GRT-0228 in run R19.
 - The top's global route reached no overflow (R26), its detailed route
@@ -59,11 +59,12 @@ The design is **not signed off**. What stands now, with the runs of
   clocked up to 87 ps after the top's registers at FF (design review
   R17, open). Scan shift passes on the top's final netlist with the six
   tiles (26 chains, 23,222 scan flops).
-- The sign-off command's whole run on the top's final database was
-  started at 03:04 on 14 jobs. By the time of this README's last
+- The sign-off command's whole run on the top's final database (run
+  R30) was started on 14 jobs. By the time of this README's last
   update, lock, size, design, bench, coverage, mutants, equivalence,
-  RTL match, gate simulation, structure (with the east beat's 21 zero
-  bits listed) and placement had passed their items, antenna had
+  RTL match, gate simulation and placement had passed their items,
+  structure had passed once the east beat's 21 zero bits were listed (a
+  run of that check alone), antenna had
   nothing to judge (their rows in signoff/pending were removed), and
   crossings failed one item on a shift-mode entry that matched nothing
   (removed, not run again). The other checks (grid, routing, DRC, LVS, IR drop, slack, clocks and the
