@@ -281,7 +281,7 @@ A round of eight tiles takes 8 x 1,283 west beats, each tile data packet
 with its two-beat tile configuration packet, so the design refines
 256 x 8 / (8 x 1,283) = 199.5 pixels per 1,000 cycles, bound by the input.
 A tile is busy for 9,801 cycles of the 10,264 between its packets. With six
-tiles the tile binds instead, at 256 x 6 / 9,803 = 156.7 pixels per 1,000
+tiles the tile binds instead, at 256 x 6 / 9,804 = 156.7 pixels per 1,000
 cycles.
 
 4.5 Tile control
@@ -368,8 +368,12 @@ arbitration, because the result windows of two tiles never overlap
 (interface section 6), and an assertion checks that no two ``res_valid``
 are high together.
 
-Each tile's ``busy`` returns through a register at its pin channel and a
-second register in the west strip, so the decoder sees it two cycles late.
+Each tile's ``busy`` returns through a register at its pin channel, a
+second register placed freely between the channel and the west strip, and
+a third register in the west strip, so the decoder sees it three cycles
+late. The middle register splits a wire of up to 900 um, so that the west
+register stands next to the decoder that it feeds through several gate
+levels (design review R16).
 The east port's idle state returns to the west strip in the same way,
 through one register at the east port and one in the west strip.
 

@@ -18,6 +18,7 @@ module iskar_top_busy
 );
 
   logic [NUM_TILES-1:0] busy_channel;
+  logic [NUM_TILES-1:0] busy_middle;
   logic [NUM_TILES-1:0] busy_seen;
   logic [NUM_TILES-1:0] claimed;
 
@@ -33,10 +34,25 @@ module iskar_top_busy
     end
   end
 
+  // Middle stage
+  // The return crosses up to 900 um of the die from the tiles' pins to
+  // the decoder. This stage splits that wire, so that the west stage can
+  // stand next to the decoder that it feeds through several gate levels.
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < NUM_TILES; t++) begin
+      if (!channel_reset_n[(t % NUM_COLUMNS) / 2]) begin
+        busy_middle[t] <= 1'b0;
+      end
+      else begin
+        busy_middle[t] <= busy_channel[t];
+      end
+    end
+  end
+
   // West stage
   // A claim is set when a data header is accepted and holds until the
-  // tile's own busy has come back through both stages, so the tile never
-  // looks idle while its first beats are still on the load bus.
+  // tile's own busy has come back through all three stages, so the tile
+  // never looks idle while its first beats are still on the load bus.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       busy_seen    <= '0;
@@ -44,7 +60,7 @@ module iskar_top_busy
       results_done <= 1'b1;
     end
     else begin
-      busy_seen    <= busy_channel;
+      busy_seen    <= busy_middle;
       claimed      <= (claimed & ~busy_seen) | claim;
       results_done <= east_idle;
     end
