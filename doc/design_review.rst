@@ -83,12 +83,13 @@ R15    Top placement times tile paths on an ideal   serious   Tried: the ideal c
        of clock latency, so the registers of pin              latency, the tiles' pins at once (R23,        R23 with the model, -1.22 ns (*open*)
        channel 1 were placed 270 um from its tiles            -1.22 ns, turned off again); repair on the
                                                               built tree stands in
-R16    The busy return's west stage                 serious   None yet: hold the west stage and the         Top placement R24 (-432.2 ps), clock
-       (``u_busy.busy_seen``) is placed by the                decoder's registers in the west strip by a    tree R25 (-505.8 ps) (*open*)
-       tiles' result pins, 500 to 700 um from the             placement region, or give the return a
-       decoder that it feeds through five gate                third register stage at the decoder
-       levels
-R17    The top's tile clock branch is balanced on   serious   None yet: balance the branch again on the     Top global route R26: leads 100.5 to
-       an M5 wire estimate; routed over M4 to M7              global route's wires, or hold its nets to     235.9 ps at FF (*open*)
-       the tiles' pins come 145 ps apart                      the layers that the estimate uses
+R16    The busy return's west stage                 serious   A third register stage: the return now        Bench, all runs (busy three cycles late);
+       (``u_busy.busy_seen``) is placed by the                passes a middle register between the pin      top run R33 (*open* until the
+       tiles' result pins, 500 to 700 um from the             channel and the west strip, which splits      top's final timing is read); R24
+       decoder that it feeds through five gate                the wire (commit 8ff739b); a placement        -432.2 ps, R29 -546.5 ps before it
+       levels                                                 region was tried and left -1,316 ps
+R17    The top's tile clock branch is balanced on   serious   The branch is built for the tiles' lead       Top run R33 (*open*); R26
+       an M5 wire estimate; routed over M4 to M7              plus an allowance of 55 ps for its routed     leads 100.5 to 235.9 ps at FF, R29 tiles
+       the tiles' pins come 145 ps apart, and the             wires, the middle of the shortfall of 25      25 to 87 ps late at FF before it
+       final tiles are clocked 25 to 87 ps late               to 87 ps that R29 measured
 =====  ===========================================  ========  ============================================  ==========================================
