@@ -18,6 +18,17 @@ read_constraints $sdc_file
 source [file dirname [info script]]/clock_taps.tcl
 source [file dirname [info script]]/clock_tree.tcl
 
+# The tiles' branch is balanced here on estimated wires. Routed, it came
+# slower than the estimate, and the tiles' clock pins led the top's
+# registers by 25 to 87 ps less than the tiles' own latency at FF (run
+# R29, design review R17). The lead that the branch is built for
+# therefore carries the settings' allowance for the routed wires.
+rename macro_tap_lead macro_tap_lead_unrouted
+proc macro_tap_lead {inst} {
+    global macro_clock_route_allowance
+    return [expr {[macro_tap_lead_unrouted $inst] + $macro_clock_route_allowance}]
+}
+
 set tree_prefix        clock_tree
 set tree_leaf_master   [[ord::get_db] findMaster $tree_leaf_buffer]
 set tree_branch_master [[ord::get_db] findMaster $tree_branch_buffer]

@@ -57,137 +57,174 @@ source [file dirname [info script]]/summary.tcl
 write_summary $reports/route_timing.txt route
 
 # ================================================================
-# Repair
+# One round: repair, legal placement, reroute, extraction
 # ================================================================
 
 proc placement {inst} {
     return [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
 
-set placed [dict create]
-set connected [dict create]
-foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [placement $inst]
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL"} {
-            dict set connected [$inst getName]/[[$iterm getMTerm] getName] [$net getName]
-        }
-    }
-}
+# A round repairs on the parasitics last read, which are the extracted
+# ones for every net that they cover. The first round repairs slew,
+# capacitance, setup and hold; a later round repairs slew, capacitance
+# and hold, where the extraction after the round before still finds a
+# miss of those on the new wires.
+proc eco_round {round spef} {
+    global build reports slew_margin setup_margin hold_margin legalize_reach
+    set block [ord::get_db_block]
 
-# scan_en free, as at the earlier stages, for hold on the shift paths
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
-
-global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
-
-# Cells that repair left alone are locked, so that legalisation moves
-# only new and resized cells and keeps the routed ones where they are.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name]
-        && [dict get $placed $name] eq [placement $inst]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement -max_displacement $legalize_reach
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# ================================================================
-# Nets to route again
-# ================================================================
-
-# Nets of new, moved and resized cells, and nets that gained or lost a
-# pin, lose their wires. Repair already removes the wires of some of
-# them. Every other net keeps its wires and its guides, and the detailed
-# router keeps such a route unless it must rip it up.
-set reroute [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set moved [expr {![dict exists $placed $name] || [dict get $placed $name] ne [placement $inst]}]
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        set key $name/[[$iterm getMTerm] getName]
-        set before [expr {[dict exists $connected $key] ? [dict get $connected $key] : ""}]
-        set now [expr {$net eq "NULL" ? "" : [$net getName]}]
-        foreach net_name [list $now $before] {
-            if {$net_name ne "" && ($moved || $before ne $now) && [$block findNet $net_name] ne "NULL"} {
-                dict set reroute $net_name 1
+    set placed [dict create]
+    set connected [dict create]
+    foreach inst [$block getInsts] {
+        dict set placed [$inst getName] [placement $inst]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL"} {
+                dict set connected [$inst getName]/[[$iterm getMTerm] getName] [$net getName]
             }
         }
     }
-}
 
-set dropped 0
-dict for {net_name flag} $reroute {
-    set net [$block findNet $net_name]
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr dropped
+    # scan_en free, as at the earlier stages, for hold on the shift paths
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -from [get_ports scan_en]
+
+    global_route -start_incremental
+    if {$round == 1} {
+        repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+        repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+        repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+    } else {
+        # Twice the margin, since the first round's margin left a miss.
+        set margin [expr {2 * $slew_margin}]
+        repair_design -slew_margin $margin -cap_margin $margin
+        repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
     }
-}
 
-# The incremental reroute stopped the top's global-route stage with
-# GRT-0228, an edge usage underflow inside the router (run R19). Should
-# it stop here, every net's guides are routed again from the start, and
-# the detailed router is again left the wires that repair did not
-# touch.
-if {[catch {global_route -end_incremental} message]} {
-    puts "incremental global route stopped: $message"
-    puts "global route of every net again"
-    global_route -congestion_iterations 30 -allow_congestion
-}
-global_connect
-fail_on_unconnected_supply
-
-set unrouted 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
-        if {[llength [$net getGuides]] == 0} {
-            error "net [$net getName] has neither wires nor guides"
+    # Cells that repair left alone are locked, so that legalisation moves
+    # only new and resized cells and keeps the routed ones where they are.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name]
+            && [dict get $placed $name] eq [placement $inst]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
-        incr unrouted
     }
+    detailed_placement -max_displacement $legalize_reach
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    # Nets of new, moved and resized cells, and nets that gained or lost
+    # a pin, lose their wires. Repair already removes the wires of some of
+    # them. Every other net keeps its wires and its guides, and the
+    # detailed router keeps such a route unless it must rip it up.
+    set reroute [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set moved [expr {![dict exists $placed $name] || [dict get $placed $name] ne [placement $inst]}]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            set key $name/[[$iterm getMTerm] getName]
+            set before [expr {[dict exists $connected $key] ? [dict get $connected $key] : ""}]
+            set now [expr {$net eq "NULL" ? "" : [$net getName]}]
+            foreach net_name [list $now $before] {
+                if {$net_name ne "" && ($moved || $before ne $now) && [$block findNet $net_name] ne "NULL"} {
+                    dict set reroute $net_name 1
+                }
+            }
+        }
+    }
+
+    set dropped 0
+    dict for {net_name flag} $reroute {
+        set net [$block findNet $net_name]
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr dropped
+        }
+    }
+
+    # The incremental reroute stopped the top's global-route stage with
+    # GRT-0228, an edge usage underflow inside the router (run R19).
+    # Should it stop here, every net's guides are routed again from the
+    # start, and the detailed router is again left the wires that repair
+    # did not touch.
+    if {[catch {global_route -end_incremental} message]} {
+        puts "incremental global route stopped: $message"
+        puts "global route of every net again"
+        global_route -congestion_iterations 30 -allow_congestion
+    }
+    global_connect
+    fail_on_unconnected_supply
+
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+            if {[llength [$net getGuides]] == 0} {
+                error "net [$net getName] has neither wires nor guides"
+            }
+            incr unrouted
+        }
+    }
+    puts "round $round: changed nets: [dict size $reroute], wires removed here: $dropped, nets to route: $unrouted"
+
+    # Detailed route. The route stage's own markers stay in the
+    # database, and the ECO may leave no more than those.
+    set markers [$block findMarkerCategory DRC]
+    set violations_before [expr {$markers eq "NULL" ? 0 : [$markers getMarkerCount]}]
+    set violations $violations_before
+    if {$unrouted > 0} {
+        detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+        set violations [detailed_route_num_drvs]
+        puts "round $round: router violations: $violations_before before, $violations after"
+        check_antennas -report_file $reports/eco_antenna.txt
+    } else {
+        puts "round $round: repair changed nothing, so the routes stand"
+    }
+
+    # Timing on the new wires
+    set_case_analysis 0 [get_ports scan_en]
+    if {$unrouted > 0} {
+        read_extraction $spef
+    } elseif {$round == 1} {
+        file copy -force $build/6_route.spef $spef
+    }
+    return [list $violations_before $violations]
 }
-puts "changed nets: [dict size $reroute], wires removed here: $dropped, nets to route: $unrouted"
 
-# ================================================================
-# Detailed route
-# ================================================================
-
-# The route stage's own markers stay in the database, and the ECO may
-# leave no more than those.
-set markers [$block findMarkerCategory DRC]
-set violations_before [expr {$markers eq "NULL" ? 0 : [$markers getMarkerCount]}]
-set violations $violations_before
-
-if {$unrouted > 0} {
-    detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-    set violations [detailed_route_num_drvs]
-    puts "router violations: $violations_before before the ECO, $violations after it"
-    check_antennas -report_file $reports/eco_antenna.txt
-} else {
-    puts "repair changed nothing, so the routes stand"
+# Slew, capacitance and hold misses on the extracted wires, at every
+# corner loaded
+proc electrical_misses {} {
+    set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    if {[sta::worst_slack_cmd min] < 0} {
+        incr misses [sta::endpoint_violation_count min]
+    }
+    return $misses
 }
 
 # ================================================================
-# Timing on the new wires
+# Rounds
 # ================================================================
 
-set_case_analysis 0 [get_ports scan_en]
-if {$unrouted > 0} {
-    read_extraction $build/6_eco.spef
-} else {
-    file copy -force $build/6_route.spef $build/6_eco.spef
+# The first round's repair ran on the wires that it was about to change:
+# the extraction after it found a slew of 329 ps against the limit of 320
+# at one pin of the tile (run R22), and hold misses of up to 17.6 ps at
+# FF at the top (run R28). A later round repairs what the extraction
+# finds, up to eco_rounds rounds in all.
+set eco_rounds [expr {[info exists eco_rounds] ? $eco_rounds : 2}]
+lassign [eco_round 1 $build/6_eco.spef] violations_before violations
+set round 1
+set misses [electrical_misses]
+puts "round 1: $misses slew, capacitance or hold misses on the extracted wires"
+while {$misses > 0 && $round < $eco_rounds && $violations <= $violations_before} {
+    incr round
+    lassign [eco_round $round $build/6_eco.spef] ignored violations
+    set misses [electrical_misses]
+    puts "round $round: $misses slew, capacitance or hold misses on the extracted wires"
 }
 write_summary $reports/eco_timing.txt eco
 

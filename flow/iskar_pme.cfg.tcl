@@ -129,6 +129,11 @@ set macro_clock_lead {iskar_tile block}
 # The lead is centred between these corners (cts_top.tcl).
 set lead_corners     {FF SS}
 
+# The routed branch to the tiles was 25 to 87 ps slower than its estimate
+# at FF (run R29); the lead is built this much longer, the middle of
+# that range, in ps.
+set macro_clock_route_allowance 55
+
 set macro_leaf_buffer  BUFx8_ASAP7_75t_SL
 set macro_delay_step   15
 set max_clock_delay_buffers 40
