@@ -201,6 +201,40 @@ if {$placed != [llength [$block getBTerms]]} {
 }
 
 # ================================================================
+# West-stage region
+# ================================================================
+
+# Registers that feed the decoder through several gate levels are held
+# in a small region of the west strip, where the decoder's framing
+# registers were placed in run R24 (design review R16). The placer
+# otherwise put the busy return's west stage by the tiles, up to 500 um
+# from the decoder, in runs R24 and R33. The legaliser keeps every other
+# cell out of a region, so it is no larger than the stage needs: over
+# the whole strip, legalisation did not end in 15 minutes (run R33). The
+# decoder's payload registers stay free: held in the strip, they left
+# the load bus 300 um from the tiles (-1,316 ps in a trial).
+lassign $west_stage_box region_x0 region_y0 region_x1 region_y1
+set region [odb::dbRegion_create $block west_stage]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [dbu [expr {$core_x0 + $region_x0}]] [dbu [expr {$core_y0 + $region_y0}]] \
+    [dbu [expr {$core_x0 + $region_x1}]] [dbu [expr {$core_y0 + $region_y1}]]
+set group [odb::dbGroup_create $region west_stage]
+set held 0
+foreach inst [$block getInsts] {
+    foreach pattern $west_stage_cells {
+        if {[string match $pattern [$inst getName]]} {
+            $group addInst $inst
+            incr held
+            break
+        }
+    }
+}
+if {$held == 0} {
+    error "no instance matches the west stage patterns: $west_stage_cells"
+}
+puts "west stage region: $held instances"
+
+# ================================================================
 # Summary
 # ================================================================
 
@@ -213,6 +247,7 @@ puts $file [format "%-26s %10.2f" "east strip um" $east_strip]
 puts $file [format "%-26s %10d in %d columns" "tiles" $tile_count $columns]
 puts $file [format "%-26s %10.2f" "pin channels um" $pin_channel]
 puts $file [format "%-26s %10.2f" "spine um" $spine_channel]
+puts $file [format "%-26s %10d" "west stage cells" $held]
 close $file
 puts [exec cat $reports/floorplan.txt]
 

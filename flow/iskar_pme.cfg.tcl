@@ -31,6 +31,14 @@ set spine_channel  11.880
 set core_width     959.94
 set core_height    480.60
 
+# Registers held in the west strip by an inclusive region
+# (floorplan_top.tcl, design review R16): the busy return's west stage
+# and the claims, which feed the decoder's header wait.
+set west_stage_cells {u_busy.busy_seen* u_busy.claimed*}
+# x0 y0 x1 y1 in um from the core's corner: 40 x 40 um round the place
+# of the decoder's framing registers in run R24
+set west_stage_box   {40 270 80 310}
+
 set macro_halo_x   1.08
 set macro_halo_y   1.08
 
