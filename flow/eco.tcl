@@ -64,6 +64,54 @@ proc placement {inst} {
     return [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
 
+# Repair sizes its buffers on wire-load models once the extraction is
+# read (EST-0027), so it does not see a routed detour: after two rounds
+# the tile kept two slew misses on nets whose wires ran up to three times
+# their span (run R32). Each load pin that the extraction still finds
+# over its slew limit gets a buffer halfway along the straight line from
+# its driver, which then drives that pin alone.
+set split_buffer BUFx12f_ASAP7_75t_R
+
+proc split_slew_nets {} {
+    global split_buffer
+    set block [ord::get_db_block]
+    tee -variable report {report_check_types -max_slew -violators}
+    set pins {}
+    foreach line [split $report \n] {
+        if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    set split 0
+    foreach pin_name [lsort -unique $pins] {
+        if {![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name mterm_name]} {
+            puts "slew miss on $pin_name, a port, left alone"
+            continue
+        }
+        set inst [$block findInst $inst_name]
+        set load [$inst findITerm $mterm_name]
+        set net [$load getNet]
+        if {![$load isInputSignal] || [$net getSigType] ne "SIGNAL"} {
+            puts "slew miss on $pin_name, not a signal input, left alone"
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            puts "slew miss on $pin_name, driven from a port, left alone"
+            continue
+        }
+        lassign [$driver getAvgXY] found driver_x driver_y
+        lassign [$load getAvgXY] found load_x load_y
+        set x [ord::dbu_to_microns [expr {($driver_x + $load_x) / 2}]]
+        set y [ord::dbu_to_microns [expr {($driver_y + $load_y) / 2}]]
+        insert_buffer -buffer_cell $split_buffer -net [$net getName] -load_pins [list $pin_name] \
+            -location [list $x $y] -buffer_name eco_split_$split -net_name eco_split_net_$split
+        puts [format "slew miss on %s: buffer eco_split_%d at (%.1f, %.1f) um" $pin_name $split $x $y]
+        incr split
+    }
+    puts "split nets: $split"
+}
+
 # A round repairs on the parasitics last read, which are the extracted
 # ones for every net that they cover. The first round repairs slew,
 # capacitance, setup and hold; a later round repairs slew, capacitance
@@ -94,11 +142,13 @@ proc eco_round {round spef} {
         repair_design -slew_margin $slew_margin -cap_margin $slew_margin
         repair_timing -setup -setup_margin $setup_margin -repair_tns 100
         repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
-    } else {
+    } elseif {$round == 2} {
         # Twice the margin, since the first round's margin left a miss.
         set margin [expr {2 * $slew_margin}]
         repair_design -slew_margin $margin -cap_margin $margin
         repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+    } else {
+        split_slew_nets
     }
 
     # Cells that repair left alone are locked, so that legalisation moves
@@ -214,8 +264,9 @@ proc electrical_misses {} {
 # the extraction after it found a slew of 329 ps against the limit of 320
 # at one pin of the tile (run R22), and hold misses of up to 17.6 ps at
 # FF at the top (run R28). A later round repairs what the extraction
-# finds, up to eco_rounds rounds in all.
-set eco_rounds [expr {[info exists eco_rounds] ? $eco_rounds : 2}]
+# finds, up to eco_rounds rounds in all: the second with repair at twice
+# the margin, the third by splitting the nets that still miss their slew.
+set eco_rounds [expr {[info exists eco_rounds] ? $eco_rounds : 3}]
 lassign [eco_round 1 $build/6_eco.spef] violations_before violations
 set round 1
 set misses [electrical_misses]
