@@ -791,3 +791,11 @@ selects and fractions are registered in copies of bounded fan-out to meet
 design is bound by the tile rather than the input, and the workload run
 measures 156.7 pixels per 1,000 cycles, against the specification's goal
 of at least 155.
+
+10 RTL freeze
+=============
+
+The RTL of revision A is frozen at commit 8ff739b, whose last change is
+the busy return's third register stage (section 5.1, design review
+R16). A later change to it needs a reason from a report, a review or a
+failing test, and names that reason.

@@ -31,7 +31,13 @@ the repair on the global route, which stopped with GRT-0228, and their
 RTL is that of 169fec2. From R22 on, every stage ran under make in one
 chain from an empty build folder, with the RTL of 0380eb1: R22 is the
 tile from synthesis to its ECO stage, and R23 to R30 are the top on
-R22's views (see r22_tile_rebuild.rst and r23_top_flow.rst).
+R22's views (see r22_tile_rebuild.rst and r23_top_flow.rst). R31 is
+the top's sign-off run on R29, ended by the out-of-memory killer; R32
+the tile's ECO stage in two rounds; R33 the top rebuilt from synthesis
+on the RTL of 8ff739b (third busy stage) and the tile views of R32, one
+row a stage; R34 the top's RTL checks on that RTL; R35 the tile's
+sign-off run on R32; R36 the ECO stage's third round on a scratch copy
+of R32 (see r31_top_rebuild.rst).
 
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 Run    Level       Commit        Stage         WNS (ps)  TNS (ps)  Hold    Overflow  DRC  Cells      Area (cell um2 / util %)
@@ -66,6 +72,18 @@ R27    iskar_pme   99c151a       detail route  -625.1    -46,968   -106.7  --   
 R28    iskar_pme   70add0a       ECO           -546.5    -26,058   -17.6   --        0    15,271     3,039 / 49.1
 R29    iskar_pme   70add0a       final         -546.5    -26,058   -17.6   --        0    15,271     3,039 / 49.1
 R30    iskar_pme   70add0a       sign-off      --        --        --      --        --   15,271     3,039 / 49.1
+R31    iskar_pme   70add0a       sign-off      --        --        --      --        --   15,271     3,039 / 49.1
+R32    iskar_tile  3be929e       ECO (make)    +13.1     0.0       +7.8    --        0    41,022     5,686 / 54.8
+R33a   iskar_pme   3be929e       placement     -217.0    -4,560    --      --        --   10,361     1,884 / 48.8
+R33    iskar_pme   9155024       placement     -140.9    -1,167    --      0         --   7,616      1,463 / 48.7
+R33    iskar_pme   9155024       clock tree    -85.6     -3,339    +4.3    --        --   11,432     2,013 / 48.8
+R33    iskar_pme   9155024       global route  -74.5     -3,410    -14.5   0         --   11,432     2,013 / 48.8
+R33    iskar_pme   9155024       detail route  -62.6     -2,530    -35.5   --        0    11,432     2,013 / 48.8
+R33    iskar_pme   9155024       final         -31.1     -187      -1.3    --        0    12,165     2,069 / 48.8
+R31b   iskar_pme   70add0a       routing chk   --        --        --      --        --   15,271     3,039 / 49.1
+R34    iskar_pme   8ff739b       RTL checks    --        --        --      --        --   --         -- / --
+R35    iskar_tile  3be929e       sign-off      +13.1     0.0       +7.8    --        0    41,022     5,686 / 54.8
+R36    iskar_tile  4d5b3c4       ECO round 3   +14.0     0.0       +7.8    --        0    --         -- / --
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 
 2 Records
@@ -79,3 +97,6 @@ design or the flow.
 - `R10 to R16, routing the tile and placing the top <r10_route_and_top.rst>`_
 - `R17, tile whole sign-off run <r17_tile_signoff.rst>`_
 - `R18 to R21, top clock tree and routing, tile ECO <r18_top_clock_tree.rst>`_
+- `R22, the tile rebuilt through the ECO <r22_tile_rebuild.rst>`_
+- `R23 to R30, the top through the flow on the tile of R22 <r23_top_flow.rst>`_
+- `R31 to R36, the top's sign-off attempt, the tile's ECO rounds and the top rebuilt <r31_top_rebuild.rst>`_

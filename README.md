@@ -17,91 +17,81 @@ The specification is in [doc/spec.rst](doc/spec.rst) and
 
 ## Status
 
-The design is **not signed off**. What stands now, with the runs of
-[runs/](runs/README.rst):
+The design is **not signed off**. What stands now (this README's
+figures come from the runs named, up to commit 4d5b3c4), with the runs
+of [runs/](runs/README.rst):
 
 - Closed: specification, reference model and test vectors; RTL of both
   levels at full size with `NUM_TILES` set to 6 from the cell counts
-  (spec section 9); the bench passes all 11 runs on the RTL, and `signoff
-  run --only lock,design,bench,coverage,mutants` passes on both levels
-  (coverage 100% of lines and branches in the tile, 99.5% in the top;
-  mutants 30 of 30 and 29 of 30). `make ci` passed in a fresh clone of
-  commit 2494fe1 in 26 minutes, against an aim of 20.
-- The tile was rebuilt by make from an empty build folder through every
-  stage to GDS (run R22, commit dd58bbb): no router marker, +12.1 ps
-  setup at SS and +10.0 ps hold at FF on the extracted wires, SRAM clock
-  leads of 61 to 77 ps at FF (at least 45 by design review R6), IR drop
-  within its 0.6% share. The sign-off command's whole run on that
-  database says SIGNOFF OPEN: 27 checks pass, among them gate
-  simulation, equivalence, RTL match, DRC, LVS, routing, slack, IR drop
-  (0.446%), clocks, SDC, power (116.2 mW at TT), mutants and record, and
-  electrical is open: one pin has a slew of 0.3295 ns at SS against 0.32
-  ns (signoff/pending).
-- The top runs under make on the tile of R22 (runs R23 to R25). Placed
-  on the ideal clock it misses setup by 432.2 ps (R24), and after its
-  clock tree by 505.8 ps (R25, TNS -14.6 ns, hold +7.6 ps): every worst
-  path starts at the busy return's west stage, which placement put by
-  the tiles' result pins, 500 to 700 um from the decoder that it feeds
-  (design review R16, open). On the clock tree stage's wire estimate
-  the tiles' clock pins lead the top's registers by the tiles' own
-  register latency within 10 ps at both FF and SS (design review R7; in
-  R18 the top's registers were 20 to 41 ps late at SS). A placement
-  that modelled the tiles' clock latency ended at -1.22 ns (R23) and was turned off again
-  (design review R15, open). The top's repair on the global route is
-  left to the ECO stage, since it stopped with GRT-0228 in run R19.
-- The top's global route reached no overflow (R26), its detailed route
-  ended with no router marker (R27, 80 minutes on 14 threads), and its
-  ECO stage repaired the routed database and routed 4,234 nets again
-  with no marker (R28). The final database, netlist, SPEF, timing
-  reports and a GDS with the tiles merged came from make (R29): setup
-  -546.5 ps at SS (TNS -26.1 ns), hold -17.6 ps at FF (TNS -0.96 ns),
-  15,271 cells, SLVT 26.9%. On the routed clock wires the tiles are
-  clocked up to 87 ps after the top's registers at FF (design review
-  R17, open). Scan shift passes on the top's final netlist with the six
-  tiles (26 chains, 23,222 scan flops).
-- The sign-off command's whole run on the top's final database (run
-  R30) was started on 14 jobs. By the time of this README's last
-  update, lock, size, design, bench, coverage, mutants, equivalence,
-  RTL match, gate simulation and placement had passed their items,
-  structure had passed once the east beat's 21 zero bits were listed (a
-  run of that check alone), antenna had
-  nothing to judge (their rows in signoff/pending were removed), and
-  crossings failed one item on a shift-mode entry that matched nothing
-  (removed, not run again). The other checks (grid, routing, DRC, LVS, IR drop, slack, clocks and the
-  rest) had not reported, and their rows say so
-  ([runs/r23_top_flow.rst](runs/r23_top_flow.rst), section 8).
-- Open: the rest of the top's sign-off run, flat timing, the IR sum,
-  and RTL freeze. Each sign-off item is a row of
+  (spec section 9); the bench passes all 11 runs on the RTL; `signoff
+  run --only lock,design,bench,coverage,mutants` passes on the tile and,
+  on the RTL of commit 8ff739b, on the top (run R34: coverage 99.5% of
+  lines and branches, mutants 96.7%). The mutants that survive are
+  listed with their reasons in [doc/verification.rst](doc/verification.rst).
+  `make ci` passed in a fresh clone of commit 4d5b3c4. RTL freeze is
+  declared at commit 8ff739b (below).
+- Tile: the ECO stage now repairs in rounds. Its two-round form (run
+  R32) gave +13.1 ps setup at SS and +7.8 ps hold at FF extracted, and
+  the sign-off command's whole run on it (R35) says SIGNOFF OPEN: 27
+  checks pass, among them DRC, LVS, routing, grid, IR drop (0.448%),
+  slack, clocks, power (116.2 mW at TT) and record; electrical is open
+  on two slew pins (0.3322 and 0.3232 ns at SS against 0.32). The third
+  round of commit 4d5b3c4, which splits such nets, cleared both on a
+  scratch copy of R32 (run R36); make has not yet rebuilt the tile with
+  it, and the command has not judged it.
+- Top: rebuilt from synthesis on the RTL of 8ff739b (a third register
+  stage in the busy return, design review R16), with the busy return's
+  west stage held by the decoder in a 40 x 40 um region and the tiles'
+  clock branch built with a 55 ps allowance for its routed wires (R17),
+  on the tile views of R32 (run R33): placed -140.9 ps, clock tree
+  -85.6 ps, global route with no overflow, detailed route with no
+  router marker (-62.6 ps setup, -35.5 ps hold extracted), ECO in two
+  rounds, final -31.1 ps setup at SS (TNS -187 ps) and -1.3 ps hold at
+  FF (one endpoint), 12,165 cells, 10.2% SLVT, 21 slew pins over the
+  limit (worst 350 ps). The previous top (R29) missed setup by 546.5 ps.
+  The allowance overshot: the tiles are now clocked 41 to 82 ps before
+  the top's registers at FF (R17 and R7 open, in the other direction).
+- Top sign-off: the command's whole run on R29 (R31) was ended by the
+  out-of-memory killer with its own process at 29 GB, after lock,
+  size, structure, equivalence, design, RTL match, gate simulation and
+  placement had passed; the routing check alone on R29 then passed its
+  items (run R31b, 2 h 45 min in strips). The rebuilt top of R33 has
+  not been through the command: on this machine the top's checks must
+  run with nothing else large beside them. Each open item is a row of
   [signoff/pending](signoff/pending).
 - Open: `make signoff` as one command from a clean checkout has not
-  been run whole. The tile's stages of R22 ran under make from an empty
-  build; the top's of R24 on had one stop by hand (run R24's record).
+  been run whole; make now rebuilds the tile from its ECO stage (third
+  round) and the top from placement. Flat timing ran on R29 with the
+  tile of R22 and fails (setup -546.5 ps, shift hold -24.2 ps, one
+  session ended for memory); the IR sum waits on the top's ir check.
 
 ## Targets and results
 
 Each measured figure names the run that gave it (see [runs/](runs/README.rst)).
-From run R22 on, the RTL is that of commit 0380eb1; the flow scripts
-are those named in the run table. Rows that name older runs keep their
+Runs R22 to R32 use the RTL of commit 0380eb1, and R33 and R34 that of
+8ff739b (the tile's RTL is the same in both); the flow scripts are those
+named in the run table. Rows that name older runs keep their
 figures until a newer run measures them.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, tile | 888 ps at SS with 5% OCV, 27 ps setup uncertainty | placed +51.2 ps; clock tree +26.6 ps; routed +4.7 ps; after the ECO stage +12.1 ps, extracted; sign-off slack passes | run R22 |
-| Core clock, top | 888 ps, placed within 44 ps | placed -432.2 ps WNS, -12.0 ns TNS, ideal clock; clock tree -505.8 ps; routed -625.1 ps; final, extracted, -546.5 ps WNS, -26.1 ns TNS | runs R24, R25, R27, R29 |
-| Hold at FF, tile | 8 ps uncertainty | clock tree +9.1 ps; after the ECO stage +10.0 ps extracted (1,708 hold buffers) | run R22 |
-| SRAM clock lead at FF (design review R6) | at least 45 ps | 61 to 77 ps on the final extracted wires | run R22, final report |
-| Top register latency against the tiles' (R7) | within 30 ps | clock tree: within 8.1 ps at FF and 9.9 ps at SS; final routed tree: tiles clocked 25 to 87 ps after the top's registers at FF | runs R25, R29 |
+| Core clock, tile | 888 ps at SS with 5% OCV, 27 ps setup uncertainty | placed +51.2 ps; clock tree +26.6 ps; routed +4.7 ps (R22); after the ECO stage's two rounds +13.1 ps, extracted; sign-off slack passes | runs R22, R32, R35 |
+| Core clock, top | 888 ps, placed within 44 ps | placed -140.9 ps WNS, -1.17 ns TNS, ideal clock; clock tree -85.6 ps; routed -62.6 ps extracted; final, extracted, -31.1 ps WNS, -0.19 ns TNS (R29 before the RTL fix: -546.5 ps) | run R33 |
+| Hold at FF, tile | 8 ps uncertainty | clock tree +9.1 ps (R22); after the ECO stage +7.8 ps extracted (1,709 hold buffers) | runs R22, R32 |
+| Hold at FF, top | 8 ps uncertainty | final, extracted, -1.3 ps at one endpoint (2,620 hold buffers) | run R33 |
+| SRAM clock lead at FF (design review R6) | at least 45 ps | 60.1 to 76.2 ps on the final extracted wires | run R32, final report |
+| Top register latency against the tiles' (R7) | within 30 ps | final routed tree of R29: tiles clocked 25 to 87 ps after the top's registers at FF; R33, with a 55 ps allowance: tiles 41 to 82 ps before them at FF, 76 to 128 ps at SS | runs R29, R33 |
 | Scan shift clock | 5.0 ns | tile in shift mode: setup +2.25 ns at SS, hold +10.0 ps at FF; top not timed on a layout yet | run R22, sign-off slack |
 | Throughput | at least 155 pixels per 1,000 cycles, 24 per tile | 156.7, 26.1 per tile (6 tiles) | `make sim`, workload run |
 | Latency, offset read to winner write | at most 44 cycles | 36 cycles, held by an RTL assertion in every bench run | spec section 4.1 |
 | Bench | every run passes | 11 of 11 runs pass on the RTL | `make sim` |
 | Coverage | 90% of lines and branches | tile 100% and 100%, top 99.5% and 99.5% | signoff coverage, both levels |
-| SLVT share | at most 32% of cells | tile 9.4% routed; top 26.9% final | runs R22, R29 |
+| SLVT share | at most 32% of cells | tile 9.4% routed; top 10.2% final | runs R32, R33 |
 | Tile outline | about 3:2, 52% utilization | 156.06 x 232.20 um core (1.49:1), 54.8% with taps routed | run R22 |
 | Top outline | about 2:1, channels at most 12 um | 964.3 x 484.9 um die (1.99:1), channels 11.99, 11.88 and 2.97 um | runs R07, R15 |
-| Routing layers | tile M1 to M5, top M1 to M7 | tile routed on M2 to M5 with no router marker; top routed on M2 to M7 with no router marker | runs R22, R27 |
-| Static IR drop | 3% per rail: 0.6% tile, 2.4% top | tile 0.446% (3.12 mV); top not analysed yet | run R22, sign-off ir |
-| Cells | about 26,000 a tile, 12,000 of the top's own | tile 36,422 synthesised, 40,977 routed; top 4,200 synthesised, 15,271 final | runs R22, R29 |
+| Routing layers | tile M1 to M5, top M1 to M7 | tile routed on M2 to M5 with no router marker, sign-off routing and DRC pass; top routed on M2 to M7 with no router marker, sign-off routing passes on R29 | runs R32, R35, R33, R31b |
+| Static IR drop | 3% per rail: 0.6% tile, 2.4% top | tile 0.448% (3.13 mV); top not analysed yet | run R35, sign-off ir |
+| Cells | about 26,000 a tile, 12,000 of the top's own | tile 36,422 synthesised, 41,022 routed; top 4,209 synthesised, 12,165 final | runs R32, R33 |
 | West stream budget | input 400 ps, tready output 400 ps | +6.4 ps at placement without repair, ideal clock | run R14 |
 | East stream budget | output 355 ps | +197.4 ps at placement without repair, ideal clock | run R14 |
 
@@ -163,17 +153,16 @@ seen to fail on a broken input (its self-test target).
 | Check | Target | Result |
 |---|---|---|
 | Scan shift simulation | every chain shifts a pattern end to end | tile final netlist of R22: 4 chains of 895, 895, 895 and 893, pass; top final netlist of R29 with six final tiles: 26 chains (24 of the tiles, 878 and 876 of the top), 23,222 scan flops, pass |
-| Four-state reset simulation (R2) | no control output unknown after reset | pass on the RTL of 0380eb1 with two resets and no packets (73 cycles checked); a run with packets takes hours in Icarus |
-| Floorplan check | outlines, channels, pin sides, layers, SLVT, chains | tile pass (placed tile of R22, in CI); top pass, every item, on the placed top of R24 |
-| Flat timing | both levels' netlists and SPEFs, both modes | not run: the top is not routed |
-| IR sum | tile plus top at most 3% | not run: the top is not routed; the tile alone drops 0.446% (R22) |
+| Four-state reset simulation (R2) | no control output unknown after reset | pass on the RTL of 8ff739b with two resets and no packets (73 cycles checked); a run with packets takes hours in Icarus |
+| Floorplan check | outlines, channels, pin sides, layers, SLVT, chains | tile pass (placed tile, in CI); top pass, every item, on the placed top of R33 |
+| Flat timing | both levels' netlists and SPEFs, both modes | fail on the top of R29 with the tile of R22: func setup -546.5 ps, shift setup +190.1 ps, shift hold -24.2 ps, func hold no result (session ended by the out-of-memory killer); R33 not yet timed flat |
+| IR sum | tile plus top at most 3% | not formed: the top's ir check has not run; the tile alone drops 0.448% (R35) |
 
 ## RTL freeze
 
-RTL freeze is not declared. The coverage bars are reached and coverage
-and mutants run in CI. The tile's RTL meets timing on its routed and
-extracted layout (run R22), but the top misses setup by 505.8 ps after
-its clock tree (run R25), every worst path starting at the busy
-return's west stage (design review R16). Its fix is open: a placement
-region that holds that stage by the decoder, or a third register stage
-in the busy return, which would change the RTL.
+RTL freeze is declared at commit 8ff739b. Its last change, the third
+register stage of the busy return, came from the top's timing reports
+(design review R16: -546.5 ps in run R29); on it the top's final timing
+misses by 31.1 ps on wire paths (load bus, west input ports) rather
+than logic depth (run R33). Coverage and mutants run in CI. Any later
+RTL change needs a reason from a report, a review or a failing test.
