@@ -172,8 +172,8 @@ minutes, nearly all of it in the detailed router. This copy was not
 taken further: the tile's stage itself runs the three rounds when make
 next builds it, and the sign-off command has not judged the result.
 
-7 Top checks on R29 after R31
-=============================
+7 Own checks after R31
+======================
 
 - R31b, ``signoff run signoff/iskar_pme.toml --only routing -j 1``
   on R29: the check's five items pass; it took 2 hours 45 minutes,
@@ -189,6 +189,10 @@ next builds it, and the sign-off command has not judged the result.
 - Four-state reset simulation on the RTL of 8ff739b: pass (two resets,
   73 cycles checked).
 - ``make ci`` in a fresh clone of commit 4d5b3c4: CI PASS.
+- Scan shift simulation (``make scan-shift LEVEL=iskar_pme``) on the
+  final netlists of the top of R33 and the tile of R32: 26 chains, 24 of
+  the tiles (895, 895, 895, 893 each) and 881 and 879 of the top, 23,228
+  scan flops, SCAN PASS.
 
 8 Pictures
 ==========

@@ -81,7 +81,7 @@ figures until a newer run measures them.
 | Hold at FF, top | 8 ps uncertainty | final, extracted, -1.3 ps at one endpoint (2,620 hold buffers) | run R33 |
 | SRAM clock lead at FF (design review R6) | at least 45 ps | 60.1 to 76.2 ps on the final extracted wires | run R32, final report |
 | Top register latency against the tiles' (R7) | within 30 ps | final routed tree of R29: tiles clocked 25 to 87 ps after the top's registers at FF; R33, with a 55 ps allowance: tiles 41 to 82 ps before them at FF, 76 to 128 ps at SS | runs R29, R33 |
-| Scan shift clock | 5.0 ns | tile in shift mode: setup +2.25 ns at SS, hold +10.0 ps at FF; top not timed on a layout yet | run R22, sign-off slack |
+| Scan shift clock | 5.0 ns | tile in shift mode: setup +2.25 ns at SS, hold +7.8 ps at FF; top not timed by the command on a layout yet | run R35, sign-off slack |
 | Throughput | at least 155 pixels per 1,000 cycles, 24 per tile | 156.7, 26.1 per tile (6 tiles) | `make sim`, workload run |
 | Latency, offset read to winner write | at most 44 cycles | 36 cycles, held by an RTL assertion in every bench run | spec section 4.1 |
 | Bench | every run passes | 11 of 11 runs pass on the RTL | `make sim` |
@@ -152,7 +152,7 @@ seen to fail on a broken input (its self-test target).
 
 | Check | Target | Result |
 |---|---|---|
-| Scan shift simulation | every chain shifts a pattern end to end | tile final netlist of R22: 4 chains of 895, 895, 895 and 893, pass; top final netlist of R29 with six final tiles: 26 chains (24 of the tiles, 878 and 876 of the top), 23,222 scan flops, pass |
+| Scan shift simulation | every chain shifts a pattern end to end | tile final netlist of R22: 4 chains of 895, 895, 895 and 893, pass; top final netlist of R33 with six tiles of R32: 26 chains (24 of the tiles, 881 and 879 of the top), 23,228 scan flops, pass |
 | Four-state reset simulation (R2) | no control output unknown after reset | pass on the RTL of 8ff739b with two resets and no packets (73 cycles checked); a run with packets takes hours in Icarus |
 | Floorplan check | outlines, channels, pin sides, layers, SLVT, chains | tile pass (placed tile, in CI); top pass, every item, on the placed top of R33 |
 | Flat timing | both levels' netlists and SPEFs, both modes | fail on the top of R29 with the tile of R22: func setup -546.5 ps, shift setup +190.1 ps, shift hold -24.2 ps, func hold no result (session ended by the out-of-memory killer); R33 not yet timed flat |
