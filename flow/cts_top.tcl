@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------
 
 source [file dirname [info script]]/load.tcl
-load_design $build/4_place.odb
+load_design $build/4_repair.odb
 
 set block [ord::get_db_block]
 

@@ -139,6 +139,15 @@ proc eco_round {round spef} {
 
     global_route -start_incremental
     if {$round == 1} {
+        # A level's own edits on the routed wires, ahead of repair, such as
+        # the top's clock lead trim (lead_trim.tcl). They are sourced at
+        # global scope and routed with the repair's changes.
+        global eco_edit_scripts
+        if {[info exists eco_edit_scripts]} {
+            foreach script $eco_edit_scripts {
+                uplevel #0 [list source $script]
+            }
+        }
         repair_design -slew_margin $slew_margin -cap_margin $slew_margin
         repair_timing -setup -setup_margin $setup_margin -repair_tns 100
         repair_timing -hold -hold_margin $hold_margin -allow_setup_violations

@@ -85,6 +85,8 @@ set place_density   0.55
 set signal_layers   M2-M7
 set clock_layers    M4-M7
 set place_repair_timing 1
+# Repair passes on a fresh estimate after legalisation (place_repair.tcl)
+set place_repair_passes 2
 set scan_chains     2
 
 # Placement could time the tiles' pins on the clock tree's terms (see
@@ -141,6 +143,13 @@ set lead_corners     {FF SS}
 # at FF (run R29); the lead is built this much longer, the middle of
 # that range, in ps.
 set macro_clock_route_allowance 55
+
+# On the routed wires the leads then came out 41 to 128 ps long (run
+# R33), so the ECO stage trims each tile's lead by delay buffers of
+# tree_delay_buffer ahead of its clock pin, in steps of about
+# tree_delay_step (lead_trim.tcl). It can only add delay, which is why
+# the allowance above stays on the long side of both runs.
+set eco_edit_scripts {flow/lead_trim.tcl}
 
 set macro_leaf_buffer  BUFx8_ASAP7_75t_SL
 set macro_delay_step   15

@@ -10,7 +10,7 @@ TILE_PLACED  ?= build/iskar_tile/4_place.odb
 TILE_FINAL   ?= build/iskar_tile/7_final.odb
 TOP_FINAL    ?= build/iskar_pme/7_final.odb
 TOP_SYNTH    ?= build/iskar_pme/1_synth.v
-TOP_PLACED   ?= build/iskar_pme/4_place.odb
+TOP_PLACED   ?= build/iskar_pme/4_repair.odb
 
 .PHONY: ci ci-design ci-design-tile ci-design-top ci-early ci-early-tile ci-early-top
 .PHONY: check-floorplan check-floorplan-top check-floorplan-selftest signoff signoff-tile signoff-top

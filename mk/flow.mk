@@ -41,7 +41,7 @@ gds-tile:       $(TILE_DIR)/7_final.gds
 synth-top:      $(TOP_DIR)/1_synth.v
 floorplan-top:  $(TOP_DIR)/2_floorplan.odb
 pdn-top:        $(TOP_DIR)/3_pdn.odb
-place-top:      $(TOP_DIR)/4_place.odb
+place-top:      $(TOP_DIR)/4_repair.odb
 cts-top:        $(TOP_DIR)/5_cts.odb
 route-top:      $(TOP_DIR)/6_route.odb
 final-top:      $(TOP_DIR)/7_final.odb $(TOP_DIR)/reports/final_timing_FF.txt
@@ -251,13 +251,22 @@ $(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place.inputs
 	$(call picture,$(@D)/4_place.def,$(@D)/4_place.png,0,$(PLATFORM_LEFS) $(abspath $(TILE_DIR)/iskar_tile.lef))
 	@cat $(@D)/reports/place_timing.txt
 
+# The legaliser's reach at the top is a whole tile, so setup is repaired
+# again on a fresh estimate once cells are legal (place_repair.tcl).
+$(TOP_DIR)/4_repair.inputs: $(TOP_DIR)/4_place.odb FORCE
+	$(call stamp,$< $(TILE_VIEWS) $(TILE_LATENCY) flow/place_repair.tcl $(OPENROAD_COMMON) constraints/iskar_pme_func.sdc,iskar_pme,Placement)
+
+$(TOP_DIR)/4_repair.odb: $(TOP_DIR)/4_repair.inputs
+	$(call openroad,flow/place_repair.tcl,iskar_pme)
+	$(call picture,$(@D)/4_repair.def,$(@D)/4_repair.png,0,$(PLATFORM_LEFS) $(abspath $(TILE_DIR)/iskar_tile.lef))
+
 TOP_LEFS     := $(PLATFORM_LEFS) $(abspath $(TILE_DIR)/iskar_tile.lef)
 
 $(TILE_LATENCY): $(TILE_DIR)/reports/final_timing_FF.txt
 
 # The top builds its register tree by location (cts_top.tcl), since the
 # stock builder's branch points fall on the tiles.
-$(TOP_DIR)/5_cts.inputs: $(TOP_DIR)/4_place.odb $(TILE_LATENCY) FORCE
+$(TOP_DIR)/5_cts.inputs: $(TOP_DIR)/4_repair.odb $(TILE_LATENCY) FORCE
 	$(call stamp,$< $(TILE_VIEWS) $(TILE_LATENCY) $(BACKEND_COMMON) flow/cts_top.tcl flow/clock_tree.tcl constraints/iskar_pme_func.sdc,iskar_pme,Placement Clock tree)
 
 $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/5_cts.inputs
@@ -276,8 +285,8 @@ $(TOP_DIR)/6_route.inputs: $(TOP_DIR)/6_groute.odb FORCE
 $(TOP_DIR)/6_route.odb: $(TOP_DIR)/6_route.inputs
 	$(call openroad,flow/droute.tcl,iskar_pme)
 
-$(TOP_DIR)/6_eco.inputs: $(TOP_DIR)/6_route.odb FORCE
-	$(call stamp,$< $(TILE_VIEWS) $(BACKEND_COMMON) flow/eco.tcl constraints/iskar_pme_func.sdc,iskar_pme,Placement Clock tree Routing)
+$(TOP_DIR)/6_eco.inputs: $(TOP_DIR)/6_route.odb $(TILE_LATENCY) FORCE
+	$(call stamp,$< $(TILE_VIEWS) $(TILE_LATENCY) $(BACKEND_COMMON) flow/eco.tcl flow/lead_trim.tcl constraints/iskar_pme_func.sdc,iskar_pme,Placement Clock tree Routing)
 
 $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_eco.inputs
 	$(call openroad,flow/eco.tcl,iskar_pme,SS FF)

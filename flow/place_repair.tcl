@@ -1,0 +1,109 @@
+# ----------------------------------------------------------------
+# place_repair.tcl    Top: repair again on the legal placement
+# ----------------------------------------------------------------
+
+# place.tcl repairs slew and capacitance, legalises, and repairs setup.
+# At the top the legaliser may move a cell over a whole tile (the reach
+# of legalize_reach, 160 x 240 um), and in run R33 it moved repair
+# buffers up to 88 um. The setup repair that followed ran on parasitics
+# estimated before those moves: it saw 6 failing endpoints and ended at
+# +2.0 ps, while a fresh estimate on the same database gave -140.9 ps,
+# with inverters driving 26 fF at slews of 412 ps on the load bus to
+# channel 1. This stage estimates afresh and repairs again, until a pass
+# leaves the worst slack where it was or meets it.
+
+source [file dirname [info script]]/load.tcl
+load_design $build/4_place.odb
+
+set block [ord::get_db_block]
+
+source $rc_script
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers 0.25
+
+read_constraints $sdc_file
+
+estimate_parasitics -placement
+set slack_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+puts [format "fresh estimate on the legal placement: WNS %.1f ps" $slack_before]
+
+set slack $slack_before
+for {set pass 1} {$pass <= $place_repair_passes} {incr pass} {
+    # scan_en free for repair, as in place.tcl, for its 3,000 loads
+    unset_case_analysis [get_ports scan_en]
+    repair_design
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -setup -repair_tns 100
+    detailed_placement -max_displacement $legalize_reach
+    optimize_mirroring
+    estimate_parasitics -placement
+    set last $slack
+    set slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    puts [format "pass %d: WNS %.1f ps on a fresh estimate after legalisation" $pass $slack]
+    if {$slack >= 0 || $slack <= $last} {
+        break
+    }
+}
+check_placement -verbose
+global_connect
+fail_on_unconnected_supply
+
+tee -variable setup_messages {check_setup -verbose}
+if {[regexp -nocase {unconstrained|no clock} $setup_messages]} {
+    error "check_setup: [string trim $setup_messages]"
+}
+
+# ================================================================
+# Summary
+# ================================================================
+
+set cells     0
+set cell_area 0.0
+set slvt      0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+        continue
+    }
+    incr cells
+    set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[string match *_SL [$master getName]]} {
+        incr slvt
+    }
+}
+
+set file [open $reports/place_repair_timing.txt w]
+puts $file [format "%-28s %10.1f ps" "WNS before (SS, setup)" $slack_before]
+puts $file [format "%-28s %10.1f ps" "WNS (SS, setup)" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $file [format "%-28s %10.1f ps" "TNS (SS, setup)" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $file [format "%-28s %10d" "repair passes" [expr {min($pass, $place_repair_passes)}]]
+puts $file [format "%-28s %10d" "cells without taps" $cells]
+puts $file [format "%-28s %10.1f um2" "cell area" $cell_area]
+puts $file [format "%-28s %10.1f %%" "SLVT share of cells" [expr {100.0 * $slvt / max($cells, 1)}]]
+close $file
+
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $reports/place_repair_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_repair_electrical.txt
+
+write_def $build/4_repair.def
+write_db $build/4_repair.odb
+
+# Routability again by a trial global route, left out of the database
+tee -variable route_messages \
+    "global_route -allow_congestion -verbose -congestion_report_file $reports/place_repair_congestion.rpt"
+set file [open $reports/place_repair_timing.txt a]
+set layers 0
+foreach line [split $route_messages \n] {
+    if {[regexp {^(M\d|Total)\s+\d+\s+\d+\s+[\d.]+%\s+(.*)$} $line -> layer overflow]} {
+        puts $file [format "%-28s %s" "route overflow $layer" $overflow]
+        incr layers
+    }
+}
+close $file
+if {$layers == 0} {
+    error "trial global route: no congestion table found in its messages"
+}
+puts [exec cat $reports/place_repair_timing.txt]
