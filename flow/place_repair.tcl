@@ -25,24 +25,52 @@ set_global_routing_layer_adjustment $signal_layers 0.25
 
 read_constraints $sdc_file
 
+# One tie cell for each load: in run R33 a single TIELOx1 drove the 21
+# output buffers of the east beat's constant-zero bits over one long
+# net, at up to 376 ps of slew against 320 (sign-off run R38).
+set tie_masters [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match TIE* [$master getName]]} {
+        dict set tie_masters [$master getName] $master
+    }
+}
+dict for {name master} $tie_masters {
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getIoType] eq "OUTPUT"} {
+            repair_tie_fanout -separation 2 [lindex [get_lib_pins */$name/[$mterm getName]] 0]
+        }
+    }
+}
+
 estimate_parasitics -placement
 set slack_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 puts [format "fresh estimate on the legal placement: WNS %.1f ps" $slack_before]
 
+# A pass: electrical repair with the wire length that the clock tree
+# stage uses (repair otherwise leaves whole the load-bus inverters that
+# drive four tile pins over 600 um of wire: 150 slew pins over their
+# limit on R42's database), then setup, legalisation and a fresh
+# estimate. Passes go on while either misses and the last one helped.
+proc slew_misses {} {
+    return [sta::max_slew_violation_count]
+}
 set slack $slack_before
+set misses [slew_misses]
 for {set pass 1} {$pass <= $place_repair_passes} {incr pass} {
-    # scan_en free for repair, as in place.tcl, for its 3,000 loads
     unset_case_analysis [get_ports scan_en]
-    repair_design
+    repair_design -max_wire_length $repair_wire_um
     set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup -repair_tns 100
     detailed_placement -max_displacement $legalize_reach
     optimize_mirroring
     estimate_parasitics -placement
-    set last $slack
+    set last_slack $slack
+    set last_misses $misses
     set slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    puts [format "pass %d: WNS %.1f ps on a fresh estimate after legalisation" $pass $slack]
-    if {$slack >= 0 || $slack <= $last} {
+    set misses [slew_misses]
+    puts [format "pass %d: WNS %.1f ps, %d slew pins over, on a fresh estimate after legalisation" $pass $slack $misses]
+    if {($slack >= 0 && $misses == 0) || ($slack <= $last_slack && $misses >= $last_misses)} {
         break
     }
 }
@@ -79,6 +107,7 @@ puts $file [format "%-28s %10.1f ps" "WNS before (SS, setup)" $slack_before]
 puts $file [format "%-28s %10.1f ps" "WNS (SS, setup)" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $file [format "%-28s %10.1f ps" "TNS (SS, setup)" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts $file [format "%-28s %10d" "repair passes" [expr {min($pass, $place_repair_passes)}]]
+puts $file [format "%-28s %10d" "slew pins over the limit" [sta::max_slew_violation_count]]
 puts $file [format "%-28s %10d" "cells without taps" $cells]
 puts $file [format "%-28s %10.1f um2" "cell area" $cell_area]
 puts $file [format "%-28s %10.1f %%" "SLVT share of cells" [expr {100.0 * $slvt / max($cells, 1)}]]
