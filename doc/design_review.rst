@@ -54,8 +54,9 @@ R6     Clock skew on the SRAM clocks built at SS    serious   Skew set by its FF
        50 ps hold stays, so every SRAM input                  guides kept on the clock layers               wires, hold +10.0 ps at FF; sign-off
        misses hold by 4 to 6 ps                                                                             slack passes
 R7     The top's west and east port registers are   serious   Every top register at one latency, matched    Sign-off clocks check and flat timing
-       clocked 140 ps apart, beyond the 5% window             within 30 ps to the tiles' registers          (*open*)
-       of their mean arrival
+       clocked 140 ps apart, beyond the 5% window             within 30 ps to the tiles' registers          (*open*: run R38 on R33, port registers
+       of their mean arrival                                                                                up to 92.6 ps from their mean at SS,
+                                                                                                            47.2 ps at FF, skid registers earliest)
 R8     SRAM power of 1.7 W/mm2 over a tile gives    minor     Sources over the bump pads, pitch from the    IR drop at both levels, summed (*open*)
        2.9% drop at the top against its 2.0%                  tile's density; split 0.6% tile, 2.4% top
        share
@@ -88,8 +89,18 @@ R16    The busy return's west stage                 serious   A third register s
        tiles' result pins, 500 to 700 um from the             channel and the west strip, which splits      top's final timing is read); R24
        decoder that it feeds through five gate                the wire (commit 8ff739b); a placement        -432.2 ps, R29 -546.5 ps before it
        levels                                                 region was tried and left -1,316 ps
-R17    The top's tile clock branch is balanced on   serious   The branch is built for the tiles' lead       Top run R33 (*open*); R26
-       an M5 wire estimate; routed over M4 to M7              plus an allowance of 55 ps for its routed     leads 100.5 to 235.9 ps at FF, R29 tiles
-       the tiles' pins come 145 ps apart, and the             wires, the middle of the shortfall of 25      25 to 87 ps late at FF before it
-       final tiles are clocked 25 to 87 ps late               to 87 ps that R29 measured
+R17    The top's tile clock branch is balanced on   serious   The branch is built for the tiles' lead plus  Lead trim on R33's routed wires, run R39
+       an M5 wire estimate; routed over M4 to M7              a 55 ps allowance; the ECO stage then trims   (*open* until make runs it); R33 tiles 41
+       the tiles' pins come 145 ps apart, and the             each tile's lead on the extracted wires by    to 82 ps early at FF, R29 25 to 87 ps late
+       final tiles are clocked 25 to 87 ps late               delay buffers ahead of its clock pin
+                                                              (lead_trim.tcl), since R33 came out 41 to
+                                                              128 ps long where R29 had been short
+R18    The top's setup repair at placement runs on  serious   A repair stage on a fresh estimate after      Runs R40 and R42: +0.5 ps at placement, no
+       parasitics from before legalisation, which             legalisation (place_repair.tcl), up to two    overflow
+       moves its buffers up to 88 um, so it ends              passes
+       at +2.0 ps where a fresh estimate reads
+       -140.9 ps
+R19    One tie cell drives the 21 output buffers    minor     One tie cell for each load, in the placement  Sign-off electrical, run R38 (*open* until
+       of the east beat's constant-zero bits over             repair stage                                  the top is routed with it)
+       one long net, at 376 ps of slew
 =====  ===========================================  ========  ============================================  ==========================================

@@ -37,7 +37,15 @@ the tile's ECO stage in two rounds; R33 the top rebuilt from synthesis
 on the RTL of 8ff739b (third busy stage) and the tile views of R32, one
 row a stage; R34 the top's RTL checks on that RTL; R35 the tile's
 sign-off run on R32; R36 the ECO stage's third round on a scratch copy
-of R32 (see r31_top_rebuild.rst).
+of R32 (see r31_top_rebuild.rst). R37 is the tile rebuilt by make from
+its ECO stage with the third round; R38 the command's timing checks on
+the top of R33; R39 the ECO stage with the tiles' lead trim on a scratch
+copy of R33's routed database; R40 the new placement repair stage on a
+scratch copy of R33's placement; R41 the tile's whole sign-off run on
+R37; R42 the top's placement and its repair stage by make on the tile
+views of R37, and R42e the repair stage with a tie cell for each load
+and the clock tree stage's wire length, then the clock tree and global
+route on it (see r37_place_repair_trim.rst).
 
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 Run    Level       Commit        Stage         WNS (ps)  TNS (ps)  Hold    Overflow  DRC  Cells      Area (cell um2 / util %)
@@ -84,6 +92,16 @@ R31b   iskar_pme   70add0a       routing chk   --        --        --      --   
 R34    iskar_pme   8ff739b       RTL checks    --        --        --      --        --   --         -- / --
 R35    iskar_tile  3be929e       sign-off      +13.1     0.0       +7.8    --        0    41,022     5,686 / 54.8
 R36    iskar_tile  4d5b3c4       ECO round 3   +14.0     0.0       +7.8    --        0    --         -- / --
+R37    iskar_tile  fc32655       ECO (make)    +14.0     0.0       +7.8    --        0    41,024     5,686 / 54.8
+R38    iskar_pme   9155024       timing chk    -31.1     -66       -1.3    --        --   12,165     2,069 / 48.8
+R39    iskar_pme   fc32655       ECO + trim    -75.2     -339      -11.4   --        0    12,189     2,075 / 48.8
+R40    iskar_pme   fc32655       place repair  +0.5      0.0       --      0         --   7,700      1,479 / --
+R41    iskar_tile  fc32655       sign-off      +14.0     0.0       +7.8    --        0    41,024     5,686 / 54.8
+R42    iskar_pme   fc32655       placement     -138.0    -1,389    --      0         --   7,611      1,462 / 48.7
+R42    iskar_pme   fc32655       place repair  +0.5      0.0       --      0         --   7,698      1,478 / --
+R42e   iskar_pme   4d02937       place repair  +1.1      0.0       --      0         --   8,740      1,786 / --
+R42e   iskar_pme   4d02937       clock tree    -63.9     -3,505    +8.5    --        --   11,301     2,008 / 48.8
+R42e   iskar_pme   4d02937       global route  -77.4     -3,932    -10.4   0         --   11,301     2,008 / 48.8
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 
 2 Records
@@ -100,3 +118,4 @@ design or the flow.
 - `R22, the tile rebuilt through the ECO <r22_tile_rebuild.rst>`_
 - `R23 to R30, the top through the flow on the tile of R22 <r23_top_flow.rst>`_
 - `R31 to R36, the top's sign-off attempt, the tile's ECO rounds and the top rebuilt <r31_top_rebuild.rst>`_
+- `R37 to R42, the tile's three ECO rounds, the top's timing checks, placement repair and lead trim <r37_place_repair_trim.rst>`_

@@ -18,7 +18,7 @@ The specification is in [doc/spec.rst](doc/spec.rst) and
 ## Status
 
 The design is **not signed off**. What stands now (this README's
-figures come from the runs named, up to commit 4d5b3c4), with the runs
+figures come from the runs named, up to commit 4d02937), with the runs
 of [runs/](runs/README.rst):
 
 - Closed: specification, reference model and test vectors; RTL of both
@@ -30,40 +30,45 @@ of [runs/](runs/README.rst):
   listed with their reasons in [doc/verification.rst](doc/verification.rst).
   `make ci` passed in a fresh clone of commit 4d5b3c4. RTL freeze is
   declared at commit 8ff739b (below).
-- Tile: the ECO stage now repairs in rounds. Its two-round form (run
-  R32) gave +13.1 ps setup at SS and +7.8 ps hold at FF extracted, and
-  the sign-off command's whole run on it (R35) says SIGNOFF OPEN: 27
-  checks pass, among them DRC, LVS, routing, grid, IR drop (0.448%),
-  slack, clocks, power (116.2 mW at TT) and record; electrical is open
-  on two slew pins (0.3322 and 0.3232 ns at SS against 0.32). The third
-  round of commit 4d5b3c4, which splits such nets, cleared both on a
-  scratch copy of R32 (run R36); make has not yet rebuilt the tile with
-  it, and the command has not judged it.
-- Top: rebuilt from synthesis on the RTL of 8ff739b (a third register
-  stage in the busy return, design review R16), with the busy return's
-  west stage held by the decoder in a 40 x 40 um region and the tiles'
-  clock branch built with a 55 ps allowance for its routed wires (R17),
-  on the tile views of R32 (run R33): placed -140.9 ps, clock tree
-  -85.6 ps, global route with no overflow, detailed route with no
-  router marker (-62.6 ps setup, -35.5 ps hold extracted), ECO in two
-  rounds, final -31.1 ps setup at SS (TNS -187 ps) and -1.3 ps hold at
-  FF (one endpoint), 12,165 cells, 10.2% SLVT, 21 slew pins over the
-  limit (worst 350 ps). The previous top (R29) missed setup by 546.5 ps.
-  The allowance overshot: the tiles are now clocked 41 to 82 ps before
-  the top's registers at FF (R17 and R7 open, in the other direction).
-- Top sign-off: the command's whole run on R29 (R31) was ended by the
-  out-of-memory killer with its own process at 29 GB, after lock,
-  size, structure, equivalence, design, RTL match, gate simulation and
-  placement had passed; the routing check alone on R29 then passed its
-  items (run R31b, 2 h 45 min in strips). The rebuilt top of R33 has
-  not been through the command: on this machine the top's checks must
-  run with nothing else large beside them. Each open item is a row of
-  [signoff/pending](signoff/pending).
+- Tile: make rebuilt it from its ECO stage in three rounds (run R37):
+  +14.0 ps setup at SS and +7.8 ps hold at FF extracted, no slew,
+  capacitance or hold miss, no router marker. The sign-off command's
+  whole run on it (R41) says **SIGNOFF PASS**: 28 checks pass, among
+  them DRC, LVS, routing, grid, IR drop (0.447%), slack, clocks,
+  electrical, power (116.2 mW at TT) and record.
+- Top placement: a new stage repairs again on a fresh estimate once the
+  legaliser has moved the cells (design review R18), with a tie cell for
+  each load (R19). By make on the tile views of R37 (run R42e): placed
+  -138.0 ps, then **+1.1 ps WNS and 0 TNS** at SS after the repair stage,
+  8,740 cells, 1.8% SLVT, no overflow in a trial global route, and the
+  floorplan check passes every item. The top has not yet been routed
+  with it: its clock tree stage reached -63.9 ps and its global
+  route -77.4 ps setup and -10.4 ps hold with no overflow (run R42e,
+  worst paths the load bus to channel 1 and the west input ports, as on
+  R33); detailed routing has not started.
+- Top, last routed database (run R33, before these changes): final
+  -31.1 ps setup at SS and -1.3 ps hold at FF. The command's timing
+  checks on it (run R38) give the same slack, pass parasitics, corners,
+  sdc, constrained and exceptions, and fail electrical (21 pins of one
+  tie cell's net, now fixed at placement) and clocks (port registers up
+  to 92.6 ps from their mean at SS, design review R7).
+- Tile clock leads (R7, R17): the ECO stage now trims each tile's lead
+  on the extracted wires by delay buffers ahead of its clock pin. On a
+  copy of R33's routed database (run R39) it brought the six tiles from
+  59 to 105 ps long to within 5.3 ps, but setup fell to -75.2 ps, on the
+  paths from the western tiles' results to the merge registers in the
+  east strip, which had been using the early tile clock. Those paths
+  need about 80 ps more: a register stage near the tiles' pin channels
+  or merge registers placed nearer the tiles is the next fix.
 - Open: `make signoff` as one command from a clean checkout has not
-  been run whole; make now rebuilds the tile from its ECO stage (third
-  round) and the top from placement. Flat timing ran on R29 with the
-  tile of R22 and fails (setup -546.5 ps, shift hold -24.2 ps, one
-  session ended for memory); the IR sum waits on the top's ir check.
+  been run whole. With the build cache of this session, make goes on
+  from the top's detailed route (about 2.5 hours on 14 threads), then
+  its ECO stage with the lead trim, final stage and GDS; from an empty
+  cache it rebuilds both levels. The top's whole sign-off run has to run with nothing
+  else large beside it (a run on R29 was ended by the out-of-memory
+  killer). The top's drc, lvs, grid, ir, power, macros and crossings
+  have not been judged on the rebuilt top. Flat timing ran on R29 with
+  the tile of R22 and fails; the IR sum waits on the top's ir check.
 
 ## Targets and results
 
@@ -75,23 +80,23 @@ figures until a newer run measures them.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, tile | 888 ps at SS with 5% OCV, 27 ps setup uncertainty | placed +51.2 ps; clock tree +26.6 ps; routed +4.7 ps (R22); after the ECO stage's two rounds +13.1 ps, extracted; sign-off slack passes | runs R22, R32, R35 |
-| Core clock, top | 888 ps, placed within 44 ps | placed -140.9 ps WNS, -1.17 ns TNS, ideal clock; clock tree -85.6 ps; routed -62.6 ps extracted; final, extracted, -31.1 ps WNS, -0.19 ns TNS (R29 before the RTL fix: -546.5 ps) | run R33 |
-| Hold at FF, tile | 8 ps uncertainty | clock tree +9.1 ps (R22); after the ECO stage +7.8 ps extracted (1,709 hold buffers) | runs R22, R32 |
+| Core clock, tile | 888 ps at SS with 5% OCV, 27 ps setup uncertainty | placed +51.2 ps; clock tree +26.6 ps; routed +4.7 ps (R22); after the ECO stage's three rounds +14.0 ps, extracted (R37); sign-off slack passes (R41) | runs R22, R37, R41 |
+| Core clock, top | 888 ps, placed within 44 ps | placed, ideal clock, after the repair stage: +1.1 ps WNS, 0 TNS (R42e; -138.0 ps before it). Last routed top (R33, placed -140.9 ps before the repair stage existed): final, extracted, -31.1 ps WNS, sign-off slack the same (R38); with the tiles' lead trim on a copy, -75.2 ps (R39) | runs R42e, R33, R38, R39 |
+| Hold at FF, tile | 8 ps uncertainty | clock tree +9.1 ps (R22); after the ECO stage +7.8 ps extracted (1,709 hold buffers) | runs R22, R37 |
 | Hold at FF, top | 8 ps uncertainty | final, extracted, -1.3 ps at one endpoint (2,620 hold buffers) | run R33 |
 | SRAM clock lead at FF (design review R6) | at least 45 ps | 60.1 to 76.2 ps on the final extracted wires | run R32, final report |
-| Top register latency against the tiles' (R7) | within 30 ps | final routed tree of R29: tiles clocked 25 to 87 ps after the top's registers at FF; R33, with a 55 ps allowance: tiles 41 to 82 ps before them at FF, 76 to 128 ps at SS | runs R29, R33 |
+| Top register latency against the tiles' (R7) | within 30 ps | final routed tree of R29: tiles clocked 25 to 87 ps after the top's registers at FF; R33, with a 55 ps allowance: tiles 41 to 82 ps before them at FF, 76 to 128 ps at SS; the ECO stage's lead trim on a copy of R33 took every tile to within 5.3 ps, centred over FF and SS, as measured before the reroute (R39). Port registers: up to 92.6 ps from their mean at SS, against 44.4 ps (R38) | runs R29, R33, R38, R39 |
 | Scan shift clock | 5.0 ns | tile in shift mode: setup +2.25 ns at SS, hold +7.8 ps at FF; top not timed by the command on a layout yet | run R35, sign-off slack |
 | Throughput | at least 155 pixels per 1,000 cycles, 24 per tile | 156.7, 26.1 per tile (6 tiles) | `make sim`, workload run |
 | Latency, offset read to winner write | at most 44 cycles | 36 cycles, held by an RTL assertion in every bench run | spec section 4.1 |
 | Bench | every run passes | 11 of 11 runs pass on the RTL | `make sim` |
 | Coverage | 90% of lines and branches | tile 100% and 100%, top 99.5% and 99.5% | signoff coverage, both levels |
-| SLVT share | at most 32% of cells | tile 9.4% routed; top 10.2% final | runs R32, R33 |
+| SLVT share | at most 32% of cells | tile 9.4% routed; top 10.2% final (R33), 1.8% placed (R42e) | runs R37, R33, R42e |
 | Tile outline | about 3:2, 52% utilization | 156.06 x 232.20 um core (1.49:1), 54.8% with taps routed | run R22 |
 | Top outline | about 2:1, channels at most 12 um | 964.3 x 484.9 um die (1.99:1), channels 11.99, 11.88 and 2.97 um | runs R07, R15 |
 | Routing layers | tile M1 to M5, top M1 to M7 | tile routed on M2 to M5 with no router marker, sign-off routing and DRC pass; top routed on M2 to M7 with no router marker, sign-off routing passes on R29 | runs R32, R35, R33, R31b |
 | Static IR drop | 3% per rail: 0.6% tile, 2.4% top | tile 0.448% (3.13 mV); top not analysed yet | run R35, sign-off ir |
-| Cells | about 26,000 a tile, 12,000 of the top's own | tile 36,422 synthesised, 41,022 routed; top 4,209 synthesised, 12,165 final | runs R32, R33 |
+| Cells | about 26,000 a tile, 12,000 of the top's own | tile 36,422 synthesised, 41,024 routed; top 4,209 synthesised, 12,165 final (R33), 8,740 placed (R42e) | runs R37, R33, R42e |
 | West stream budget | input 400 ps, tready output 400 ps | +6.4 ps at placement without repair, ideal clock | run R14 |
 | East stream budget | output 355 ps | +197.4 ps at placement without repair, ideal clock | run R14 |
 
@@ -154,7 +159,7 @@ seen to fail on a broken input (its self-test target).
 |---|---|---|
 | Scan shift simulation | every chain shifts a pattern end to end | tile final netlist of R22: 4 chains of 895, 895, 895 and 893, pass; top final netlist of R33 with six tiles of R32: 26 chains (24 of the tiles, 881 and 879 of the top), 23,228 scan flops, pass |
 | Four-state reset simulation (R2) | no control output unknown after reset | pass on the RTL of 8ff739b with two resets and no packets (73 cycles checked); a run with packets takes hours in Icarus |
-| Floorplan check | outlines, channels, pin sides, layers, SLVT, chains | tile pass (placed tile, in CI); top pass, every item, on the placed top of R33 |
+| Floorplan check | outlines, channels, pin sides, layers, SLVT, chains | tile pass (placed tile, in CI); top pass, every item, on the repaired placement of R42e |
 | Flat timing | both levels' netlists and SPEFs, both modes | fail on the top of R29 with the tile of R22: func setup -546.5 ps, shift setup +190.1 ps, shift hold -24.2 ps, func hold no result (session ended by the out-of-memory killer); R33 not yet timed flat |
 | IR sum | tile plus top at most 3% | not formed: the top's ir check has not run; the tile alone drops 0.448% (R35) |
 
@@ -164,5 +169,8 @@ RTL freeze is declared at commit 8ff739b. Its last change, the third
 register stage of the busy return, came from the top's timing reports
 (design review R16: -546.5 ps in run R29); on it the top's final timing
 misses by 31.1 ps on wire paths (load bus, west input ports) rather
-than logic depth (run R33). Coverage and mutants run in CI. Any later
+than logic depth (run R33). With the tiles clocked as design review R7
+asks (run R39), the merge paths from the western tiles miss by up to
+75.2 ps; a register stage on them would be an RTL change with that
+report as its reason, and has not been made. Coverage and mutants run in CI. Any later
 RTL change needs a reason from a report, a review or a failing test.
