@@ -55,7 +55,8 @@ of [runs/](runs/README.rst):
 - Tile clock leads (R7, R17): the ECO stage now trims each tile's lead
   on the extracted wires by delay buffers ahead of its clock pin. On a
   copy of R33's routed database (run R39) it brought the six tiles from
-  59 to 105 ps long to within 5.3 ps, but setup fell to -75.2 ps, on the
+  59 to 105 ps long to within 5.3 ps (read before the reroute), but setup
+  fell to -75.2 ps, on the
   paths from the western tiles' results to the merge registers in the
   east strip, which had been using the early tile clock. Those paths
   need about 80 ps more: a register stage near the tiles' pin channels
@@ -64,8 +65,8 @@ of [runs/](runs/README.rst):
   been run whole. With the build cache of this session, make goes on
   from the top's detailed route (about 2.5 hours on 14 threads), then
   its ECO stage with the lead trim, final stage and GDS; from an empty
-  cache it rebuilds both levels. The top's whole sign-off run has to run with nothing
-  else large beside it (a run on R29 was ended by the out-of-memory
+  cache it rebuilds both levels. The top's whole sign-off run has to
+  run with nothing else large beside it (a run on R29 was ended by the out-of-memory
   killer). The top's drc, lvs, grid, ir, power, macros and crossings
   have not been judged on the rebuilt top. Flat timing ran on R29 with
   the tile of R22 and fails; the IR sum waits on the top's ir check.
