@@ -173,3 +173,21 @@ set route_adjustment 0.05
 # reroute with GRT-0228, an edge usage underflow in the router (run R19),
 # so the top leaves that repair to the ECO stage on the routed wires.
 set groute_repair    0
+# ================================================================
+# ECO
+# ================================================================
+
+# Settings read by the ECO stage alone, so that a change here reruns
+# that stage and no earlier one.
+#
+# On the routed wires of run R33 the top's registers were clocked 634 to
+# 777 ps at SS, up to 86 ps from their mean, while the clock tree stage
+# had built them within its 20 ps window on estimated wires. The ECO
+# stage therefore balances the register tree first (register_trim.tcl),
+# by delay buffers of tree_delay_buffer ahead of early branches and by
+# taking delay buffers out of late ones, and then trims the tiles' leads
+# against the registers so balanced. On a copy of R33's routed database
+# (run R43t) the trim brought the registers to within 27 ps of their
+# mean at both FF and SS, and the tiles then took 2 to 6 lead buffers in
+# place of 5 to 9.
+set eco_edit_scripts [linsert $eco_edit_scripts 0 flow/register_trim.tcl]
