@@ -54,9 +54,12 @@ R6     Clock skew on the SRAM clocks built at SS    serious   Skew set by its FF
        50 ps hold stays, so every SRAM input                  guides kept on the clock layers               wires, hold +10.0 ps at FF; sign-off
        misses hold by 4 to 6 ps                                                                             slack passes
 R7     The top's west and east port registers are   serious   Every top register at one latency, matched    Sign-off clocks check and flat timing
-       clocked 140 ps apart, beyond the 5% window             within 30 ps to the tiles' registers          (*open*: run R38 on R33, port registers
-       of their mean arrival                                                                                up to 92.6 ps from their mean at SS,
-                                                                                                            47.2 ps at FF, skid registers earliest)
+       clocked 140 ps apart, beyond the 5% window             within 30 ps to the tiles' registers; the     (*open*: run R38 on R33, port registers
+       of their mean arrival                                  routed tree is balanced by the ECO stage      up to 92.6 ps from their mean at SS,
+                                                              (R20)                                         47.2 ps at FF, skid registers earliest;
+                                                                                                            R43 final: skid registers 73.9 ps after
+                                                                                                            the mean reference at FF, input hold
+                                                                                                            -33.1 ps)
 R8     SRAM power of 1.7 W/mm2 over a tile gives    minor     Sources over the bump pads, pitch from the    IR drop at both levels, summed (*open*)
        2.9% drop at the top against its 2.0%                  tile's density; split 0.6% tile, 2.4% top
        share
@@ -89,18 +92,31 @@ R16    The busy return's west stage                 serious   A third register s
        tiles' result pins, 500 to 700 um from the             channel and the west strip, which splits      top's final timing is read); R24
        decoder that it feeds through five gate                the wire (commit 8ff739b); a placement        -432.2 ps, R29 -546.5 ps before it
        levels                                                 region was tried and left -1,316 ps
-R17    The top's tile clock branch is balanced on   serious   The branch is built for the tiles' lead plus  Lead trim on R33's routed wires, run R39
-       an M5 wire estimate; routed over M4 to M7              a 55 ps allowance; the ECO stage then trims   (*open* until make runs it); R33 tiles 41
-       the tiles' pins come 145 ps apart, and the             each tile's lead on the extracted wires by    to 82 ps early at FF, R29 25 to 87 ps late
-       final tiles are clocked 25 to 87 ps late               delay buffers ahead of its clock pin
-                                                              (lead_trim.tcl), since R33 came out 41 to
+R17    The top's tile clock branch is balanced on   serious   The branch is built for the tiles' lead plus  Lead trim on R33's routed wires, run R39;
+       an M5 wire estimate; routed over M4 to M7              a 55 ps allowance; the ECO stage then trims   through make in R43: leads 59.1 to 104.0
+       the tiles' pins come 145 ps apart, and the             each tile's lead on the extracted wires by    ps long, then within 3.7 ps (read before
+       final tiles are clocked 25 to 87 ps late               delay buffers ahead of its clock pin          the reroute); R33 tiles 41 to 82 ps early
+                                                              (lead_trim.tcl), since R33 came out 41 to     at FF, R29 25 to 87 ps late
                                                               128 ps long where R29 had been short
 R18    The top's setup repair at placement runs on  serious   A repair stage on a fresh estimate after      Runs R40 and R42: +0.5 ps at placement, no
        parasitics from before legalisation, which             legalisation (place_repair.tcl), up to two    overflow
        moves its buffers up to 88 um, so it ends              passes
        at +2.0 ps where a fresh estimate reads
        -140.9 ps
-R19    One tie cell drives the 21 output buffers    minor     One tie cell for each load, in the placement  Sign-off electrical, run R38 (*open* until
-       of the east beat's constant-zero bits over             repair stage                                  the top is routed with it)
-       one long net, at 376 ps of slew
+R19    One tie cell drives the 21 output buffers    minor     One tie cell for each load, in the placement  Sign-off electrical, run R38; R43 final: no
+       of the east beat's constant-zero bits over             repair stage                                  slew or capacitance miss at SS or FF in the
+       one long net, at 376 ps of slew                                                                      flow's reports (*open* until the command's
+                                                                                                            electrical check runs on it)
+R20    The top's register tree is balanced on       serious   The ECO stage reads every register's latency  Trial on a copy of R33's routed database,
+       estimated wires; routed, its registers                 on the extracted wires and balances the tree  run R43t: within 27.2 ps of the mean at FF
+       spread from 626 to 777 ps at SS, up to                 to their mean: delay buffers ahead of early   and 26.7 ps at SS, read before the reroute;
+       86 ps from their mean                                  branches, the tree's own delay buffers taken  then the tiles needed 2 to 6 lead buffers
+                                                              out of late ones (register_trim.tcl), ahead   for 5 to 9 (*open* until a final database
+                                                              of the tiles' lead trim                       made with it is judged)
+R21    With the tiles clocked with the top's        serious   Open. Held in the pin channels by placement   Runs R39 (-75.2 ps), R43 (-51.8 ps);
+       registers, the paths from the tiles'                   regions, the merge registers left the tiles'  region trials R43a (placement diverged)
+       results to channel 0's merge registers in              scan outputs no buffer site (R43b). Left:     and R43b (-138.4 ps after the placement
+       the east strip miss setup by up to 75 ps               a register stage by the pin channel (an RTL   repair stage)
+                                                              change after freeze) or a region that leaves
+                                                              the scan wires room
 =====  ===========================================  ========  ============================================  ==========================================

@@ -102,6 +102,13 @@ R42    iskar_pme   fc32655       place repair  +0.5      0.0       --      0    
 R42e   iskar_pme   4d02937       place repair  +1.1      0.0       --      0         --   8,740      1,786 / --
 R42e   iskar_pme   4d02937       clock tree    -63.9     -3,505    +8.5    --        --   11,301     2,008 / 48.8
 R42e   iskar_pme   4d02937       global route  -77.4     -3,932    -10.4   0         --   11,301     2,008 / 48.8
+R43    iskar_pme   4d02937       route         -160.8    -5,887    -40.5   --        0    11,301     2,008 / 48.8
+R43    iskar_pme   4d02937       ECO + trim    -51.8     -175      -8.1    --        0    12,194     2,078 / 48.8
+R43    iskar_pme   4d02937       final         -51.8     -175      -33.1   --        0    12,194     2,078 / 48.8
+R43s   iskar_pme   4d02937       sign-off      --        --        --      --        --   12,194     -- / --
+R43t   iskar_pme   c9edc25       reg. trim     --        --        --      --        --   --         -- / --
+R43a   iskar_pme   trial         placement     --        --        --      --        --   --         -- / --
+R43b   iskar_pme   trial         place repair  -138.4    -693      --      --        --   13,134     2,659 / --
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 
 2 Records
@@ -119,3 +126,4 @@ design or the flow.
 - `R23 to R30, the top through the flow on the tile of R22 <r23_top_flow.rst>`_
 - `R31 to R36, the top's sign-off attempt, the tile's ECO rounds and the top rebuilt <r31_top_rebuild.rst>`_
 - `R37 to R42, the tile's three ECO rounds, the top's timing checks, placement repair and lead trim <r37_place_repair_trim.rst>`_
+- `R43 and R44, the top routed through make, the register tree trim and the merge-register trials <r43_top_route_register_trim.rst>`_

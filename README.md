@@ -18,7 +18,7 @@ The specification is in [doc/spec.rst](doc/spec.rst) and
 ## Status
 
 The design is **not signed off**. What stands now (this README's
-figures come from the runs named, up to commit 4d02937), with the runs
+figures come from the runs named, up to commit c9edc25), with the runs
 of [runs/](runs/README.rst):
 
 - Closed: specification, reference model and test vectors; RTL of both
@@ -36,40 +36,40 @@ of [runs/](runs/README.rst):
   whole run on it (R41) says **SIGNOFF PASS**: 28 checks pass, among
   them DRC, LVS, routing, grid, IR drop (0.447%), slack, clocks,
   electrical, power (116.2 mW at TT) and record.
-- Top placement: a new stage repairs again on a fresh estimate once the
-  legaliser has moved the cells (design review R18), with a tie cell for
-  each load (R19). By make on the tile views of R37 (run R42e): placed
-  -138.0 ps, then **+1.1 ps WNS and 0 TNS** at SS after the repair stage,
-  8,740 cells, 1.8% SLVT, no overflow in a trial global route, and the
-  floorplan check passes every item. The top has not yet been routed
-  with it: its clock tree stage reached -63.9 ps and its global
-  route -77.4 ps setup and -10.4 ps hold with no overflow (run R42e,
-  worst paths the load bus to channel 1 and the west input ports, as on
-  R33); detailed routing has not started.
-- Top, last routed database (run R33, before these changes): final
-  -31.1 ps setup at SS and -1.3 ps hold at FF. The command's timing
-  checks on it (run R38) give the same slack, pass parasitics, corners,
-  sdc, constrained and exceptions, and fail electrical (21 pins of one
-  tie cell's net, now fixed at placement) and clocks (port registers up
-  to 92.6 ps from their mean at SS, design review R7).
-- Tile clock leads (R7, R17): the ECO stage now trims each tile's lead
-  on the extracted wires by delay buffers ahead of its clock pin. On a
-  copy of R33's routed database (run R39) it brought the six tiles from
-  59 to 105 ps long to within 5.3 ps (read before the reroute), but setup
-  fell to -75.2 ps, on the
-  paths from the western tiles' results to the merge registers in the
-  east strip, which had been using the early tile clock. Those paths
-  need about 80 ps more: a register stage near the tiles' pin channels
-  or merge registers placed nearer the tiles is the next fix.
+- Top, routed by make to GDS (run R43, flow of commit 4d02937 on the
+  tile views of R37): detailed route with no router marker; ECO stage
+  with the tile lead trim (leads 59 to 104 ps long, then within 3.7 ps)
+  and three rounds; final, extracted, one corner a session: **-51.8 ps
+  setup at SS** (tile results to channel 0's merge registers, and the
+  reset synchroniser to the tile resets at -46.5 ps) and **-33.1 ps hold
+  at FF** (west input ports to the skid registers, which the routed tree
+  clocks 73.9 ps after the mean reference), 12,194 cells, 10.9% SLVT,
+  no slew or capacitance miss (the tie-cell slews of R38 are gone). The
+  sign-off command's run on it without the timing group (R43s) passes
+  size, structure, equiv, rtl, crossings, placement and grid, and was
+  then ended by the out-of-memory killer at 23.2 GB while it read the
+  power check's table, since it ran beside a flow run: macros, routing,
+  power, ir, drc, lvs and levels have not reported on the routed top.
+- Register tree (design review R7, R20): the routed tree spreads the
+  top's registers (626 to 777 ps at SS on R33), which fails the port
+  window of the clocks check and the hold of the west inputs. The ECO
+  stage now balances the tree on the extracted wires before the lead
+  trim (`flow/register_trim.tcl`, commit c9edc25); on a copy of R33 it
+  brought the registers within 27.2 ps of their mean at FF and 26.7 ps
+  at SS, read before the reroute (run R43t). Make is rerunning the top's
+  ECO stage with it (run R44, see runs/); no final database made with it
+  has been judged yet.
+- Merge paths (R21): placement regions that held channel 0's merge
+  registers in the pin channels made global placement diverge (a small
+  region) or left the tiles' scan outputs without buffer sites (-138.4
+  ps after the placement repair stage), so they were not kept (runs
+  R43a, R43b). A register stage by the pin channel, an RTL change after
+  freeze with R39 and R43 as its reports, is the fix left.
 - Open: `make signoff` as one command from a clean checkout has not
-  been run whole. With the build cache of this session, make goes on
-  from the top's detailed route (about 2.5 hours on 14 threads), then
-  its ECO stage with the lead trim, final stage and GDS; from an empty
-  cache it rebuilds both levels. The top's whole sign-off run has to
-  run with nothing else large beside it (a run on R29 was ended by the out-of-memory
-  killer). The top's drc, lvs, grid, ir, power, macros and crossings
-  have not been judged on the rebuilt top. Flat timing ran on R29 with
-  the tile of R22 and fails; the IR sum waits on the top's ir check.
+  been run whole. The top's whole sign-off run needs the machine to
+  itself: the command's own process passes 23 GB on the top. Flat timing
+  has not run on a top routed since R29; the IR sum waits on the top's
+  ir check.
 
 ## Targets and results
 
@@ -82,22 +82,22 @@ figures until a newer run measures them.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock, tile | 888 ps at SS with 5% OCV, 27 ps setup uncertainty | placed +51.2 ps; clock tree +26.6 ps; routed +4.7 ps (R22); after the ECO stage's three rounds +14.0 ps, extracted (R37); sign-off slack passes (R41) | runs R22, R37, R41 |
-| Core clock, top | 888 ps, placed within 44 ps | placed, ideal clock, after the repair stage: +1.1 ps WNS, 0 TNS (R42e; -138.0 ps before it). Last routed top (R33, placed -140.9 ps before the repair stage existed): final, extracted, -31.1 ps WNS, sign-off slack the same (R38); with the tiles' lead trim on a copy, -75.2 ps (R39) | runs R42e, R33, R38, R39 |
+| Core clock, top | 888 ps, placed within 44 ps | placed, ideal clock, after the repair stage: +1.1 ps WNS, 0 TNS (R42e; -138.0 ps before it); routed by make from it, with the tiles' lead trim: final, extracted, -51.8 ps WNS, TNS -175.2 ps (R43). Earlier routed top R33: -31.1 ps, sign-off slack the same (R38) | runs R42e, R43, R33, R38 |
 | Hold at FF, tile | 8 ps uncertainty | clock tree +9.1 ps (R22); after the ECO stage +7.8 ps extracted (1,709 hold buffers) | runs R22, R37 |
-| Hold at FF, top | 8 ps uncertainty | final, extracted, -1.3 ps at one endpoint (2,620 hold buffers) | run R33 |
+| Hold at FF, top | 8 ps uncertainty | final, extracted, one corner a session: -33.1 ps, TNS -961.1 ps (2,690 hold buffers), west inputs to the skid registers | run R43 |
 | SRAM clock lead at FF (design review R6) | at least 45 ps | 60.1 to 76.2 ps on the final extracted wires | run R32, final report |
-| Top register latency against the tiles' (R7) | within 30 ps | final routed tree of R29: tiles clocked 25 to 87 ps after the top's registers at FF; R33, with a 55 ps allowance: tiles 41 to 82 ps before them at FF, 76 to 128 ps at SS; the ECO stage's lead trim on a copy of R33 took every tile to within 5.3 ps, centred over FF and SS, as measured before the reroute (R39). Port registers: up to 92.6 ps from their mean at SS, against 44.4 ps (R38) | runs R29, R33, R38, R39 |
+| Top register latency against the tiles' (R7) | within 30 ps | final routed tree of R29: tiles clocked 25 to 87 ps after the top's registers at FF; R33, with a 55 ps allowance: tiles 41 to 82 ps before them at FF, 76 to 128 ps at SS; the ECO stage's lead trim on a copy of R33 took every tile to within 5.3 ps, centred over FF and SS, as measured before the reroute (R39), and through make on R43 every tile to within 3.7 ps. Port registers: up to 92.6 ps from their mean at SS, against 44.4 ps (R38); on R43 the skid registers 73.9 ps after the mean reference at FF; the register trim of the ECO stage: within 27.2 ps at FF and 26.7 ps at SS on a copy of R33, before the reroute (R43t) | runs R29, R33, R38, R39, R43, R43t |
 | Scan shift clock | 5.0 ns | tile in shift mode: setup +2.25 ns at SS, hold +7.8 ps at FF; top not timed by the command on a layout yet | run R35, sign-off slack |
 | Throughput | at least 155 pixels per 1,000 cycles, 24 per tile | 156.7, 26.1 per tile (6 tiles) | `make sim`, workload run |
 | Latency, offset read to winner write | at most 44 cycles | 36 cycles, held by an RTL assertion in every bench run | spec section 4.1 |
 | Bench | every run passes | 11 of 11 runs pass on the RTL | `make sim` |
 | Coverage | 90% of lines and branches | tile 100% and 100%, top 99.5% and 99.5% | signoff coverage, both levels |
-| SLVT share | at most 32% of cells | tile 9.4% routed; top 10.2% final (R33), 1.8% placed (R42e) | runs R37, R33, R42e |
+| SLVT share | at most 32% of cells | tile 9.4% routed; top 10.9% final (R43), 1.8% placed (R42e) | runs R37, R43, R42e |
 | Tile outline | about 3:2, 52% utilization | 156.06 x 232.20 um core (1.49:1), 54.8% with taps routed | run R22 |
 | Top outline | about 2:1, channels at most 12 um | 964.3 x 484.9 um die (1.99:1), channels 11.99, 11.88 and 2.97 um | runs R07, R15 |
-| Routing layers | tile M1 to M5, top M1 to M7 | tile routed on M2 to M5 with no router marker, sign-off routing and DRC pass; top routed on M2 to M7 with no router marker, sign-off routing passes on R29 | runs R32, R35, R33, R31b |
+| Routing layers | tile M1 to M5, top M1 to M7 | tile routed on M2 to M5 with no router marker, sign-off routing and DRC pass; top routed on M2 to M7 with no router marker, sign-off routing passes on R29; R43 routed by make with no router marker, sign-off routing not yet reported on it | runs R32, R35, R33, R31b, R43 |
 | Static IR drop | 3% per rail: 0.6% tile, 2.4% top | tile 0.448% (3.13 mV); top not analysed yet | run R35, sign-off ir |
-| Cells | about 26,000 a tile, 12,000 of the top's own | tile 36,422 synthesised, 41,024 routed; top 4,209 synthesised, 12,165 final (R33), 8,740 placed (R42e) | runs R37, R33, R42e |
+| Cells | about 26,000 a tile, 12,000 of the top's own | tile 36,422 synthesised, 41,024 routed; top 4,209 synthesised, 8,740 placed (R42e), 12,194 final (R43) | runs R37, R42e, R43 |
 | West stream budget | input 400 ps, tready output 400 ps | +6.4 ps at placement without repair, ideal clock | run R14 |
 | East stream budget | output 355 ps | +197.4 ps at placement without repair, ideal clock | run R14 |
 
@@ -171,7 +171,8 @@ register stage of the busy return, came from the top's timing reports
 (design review R16: -546.5 ps in run R29); on it the top's final timing
 misses by 31.1 ps on wire paths (load bus, west input ports) rather
 than logic depth (run R33). With the tiles clocked as design review R7
-asks (run R39), the merge paths from the western tiles miss by up to
-75.2 ps; a register stage on them would be an RTL change with that
-report as its reason, and has not been made. Coverage and mutants run in CI. Any later
+asks, the merge paths from the tiles to channel 0's merge registers miss
+by up to 75.2 ps (run R39) and 51.8 ps (run R43, through make); a
+register stage on them would be an RTL change with those reports as its
+reason, and has not been made (design review R21). Coverage and mutants run in CI. Any later
 RTL change needs a reason from a report, a review or a failing test.
