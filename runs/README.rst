@@ -109,6 +109,8 @@ R43s   iskar_pme   4d02937       sign-off      --        --        --      --   
 R43t   iskar_pme   c9edc25       reg. trim     --        --        --      --        --   --         -- / --
 R43a   iskar_pme   trial         placement     --        --        --      --        --   --         -- / --
 R43b   iskar_pme   trial         place repair  -138.4    -693      --      --        --   13,134     2,659 / --
+R44    iskar_pme   c9edc25       ECO + trims   -105.3    -4,872    -9.6    --        0    12,673     2,110 / 48.8
+R44    iskar_pme   c9edc25       final         -89.8     -2,674    -9.6    --        0    12,673     2,110 / 48.8
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 
 2 Records

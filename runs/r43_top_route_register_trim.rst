@@ -36,9 +36,10 @@ violation.
   merge registers (-17.3 and -16.8 ps).
 - Worst hold paths at FF: ``s_axis_tdata[198]`` and its neighbours to
   ``u_skid.skid_data`` (-33.1 ps and up). The input's early budget counts
-  from the register nearest the mean arrival (``u_merge.east_data[41]``,
-  420.0 ps at FF), and the skid register's clock came 73.9 ps after it:
-  the same spread of the register tree as the port-skew miss of R38. The
+  from the register that the SDC picks as nearest the mean arrival, here
+  ``u_merge.east_data[41]`` at 420.0 ps at FF, and the skid register's
+  clock came 73.9 ps after it. The report picked it before it read the
+  extraction (section 5); on the extracted wires the mean is 490.3 ps. The
   ECO stage's own session, with both corners loaded, read its worst hold
   at -8.1 ps (``u_skid.beat_data[130]`` to ``u_decoder.dispatch_data[95]``)
   and did not see these input paths fail; why the two sessions differ
@@ -137,3 +138,92 @@ placement, 3 cores), and neither was kept:
   was stopped there.
 
 The merge paths therefore stay open (design review R21).
+
+5 The top's ECO stage with the register trim, R44
+=================================================
+
+``make gds-top final-top`` at commit c9edc25 (14 threads) reran the
+top's ECO stage on the routed database of R43, with the register trim
+ahead of the lead trim, then the final stage and the GDS. The ECO stage
+took 2 h 40 min, most of it in round 2's reroute of 2,056 nets, whose
+detailed route spent an hour in its last passes on 15 to 38 markers and
+ended with none.
+
+- Register trim: 111 tree cells edited (109 delay buffers in, 51 out);
+  the registers went from 54.4 ps (FF) and 79.0 ps (SS) off their mean
+  to 27.7 and 25.4 ps, read before the reroute.
+- Lead trim: the tiles' leads were 41.2 to 84.5 ps long and took 3 to 7
+  buffers (R43: 5 to 9), to within 6.4 ps.
+- Rounds: round 1 changed 1,322 nets and left 219 slew, capacitance or
+  hold misses on the extracted wires (R43: 3); round 2 put in 803 hold
+  buffers (round 1: 374) and left 2; round 3 had nothing to split.
+- End of the ECO stage, both corners in one session: setup -105.3 ps at
+  SS (TNS -4,872 ps), hold -9.6 ps at FF, 12,673 cells, 3,123 hold
+  buffers, 7.8% SLVT. The worst setup paths are the west inputs
+  ``s_axis_tdata[200:210]`` to ``u_skid.beat_data``, each through up to
+  five hold buffers that rounds 1 and 2 put in.
+- Register spread on the ECO stage's database and extraction
+  (``scripts/register_spread.tcl``, both corners in one session), against
+  the same measure on R43's final database:
+
+  ======  ==========================  ==========================
+  Corner  R43 final                   R44 after the ECO stage
+  ======  ==========================  ==========================
+  SS      660.0 to 784.0 ps, mean     770.0 to 839.2 ps, mean
+          731.2; skid -66.1 to -30.5  791.9; skid -21.9 to +12.7,
+          from it, east -71.2 to      from it, east -16.3 to
+          +44.4                       +21.0
+  FF      442.7 to 517.3 ps, mean     498.4 to 559.8 ps, mean
+          490.3; skid -29.9 to -12.1  525.8; skid -7.1 to +16.1,
+          east -47.6 to +10.9         east -22.2 to -1.9
+  ======  ==========================  ==========================
+
+  The port registers (the skid's and the east beat's) thus lie within
+  22.2 ps of the mean on R44, where R43 had them up to 71.2 ps off; the
+  sign-off command's clocks check has not yet judged it.
+
+- Final, one corner a session (``make final-top``, ``report.tcl`` as
+  committed): setup -89.8 ps at SS (TNS -2,673.8 ps), all on the west
+  inputs to ``u_skid.beat_data``; hold -9.6 ps at FF (TNS -14.1 ps, two
+  endpoints: ``u_decoder.payload_target[3]`` to ``dispatch_data[3]`` and
+  ``u_skid.beat_data[129]`` to ``u_load_bus.west_data[49]``); the west
+  inputs' hold now passes (``s_axis_tvalid`` +0.9 ps). Mean register
+  latency 790.6 ps at SS. Against R43: setup 38.0 ps worse, hold 23.5 ps
+  better.
+
+Two causes of the setup loss were found in the logs and scripts:
+
+- The trim's buffers go in at their tree cell's place, up to eight on
+  one spot, and the round's legalisation may move them by up to 160 x
+  240 um (``legalize_reach``). The new clock wires then differ from
+  what the trim read, and the first reroute found 219 misses, mostly
+  hold, which round 2 mended with 803 hold buffers, many on the west
+  input paths.
+- The ECO stage and the final report read the SDC before the extracted
+  parasitics, so the register nearest the mean, from which the port
+  budgets count, is picked on no wires at all. In R43's final report it
+  was ``u_merge.east_data[41]``, clocked at 420.0 ps at FF in the hold
+  path against a mean of 490.3 ps, which made the west inputs' hold
+  read -33.1 ps. A trial of ``report.tcl`` that read the extraction
+  before the SDC (and again after it) wrote R44's summary at SS (setup
+  -62.8 ps, hold +14.7 ps at SS) and then stopped with a Tcl error
+  (``invalid command name "%.1f"`` at its last line) that has not been
+  traced, so the script was left as it was. The ECO stage has the same
+  order; it reads the SDC once, and OpenSTA cannot replace a reference
+  pin later.
+
+The command's timing checks on R44 were started at the end of this
+session, alone on the machine (``--only`` the timing group, one job);
+their result is not in this record.
+
+6 Scan shift on R43's final netlists
+====================================
+
+``make scan-shift LEVEL=iskar_pme`` on the copy of R43's files (the
+top's final database and the tile's of R37, written out as netlists)
+shifted a pattern through every chain: SCAN PASS, 26 chains (24 of the
+tiles, of 895 and 893 flops, and the top's two of 881 and 879), 23,228
+scan flops, none without scan. The cross-check against the placement
+stage's chain report did not run, since the top's place-stage log of
+R42 is the one overwritten by a stopped start (see R42); the check said
+so and went on with the netlist's own chains.

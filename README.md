@@ -18,7 +18,7 @@ The specification is in [doc/spec.rst](doc/spec.rst) and
 ## Status
 
 The design is **not signed off**. What stands now (this README's
-figures come from the runs named, up to commit c9edc25), with the runs
+figures come from the runs named, up to commit c9edc25; the records were written after it), with the runs
 of [runs/](runs/README.rst):
 
 - Closed: specification, reference model and test vectors; RTL of both
@@ -42,8 +42,9 @@ of [runs/](runs/README.rst):
   and three rounds; final, extracted, one corner a session: **-51.8 ps
   setup at SS** (tile results to channel 0's merge registers, and the
   reset synchroniser to the tile resets at -46.5 ps) and **-33.1 ps hold
-  at FF** (west input ports to the skid registers, which the routed tree
-  clocks 73.9 ps after the mean reference), 12,194 cells, 10.9% SLVT,
+  at FF** (west input ports to the skid registers, read against a
+  reference register that the report picked before it read the
+  extraction, 70 ps before the mean at FF), 12,194 cells, 10.9% SLVT,
   no slew or capacitance miss (the tie-cell slews of R38 are gone). The
   sign-off command's run on it without the timing group (R43s) passes
   size, structure, equiv, rtl, crossings, placement and grid, and was
@@ -51,14 +52,17 @@ of [runs/](runs/README.rst):
   power check's table, since it ran beside a flow run: macros, routing,
   power, ir, drc, lvs and levels have not reported on the routed top.
 - Register tree (design review R7, R20): the routed tree spreads the
-  top's registers (626 to 777 ps at SS on R33), which fails the port
-  window of the clocks check and the hold of the west inputs. The ECO
-  stage now balances the tree on the extracted wires before the lead
-  trim (`flow/register_trim.tcl`, commit c9edc25); on a copy of R33 it
-  brought the registers within 27.2 ps of their mean at FF and 26.7 ps
-  at SS, read before the reroute (run R43t). Make is rerunning the top's
-  ECO stage with it (run R44, see runs/); no final database made with it
-  has been judged yet.
+  top's registers (660 to 784 ps at SS on R43, the skid's up to 66 ps
+  before the mean), which fails the port window of the clocks check.
+  The ECO stage now balances the tree on the extracted wires before the
+  lead trim (`flow/register_trim.tcl`, commit c9edc25). Make reran the
+  top's ECO stage with it (run R44): the skid's and the east beat's
+  registers lie within 22.2 ps of the mean at SS and FF (own report
+  script, `scripts/register_spread.tcl`), but the final setup fell to
+  **-89.8 ps at SS** on the west inputs, through hold buffers that the
+  ECO rounds put in while the trim's new clock wires were unrouted;
+  hold at FF is -9.6 ps at two endpoints. The command's timing checks
+  on R44 were started at the end of the session and have not reported.
 - Merge paths (R21): placement regions that held channel 0's merge
   registers in the pin channels made global placement diverge (a small
   region) or left the tiles' scan outputs without buffer sites (-138.4
@@ -82,9 +86,9 @@ figures until a newer run measures them.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock, tile | 888 ps at SS with 5% OCV, 27 ps setup uncertainty | placed +51.2 ps; clock tree +26.6 ps; routed +4.7 ps (R22); after the ECO stage's three rounds +14.0 ps, extracted (R37); sign-off slack passes (R41) | runs R22, R37, R41 |
-| Core clock, top | 888 ps, placed within 44 ps | placed, ideal clock, after the repair stage: +1.1 ps WNS, 0 TNS (R42e; -138.0 ps before it); routed by make from it, with the tiles' lead trim: final, extracted, -51.8 ps WNS, TNS -175.2 ps (R43). Earlier routed top R33: -31.1 ps, sign-off slack the same (R38) | runs R42e, R43, R33, R38 |
+| Core clock, top | 888 ps, placed within 44 ps | placed, ideal clock, after the repair stage: +1.1 ps WNS, 0 TNS (R42e; -138.0 ps before it); routed by make from it, with the tiles' lead trim: final, extracted, -51.8 ps WNS, TNS -175.2 ps (R43); with the register trim as well, -89.8 ps, TNS -2,673.8 ps (R44). Earlier routed top R33: -31.1 ps, sign-off slack the same (R38) | runs R42e, R43, R44, R33, R38 |
 | Hold at FF, tile | 8 ps uncertainty | clock tree +9.1 ps (R22); after the ECO stage +7.8 ps extracted (1,709 hold buffers) | runs R22, R37 |
-| Hold at FF, top | 8 ps uncertainty | final, extracted, one corner a session: -33.1 ps, TNS -961.1 ps (2,690 hold buffers), west inputs to the skid registers | run R43 |
+| Hold at FF, top | 8 ps uncertainty | final, extracted, one corner a session: -33.1 ps, TNS -961.1 ps (2,690 hold buffers), west inputs to the skid registers, against a reference register picked before the extraction (R43); -9.6 ps at two endpoints (3,123 hold buffers, R44) | runs R43, R44 |
 | SRAM clock lead at FF (design review R6) | at least 45 ps | 60.1 to 76.2 ps on the final extracted wires | run R32, final report |
 | Top register latency against the tiles' (R7) | within 30 ps | final routed tree of R29: tiles clocked 25 to 87 ps after the top's registers at FF; R33, with a 55 ps allowance: tiles 41 to 82 ps before them at FF, 76 to 128 ps at SS; the ECO stage's lead trim on a copy of R33 took every tile to within 5.3 ps, centred over FF and SS, as measured before the reroute (R39), and through make on R43 every tile to within 3.7 ps. Port registers: up to 92.6 ps from their mean at SS, against 44.4 ps (R38); on R43 the skid registers 73.9 ps after the mean reference at FF; the register trim of the ECO stage: within 27.2 ps at FF and 26.7 ps at SS on a copy of R33, before the reroute (R43t) | runs R29, R33, R38, R39, R43, R43t |
 | Scan shift clock | 5.0 ns | tile in shift mode: setup +2.25 ns at SS, hold +7.8 ps at FF; top not timed by the command on a layout yet | run R35, sign-off slack |
@@ -158,7 +162,7 @@ seen to fail on a broken input (its self-test target).
 
 | Check | Target | Result |
 |---|---|---|
-| Scan shift simulation | every chain shifts a pattern end to end | tile final netlist of R22: 4 chains of 895, 895, 895 and 893, pass; top final netlist of R33 with six tiles of R32: 26 chains (24 of the tiles, 881 and 879 of the top), 23,228 scan flops, pass |
+| Scan shift simulation | every chain shifts a pattern end to end | tile final netlist of R22: 4 chains of 895, 895, 895 and 893, pass; top final netlist of R43 with six tiles of R37: 26 chains (24 of the tiles, 881 and 879 of the top), 23,228 scan flops, pass |
 | Four-state reset simulation (R2) | no control output unknown after reset | pass on the RTL of 8ff739b with two resets and no packets (73 cycles checked); a run with packets takes hours in Icarus |
 | Floorplan check | outlines, channels, pin sides, layers, SLVT, chains | tile pass (placed tile, in CI); top pass, every item, on the repaired placement of R42e |
 | Flat timing | both levels' netlists and SPEFs, both modes | fail on the top of R29 with the tile of R22: func setup -546.5 ps, shift setup +190.1 ps, shift hold -24.2 ps, func hold no result (session ended by the out-of-memory killer); R33 not yet timed flat |
