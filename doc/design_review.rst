@@ -109,10 +109,13 @@ R19    One tie cell drives the 21 output buffers    minor     One tie cell for e
                                                                                                             electrical check runs on it)
 R20    The top's register tree is balanced on       serious   The ECO stage reads every register's latency  Trial on a copy of R33's routed database,
        estimated wires; routed, its registers                 on the extracted wires and balances the tree  run R43t: within 27.2 ps of the mean at FF
-       spread from 626 to 777 ps at SS, up to                 to their mean: delay buffers ahead of early   and 26.7 ps at SS, read before the reroute;
-       86 ps from their mean                                  branches, the tree's own delay buffers taken  then the tiles needed 2 to 6 lead buffers
-                                                              out of late ones (register_trim.tcl), ahead   for 5 to 9 (*open* until a final database
-                                                              of the tiles' lead trim                       made with it is judged)
+       spread from 626 to 777 ps at SS, up to                 to their mean: delay buffers ahead of early   and 26.7 ps at SS, read before the reroute.
+       86 ps from their mean                                  branches, the tree's own delay buffers taken  Through make, R44: port registers within
+                                                              out of late ones (register_trim.tcl), ahead   22.2 ps of the mean at SS and FF, but setup
+                                                              of the tiles' lead trim                       -89.8 ps on the west inputs through hold
+                                                                                                            buffers put in before the trim's wires were
+                                                                                                            routed (*open*: the command's clocks check
+                                                                                                            has not judged it)
 R21    With the tiles clocked with the top's        serious   Open. Held in the pin channels by placement   Runs R39 (-75.2 ps), R43 (-51.8 ps);
        registers, the paths from the tiles'                   regions, the merge registers left the tiles'  region trials R43a (placement diverged)
        results to channel 0's merge registers in              scan outputs no buffer site (R43b). Left:     and R43b (-138.4 ps after the placement
