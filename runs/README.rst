@@ -111,6 +111,7 @@ R43a   iskar_pme   trial         placement     --        --        --      --   
 R43b   iskar_pme   trial         place repair  -138.4    -693      --      --        --   13,134     2,659 / --
 R44    iskar_pme   c9edc25       ECO + trims   -105.3    -4,872    -9.6    --        0    12,673     2,110 / 48.8
 R44    iskar_pme   c9edc25       final         -89.8     -2,674    -9.6    --        0    12,673     2,110 / 48.8
+R44f   both        852307e       flat timing   -39.6     -203      -20.5   --        --   --         -- / --
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 
 2 Records
@@ -128,4 +129,4 @@ design or the flow.
 - `R23 to R30, the top through the flow on the tile of R22 <r23_top_flow.rst>`_
 - `R31 to R36, the top's sign-off attempt, the tile's ECO rounds and the top rebuilt <r31_top_rebuild.rst>`_
 - `R37 to R42, the tile's three ECO rounds, the top's timing checks, placement repair and lead trim <r37_place_repair_trim.rst>`_
-- `R43 and R44, the top routed through make, the register tree trim and the merge-register trials <r43_top_route_register_trim.rst>`_
+- `R43 and R44, the top routed through make, the register tree trim, the merge-register trials and flat timing <r43_top_route_register_trim.rst>`_

@@ -227,3 +227,30 @@ scan flops, none without scan. The cross-check against the placement
 stage's chain report did not run, since the top's place-stage log of
 R42 is the one overwritten by a stopped start (see R42); the check said
 so and went on with the netlist's own chains.
+
+7 Flat timing on R44, R44f
+==========================
+
+``make flat-timing`` with the flow's own final files in place of the
+sign-off runs' (``FLAT_TOP_NETLIST``, ``FLAT_TILE_NETLIST`` and both
+SPEFs set to ``build/iskar_pme/7_final.*`` and ``build/iskar_tile/7_final.*``,
+one extraction for both corners), on R44 with the tile of R37, two
+threads, beside the command's timing run. Results of the sessions that
+had ended when this record was written:
+
+=====  ======  ======  ===========  =============  ==========  ======
+Mode   Corner  Check   WNS (ps)     TNS (ps)       Endpoints   Result
+=====  ======  ======  ===========  =============  ==========  ======
+func   SS      setup   -39.6        -202.7         16          fail
+func   FF      hold    -20.5        -2,228.8       308         fail
+=====  ======  ======  ===========  =============  ==========  ======
+
+Worst setup: ``u_tile_1/u_readout.res_depth[0]`` to
+``u_merge.g_channel[0].data_q[0]`` (-39.6 ps, design review R21), then
+``u_load_bus.west_data`` to ``u_load_bus.g_channel[1].spine_data``
+(-21.1 ps and up). The west inputs, which the top's own final report
+finds at -89.8 ps, do not fail setup here. Worst hold: the west inputs
+``s_axis_tvalid`` and ``s_axis_tdata`` to the skid's registers (-20.5
+ps and up). The flat session's SDC counts the port budgets from the
+register nearest the mean of every register, the tiles' own among them,
+so its input figures differ from the top's alone.

@@ -72,8 +72,8 @@ of [runs/](runs/README.rst):
 - Open: `make signoff` as one command from a clean checkout has not
   been run whole. The top's whole sign-off run needs the machine to
   itself: the command's own process passes 23 GB on the top. Flat timing
-  has not run on a top routed since R29; the IR sum waits on the top's
-  ir check.
+  on R44 fails in func mode (run R44f); the IR sum waits on the top's ir
+  check.
 
 ## Targets and results
 
@@ -165,7 +165,7 @@ seen to fail on a broken input (its self-test target).
 | Scan shift simulation | every chain shifts a pattern end to end | tile final netlist of R22: 4 chains of 895, 895, 895 and 893, pass; top final netlist of R43 with six tiles of R37: 26 chains (24 of the tiles, 881 and 879 of the top), 23,228 scan flops, pass |
 | Four-state reset simulation (R2) | no control output unknown after reset | pass on the RTL of 8ff739b with two resets and no packets (73 cycles checked); a run with packets takes hours in Icarus |
 | Floorplan check | outlines, channels, pin sides, layers, SLVT, chains | tile pass (placed tile, in CI); top pass, every item, on the repaired placement of R42e |
-| Flat timing | both levels' netlists and SPEFs, both modes | fail on the top of R29 with the tile of R22: func setup -546.5 ps, shift setup +190.1 ps, shift hold -24.2 ps, func hold no result (session ended by the out-of-memory killer); R33 not yet timed flat |
+| Flat timing | both levels' netlists and SPEFs, both modes | fail on the top of R44 with the tile of R37 (the flow's final files): func setup -39.6 ps at SS (16 endpoints, tile 1 to channel 0's merge registers), func hold -20.5 ps at FF (308 endpoints, west inputs to the skid); shift mode had not reported when this was written (run R44f). Earlier: R29 with the tile of R22, func setup -546.5 ps |
 | IR sum | tile plus top at most 3% | not formed: the top's ir check has not run; the tile alone drops 0.448% (R35) |
 
 ## RTL freeze
