@@ -212,9 +212,26 @@ Two causes of the setup loss were found in the logs and scripts:
   order; it reads the SDC once, and OpenSTA cannot replace a reference
   pin later.
 
-The command's timing checks on R44 were started at the end of this
-session, alone on the machine (``--only`` the timing group, one job);
-their result is not in this record.
+The command's timing checks on R44 (run R44s: ``signoff run
+signoff/iskar_pme.toml --only
+corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions -j 1
+--out build/signoff/pme_r44_timing``) were started at the end of this
+session. When this record was written five of its six timing sessions
+had written their reports, and no check had given its verdict. From
+those reports (``timing/func/*/setup.rpt``, ``hold.rpt`` and the clock
+arrivals of ``sta.tsv``):
+
+- func setup at SS -62.8 ps, ``s_axis_tdata[202]`` to
+  ``u_skid.beat_data[202]``; the reference register is
+  ``u_load_bus.west_data[132]`` at 791.9 ps, the mean. The flow's final
+  report, which picks its reference before it reads the extraction,
+  reads -89.8 ps on the same path.
+- func hold -9.6 ps at FF (``u_decoder.payload_target[3]`` to
+  ``dispatch_data[3]``), -0.7 ps at TT.
+- The skid's and the east beat's registers lie -21.9 to +21.0 ps from
+  the mean at SS, -18.3 to +14.9 ps at TT and -22.2 to +16.1 ps at FF,
+  within the 44.4 ps of the port window; R38 had them up to 92.6 ps off.
+  Whether the clocks check passes is the command's to say.
 
 6 Scan shift on R43's final netlists
 ====================================

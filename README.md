@@ -61,8 +61,11 @@ of [runs/](runs/README.rst):
   script, `scripts/register_spread.tcl`), but the final setup fell to
   **-89.8 ps at SS** on the west inputs, through hold buffers that the
   ECO rounds put in while the trim's new clock wires were unrouted;
-  hold at FF is -9.6 ps at two endpoints. The command's timing checks
-  on R44 were started at the end of the session and have not reported.
+  hold at FF is -9.6 ps at two endpoints. The command's timing run on
+  R44 (R44s) had written its session reports but given no verdict when
+  this was written: func setup -62.8 ps at SS on the same inputs, hold
+  -9.6 ps at FF and -0.7 ps at TT, and the skid's and east beat's
+  registers within 22.2 ps of the mean at SS, TT and FF (R38: 92.6 ps).
 - Merge paths (R21): placement regions that held channel 0's merge
   registers in the pin channels made global placement diverge (a small
   region) or left the tiles' scan outputs without buffer sites (-138.4
