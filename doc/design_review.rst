@@ -53,13 +53,13 @@ R6     Clock skew on the SRAM clocks built at SS    serious   Skew set by its FF
        shrinks to 30 ps at FF while the SRAM's                no SRAM pin on a tile port path; clock        of 61 to 77 ps at FF on the extracted
        50 ps hold stays, so every SRAM input                  guides kept on the clock layers               wires, hold +10.0 ps at FF; sign-off
        misses hold by 4 to 6 ps                                                                             slack passes
-R7     The top's west and east port registers are   serious   Every top register at one latency, matched    Sign-off clocks check and flat timing
-       clocked 140 ps apart, beyond the 5% window             within 30 ps to the tiles' registers; the     (*open*: run R38 on R33, port registers
-       of their mean arrival                                  routed tree is balanced by the ECO stage      up to 92.6 ps from their mean at SS,
-                                                              (R20)                                         47.2 ps at FF, skid registers earliest;
-                                                                                                            R43 final: skid registers 73.9 ps after
-                                                                                                            the mean reference at FF, input hold
-                                                                                                            -33.1 ps)
+R7     The top's west and east port registers are   serious   Every top register at one latency, matched    Sign-off clocks check and flat timing: run
+       clocked 140 ps apart, beyond the 5% window             within 30 ps to the tiles' registers; the     R38 on R33 failed port_skew (port registers
+       of their mean arrival                                  routed tree is balanced by the ECO stage      up to 92.6 ps from their mean at SS); with
+                                                              (R20)                                         the register trim (R20) the check passes
+                                                                                                            on R44 at every corner, port registers
+                                                                                                            within 22.2 ps (run R44s); the tiles' match
+                                                                                                            is R17's
 R8     SRAM power of 1.7 W/mm2 over a tile gives    minor     Sources over the bump pads, pitch from the    IR drop at both levels, summed (*open*)
        2.9% drop at the top against its 2.0%                  tile's density; split 0.6% tile, 2.4% top
        share
@@ -103,19 +103,19 @@ R18    The top's setup repair at placement runs on  serious   A repair stage on 
        moves its buffers up to 88 um, so it ends              passes
        at +2.0 ps where a fresh estimate reads
        -140.9 ps
-R19    One tie cell drives the 21 output buffers    minor     One tie cell for each load, in the placement  Sign-off electrical, run R38; R43 final: no
-       of the east beat's constant-zero bits over             repair stage                                  slew or capacitance miss at SS or FF in the
-       one long net, at 376 ps of slew                                                                      flow's reports (*open* until the command's
-                                                                                                            electrical check runs on it)
+R19    One tie cell drives the 21 output buffers    minor     One tie cell for each load, in the placement  Sign-off electrical, run R38 (21 pins);
+       of the east beat's constant-zero bits over             repair stage                                  passes on R44 (run R44s)
+       one long net, at 376 ps of slew
+
 R20    The top's register tree is balanced on       serious   The ECO stage reads every register's latency  Trial on a copy of R33's routed database,
        estimated wires; routed, its registers                 on the extracted wires and balances the tree  run R43t: within 27.2 ps of the mean at FF
-       spread from 626 to 777 ps at SS, up to                 to their mean: delay buffers ahead of early   and 26.7 ps at SS, read before the reroute.
-       86 ps from their mean                                  branches, the tree's own delay buffers taken  Through make, R44: port registers within
-                                                              out of late ones (register_trim.tcl), ahead   22.2 ps of the mean at SS and FF, but setup
-                                                              of the tiles' lead trim                       -89.8 ps on the west inputs through hold
+       spread from 626 to 777 ps at SS, up to                 to their mean: delay buffers ahead of early   and 26.7 ps at SS, before the reroute.
+       86 ps from their mean                                  branches, the tree's own delay buffers taken  Through make, R44: the command's clocks
+                                                              out of late ones (register_trim.tcl), ahead   check passes (port registers within 22.2
+                                                              of the tiles' lead trim                       ps at SS, TT and FF, run R44s), but setup
+                                                                                                            -62.8 ps on the west inputs through hold
                                                                                                             buffers put in before the trim's wires were
-                                                                                                            routed (*open*: the command's clocks check
-                                                                                                            has not judged it)
+                                                                                                            routed (*open*)
 R21    With the tiles clocked with the top's        serious   Open. Held in the pin channels by placement   Runs R39 (-75.2 ps), R43 (-51.8 ps);
        registers, the paths from the tiles'                   regions, the merge registers left the tiles'  region trials R43a (placement diverged)
        results to channel 0's merge registers in              scan outputs no buffer site (R43b). Left:     and R43b (-138.4 ps after the placement

@@ -112,6 +112,7 @@ R43b   iskar_pme   trial         place repair  -138.4    -693      --      --   
 R44    iskar_pme   c9edc25       ECO + trims   -105.3    -4,872    -9.6    --        0    12,673     2,110 / 48.8
 R44    iskar_pme   c9edc25       final         -89.8     -2,674    -9.6    --        0    12,673     2,110 / 48.8
 R44f   both        852307e       flat timing   -39.6     -203      -20.5   --        --   --         -- / --
+R44s   iskar_pme   c9edc25       timing chk    -62.8     -906      -9.6    --        --   12,673     2,110 / 48.8
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 
 2 Records

@@ -215,23 +215,32 @@ Two causes of the setup loss were found in the logs and scripts:
 The command's timing checks on R44 (run R44s: ``signoff run
 signoff/iskar_pme.toml --only
 corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions -j 1
---out build/signoff/pme_r44_timing``) were started at the end of this
-session. When this record was written five of its six timing sessions
-had written their reports, and no check had given its verdict. From
-those reports (``timing/func/*/setup.rpt``, ``hold.rpt`` and the clock
-arrivals of ``sta.tsv``):
+--out build/signoff/pme_r44_timing``) ran alone on the machine for 101
+minutes (excerpt: ``runs/r44_top_timing.txt``):
 
-- func setup at SS -62.8 ps, ``s_axis_tdata[202]`` to
-  ``u_skid.beat_data[202]``; the reference register is
-  ``u_load_bus.west_data[132]`` at 791.9 ps, the mean. The flow's final
-  report, which picks its reference before it reads the extraction,
-  reads -89.8 ps on the same path.
-- func hold -9.6 ps at FF (``u_decoder.payload_target[3]`` to
-  ``dispatch_data[3]``), -0.7 ps at TT.
-- The skid's and the east beat's registers lie -21.9 to +21.0 ps from
-  the mean at SS, -18.3 to +14.9 ps at TT and -22.2 to +16.1 ps at FF,
-  within the 44.4 ps of the port window; R38 had them up to 92.6 ps off.
-  Whether the clocks check passes is the command's to say.
+===========  =========================================================
+Check        Result on R44
+===========  =========================================================
+clocks       every item passes, port_skew at every corner among them:
+             the skid's and the east beat's registers lie -21.9 to
+             +21.0 ps from the mean at SS, -18.3 to +14.9 ps at TT and
+             -22.2 to +16.1 ps at FF (R38 on R33: up to 92.6 ps). It
+             failed only on its stale pending row, now removed.
+electrical   every item passes (R38: 21 tie-cell slews); it failed only
+             on its stale pending row, now removed.
+slack        open: setup/func/SS -62.8 ps, ``s_axis_tdata[202]`` to
+             ``u_skid.beat_data[202]``, 50 of 5,110 endpoints, -0.906 ns
+             in all; hold/func and hold/shift -9.6 ps at FF (two
+             endpoints) and -0.7 ps at TT (one),
+             ``u_decoder.payload_target[3]`` to ``dispatch_data[3]``,
+             its scan input; the other 25 items pass.
+others       pass: parasitics, corners, sdc, constrained and exceptions
+===========  =========================================================
+
+The reference register of the port budgets is
+``u_load_bus.west_data[132]`` at 791.9 ps at SS, the mean. The flow's
+final report, which picks its reference before it reads the
+extraction, reads -89.8 ps on the same input path.
 
 6 Scan shift on R43's final netlists
 ====================================
@@ -252,14 +261,15 @@ so and went on with the netlist's own chains.
 sign-off runs' (``FLAT_TOP_NETLIST``, ``FLAT_TILE_NETLIST`` and both
 SPEFs set to ``build/iskar_pme/7_final.*`` and ``build/iskar_tile/7_final.*``,
 one extraction for both corners), on R44 with the tile of R37, two
-threads, beside the command's timing run. Results of the sessions that
-had ended when this record was written:
+threads, beside the command's timing run:
 
 =====  ======  ======  ===========  =============  ==========  ======
 Mode   Corner  Check   WNS (ps)     TNS (ps)       Endpoints   Result
 =====  ======  ======  ===========  =============  ==========  ======
 func   SS      setup   -39.6        -202.7         16          fail
 func   FF      hold    -20.5        -2,228.8       308         fail
+shift  SS      setup   +228.9       0.0            0           pass
+shift  FF      hold    -14.5        -790.8         166         fail
 =====  ======  ======  ===========  =============  ==========  ======
 
 Worst setup: ``u_tile_1/u_readout.res_depth[0]`` to

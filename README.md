@@ -61,11 +61,12 @@ of [runs/](runs/README.rst):
   script, `scripts/register_spread.tcl`), but the final setup fell to
   **-89.8 ps at SS** on the west inputs, through hold buffers that the
   ECO rounds put in while the trim's new clock wires were unrouted;
-  hold at FF is -9.6 ps at two endpoints. The command's timing run on
-  R44 (R44s) had written its session reports but given no verdict when
-  this was written: func setup -62.8 ps at SS on the same inputs, hold
-  -9.6 ps at FF and -0.7 ps at TT, and the skid's and east beat's
-  registers within 22.2 ps of the mean at SS, TT and FF (R38: 92.6 ps).
+  hold at FF is -9.6 ps at two endpoints. The command's timing checks
+  on R44 (run R44s) now **pass clocks** (port registers within 22.2 ps
+  of the mean at SS, TT and FF, against 92.6 ps on R33) and
+  **electrical**, with parasitics, corners, sdc, constrained and
+  exceptions; slack stays open at -62.8 ps setup at SS on those inputs
+  and -9.6 ps hold at FF.
 - Merge paths (R21): placement regions that held channel 0's merge
   registers in the pin channels made global placement diverge (a small
   region) or left the tiles' scan outputs without buffer sites (-138.4
@@ -75,8 +76,8 @@ of [runs/](runs/README.rst):
 - Open: `make signoff` as one command from a clean checkout has not
   been run whole. The top's whole sign-off run needs the machine to
   itself: the command's own process passes 23 GB on the top. Flat timing
-  on R44 fails in func mode (run R44f); the IR sum waits on the top's ir
-  check.
+  on R44 fails in func mode and in shift hold (run R44f); the IR sum
+  waits on the top's ir check.
 
 ## Targets and results
 
@@ -89,11 +90,11 @@ figures until a newer run measures them.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock, tile | 888 ps at SS with 5% OCV, 27 ps setup uncertainty | placed +51.2 ps; clock tree +26.6 ps; routed +4.7 ps (R22); after the ECO stage's three rounds +14.0 ps, extracted (R37); sign-off slack passes (R41) | runs R22, R37, R41 |
-| Core clock, top | 888 ps, placed within 44 ps | placed, ideal clock, after the repair stage: +1.1 ps WNS, 0 TNS (R42e; -138.0 ps before it); routed by make from it, with the tiles' lead trim: final, extracted, -51.8 ps WNS, TNS -175.2 ps (R43); with the register trim as well, -89.8 ps, TNS -2,673.8 ps (R44). Earlier routed top R33: -31.1 ps, sign-off slack the same (R38) | runs R42e, R43, R44, R33, R38 |
+| Core clock, top | 888 ps, placed within 44 ps | placed, ideal clock, after the repair stage: +1.1 ps WNS, 0 TNS (R42e; -138.0 ps before it); routed by make from it, with the tiles' lead trim: final, extracted, -51.8 ps WNS, TNS -175.2 ps (R43); with the register trim as well, -89.8 ps, TNS -2,673.8 ps in the flow's report, -62.8 ps in the command's slack check (R44, R44s). Earlier routed top R33: -31.1 ps, sign-off slack the same (R38) | runs R42e, R43, R44, R33, R38 |
 | Hold at FF, tile | 8 ps uncertainty | clock tree +9.1 ps (R22); after the ECO stage +7.8 ps extracted (1,709 hold buffers) | runs R22, R37 |
 | Hold at FF, top | 8 ps uncertainty | final, extracted, one corner a session: -33.1 ps, TNS -961.1 ps (2,690 hold buffers), west inputs to the skid registers, against a reference register picked before the extraction (R43); -9.6 ps at two endpoints (3,123 hold buffers, R44) | runs R43, R44 |
 | SRAM clock lead at FF (design review R6) | at least 45 ps | 60.1 to 76.2 ps on the final extracted wires | run R32, final report |
-| Top register latency against the tiles' (R7) | within 30 ps | final routed tree of R29: tiles clocked 25 to 87 ps after the top's registers at FF; R33, with a 55 ps allowance: tiles 41 to 82 ps before them at FF, 76 to 128 ps at SS; the ECO stage's lead trim on a copy of R33 took every tile to within 5.3 ps, centred over FF and SS, as measured before the reroute (R39), and through make on R43 every tile to within 3.7 ps. Port registers: up to 92.6 ps from their mean at SS, against 44.4 ps (R38); on R43 the skid registers 73.9 ps after the mean reference at FF; the register trim of the ECO stage: within 27.2 ps at FF and 26.7 ps at SS on a copy of R33, before the reroute (R43t) | runs R29, R33, R38, R39, R43, R43t |
+| Top register latency against the tiles' (R7) | within 30 ps | final routed tree of R29: tiles clocked 25 to 87 ps after the top's registers at FF; R33, with a 55 ps allowance: tiles 41 to 82 ps before them at FF, 76 to 128 ps at SS; the ECO stage's lead trim on a copy of R33 took every tile to within 5.3 ps, centred over FF and SS, as measured before the reroute (R39), and through make on R43 every tile to within 3.7 ps. Port registers: up to 92.6 ps from their mean at SS, against 44.4 ps (R38); on R43 the skid registers 73.9 ps after the mean reference at FF; the register trim of the ECO stage: within 27.2 ps at FF and 26.7 ps at SS on a copy of R33, before the reroute (R43t); on R44 the command's clocks check passes, port registers within 22.2 ps of the mean at SS, TT and FF (R44s) | runs R29, R33, R38, R39, R43, R43t, R44s |
 | Scan shift clock | 5.0 ns | tile in shift mode: setup +2.25 ns at SS, hold +7.8 ps at FF; top not timed by the command on a layout yet | run R35, sign-off slack |
 | Throughput | at least 155 pixels per 1,000 cycles, 24 per tile | 156.7, 26.1 per tile (6 tiles) | `make sim`, workload run |
 | Latency, offset read to winner write | at most 44 cycles | 36 cycles, held by an RTL assertion in every bench run | spec section 4.1 |
@@ -168,7 +169,7 @@ seen to fail on a broken input (its self-test target).
 | Scan shift simulation | every chain shifts a pattern end to end | tile final netlist of R22: 4 chains of 895, 895, 895 and 893, pass; top final netlist of R43 with six tiles of R37: 26 chains (24 of the tiles, 881 and 879 of the top), 23,228 scan flops, pass |
 | Four-state reset simulation (R2) | no control output unknown after reset | pass on the RTL of 8ff739b with two resets and no packets (73 cycles checked); a run with packets takes hours in Icarus |
 | Floorplan check | outlines, channels, pin sides, layers, SLVT, chains | tile pass (placed tile, in CI); top pass, every item, on the repaired placement of R42e |
-| Flat timing | both levels' netlists and SPEFs, both modes | fail on the top of R44 with the tile of R37 (the flow's final files): func setup -39.6 ps at SS (16 endpoints, tile 1 to channel 0's merge registers), func hold -20.5 ps at FF (308 endpoints, west inputs to the skid); shift mode had not reported when this was written (run R44f). Earlier: R29 with the tile of R22, func setup -546.5 ps |
+| Flat timing | both levels' netlists and SPEFs, both modes | fail on the top of R44 with the tile of R37 (the flow's final files, run R44f): func setup -39.6 ps at SS (16 endpoints, tile 1 to channel 0's merge registers), func hold -20.5 ps at FF (308 endpoints, west inputs to the skid), shift setup +228.9 ps, shift hold -14.5 ps (166 endpoints). Earlier: R29 with the tile of R22, func setup -546.5 ps |
 | IR sum | tile plus top at most 3% | not formed: the top's ir check has not run; the tile alone drops 0.448% (R35) |
 
 ## RTL freeze
