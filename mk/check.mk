@@ -4,6 +4,10 @@
 
 SIGNOFF_OUT  := build/signoff
 SIGNOFF_JOBS ?= $(THREADS)
+# The top's whole run is flat (six tiles with their SRAMs): the
+# command's own process has passed 23 GB there (runs R31, R43s) and each
+# of its timing sessions takes 17 to 20 GB, so it runs one tool at a time.
+TOP_SIGNOFF_JOBS ?= 1
 DESIGN_JOBS  ?= 2
 
 TILE_PLACED  ?= build/iskar_tile/4_place.odb
@@ -116,7 +120,7 @@ signoff-tile: gds-tile final-tile abstract-tile
 	signoff run signoff/iskar_tile.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/iskar_tile
 
 signoff-top: gds-top final-top
-	signoff run signoff/iskar_pme.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/iskar_pme
+	signoff run signoff/iskar_pme.toml -j $(TOP_SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/iskar_pme
 
 scan-shift-tile: final-tile
 	$(MAKE) --no-print-directory scan-shift LEVEL=iskar_tile
