@@ -14,7 +14,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 
 set ::clock_tree_built 1
-read_constraints $sdc_file
 
 # ================================================================
 # Extracted parasitics
@@ -46,6 +45,22 @@ proc read_extraction {spef} {
         odb::dbWire_destroy [$net getWire]
         $copy attach $net
     }
+    read_timing $spef
+}
+
+# The SDC's port budgets count from the mean clock arrival at the
+# registers, which it finds when it is read. Read before the extraction,
+# it took the mean on estimated wires: the top's final report of R43 then
+# picked a reference register 70 ps before the extracted mean at FF, and
+# hold repair padded the west inputs for it. The SDC is therefore read
+# after each extraction, on the extracted wires, and the SPEF again
+# after it, since a load that the SDC sets is timed wrongly until then.
+proc read_timing {spef} {
+    global corners sdc_file
+    foreach view_corner $corners {
+        read_spef -corner $view_corner $spef
+    }
+    read_constraints $sdc_file
     foreach view_corner $corners {
         read_spef -corner $view_corner $spef
     }
@@ -116,7 +131,8 @@ proc split_slew_nets {} {
 # ones for every net that they cover. The first round repairs slew,
 # capacitance, setup and hold; a later round repairs slew, capacitance
 # and hold, where the extraction after the round before still finds a
-# miss of those on the new wires.
+# miss of those on the new wires; the third splits slew nets and repairs
+# hold.
 proc eco_round {round spef} {
     global build reports slew_margin setup_margin hold_margin legalize_reach
     set block [ord::get_db_block]
@@ -157,7 +173,12 @@ proc eco_round {round spef} {
         repair_design -slew_margin $margin -cap_margin $margin
         repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
     } else {
+        # Round 2's reroute left hold misses of up to 9.6 ps at FF at the
+        # top (run R44), which a round of slew splits alone kept.
         split_slew_nets
+        if {[sta::worst_slack_cmd min] < 0} {
+            repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+        }
     }
 
     # Cells that repair left alone are locked, so that legalisation moves
@@ -274,7 +295,8 @@ proc electrical_misses {} {
 # at one pin of the tile (run R22), and hold misses of up to 17.6 ps at
 # FF at the top (run R28). A later round repairs what the extraction
 # finds, up to eco_rounds rounds in all: the second with repair at twice
-# the margin, the third by splitting the nets that still miss their slew.
+# the margin, the third by splitting the nets that still miss their slew
+# and repairing hold once more.
 set eco_rounds [expr {[info exists eco_rounds] ? $eco_rounds : 3}]
 lassign [eco_round 1 $build/6_eco.spef] violations_before violations
 set round 1

@@ -5,7 +5,12 @@
 source [file dirname [info script]]/load.tcl
 load_design $build/7_final.odb
 
+# The SDC's port budgets count from the mean clock arrival at the
+# registers, which it finds when it is read: the extracted wires are
+# read first, so that the mean is taken on them, and again after it,
+# since a load that the SDC sets is timed wrongly until they are.
 set ::clock_tree_built 1
+read_spef $build/7_final.spef
 read_constraints $sdc_file
 read_spef $build/7_final.spef
 
