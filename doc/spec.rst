@@ -324,7 +324,7 @@ Unit                    Function
                         dispatch register
 ``iskar_top_busy``      Tile busy return and dispatch claims
 ``iskar_top_load_bus``  Load-bus west register and spine registers
-``iskar_top_merge``     Pin-channel OR registers and the east port register
+``iskar_top_merge``     Tile result registers and the east port register
 ``iskar_top_reset``     Reset synchroniser and distribution registers
 ======================  ==================================================
 
@@ -358,11 +358,15 @@ From the dispatch register on, every stage carries one valid bit for each
 tile and the two-bit kind. The spine register keeps the valid bits of its
 own tiles only.
 
-A tile's ``res_*`` register is merged by the register of its pin channel,
-which takes the OR of the channel's tiles, and then by the east port
-register, which takes the OR of the two channels. A result beat valid at
-the tile port just before edge R is therefore transferred at the east port
-at edge R + 2 (L_out). The tile index is added to each tile's result before
+A tile's ``res_*`` outputs are taken by a result register of that tile
+alone, at its pin channel, and then by the east port register, which
+takes the OR of the six result registers. A result beat valid at the tile
+port just before edge R is therefore transferred at the east port at edge
+R + 2 (L_out). Up to RTL freeze one register of each pin channel took the
+OR of the channel's tiles; it stood up to 235 um from the farthest of
+their pins and was pulled toward the east port, and the tiles' results
+missed setup there (design review R21). The tile result registers keep
+the east port's behaviour cycle for cycle (section 10). The tile index is added to each tile's result before
 the OR, as ``res_valid`` ANDed with the constant index. The merge needs no
 arbitration, because the result windows of two tiles never overlap
 (interface section 6), and an assertion checks that no two ``res_valid``
@@ -446,7 +450,7 @@ beat in the cycle before the registers behind it are cleared.
 The east data register is an exception. It is cleared by the east first
 stage, one edge ahead of the other registers, so that ``m_axis_tdata`` is
 already zero in the cycle in which ``m_axis_tvalid`` is masked. When the
-reset ends it loads the cleared pin-channel registers, so it leaves reset
+reset ends it loads the cleared tile result registers, so it leaves reset
 with the others.
 
 5.4 Clock gates
@@ -584,17 +588,18 @@ Item                                           ``load_*``,   ``res_*``,
 Top register, clock to output (1.5 fF)         76 ps
 Repeater into the channel branch (27 fF)       88 ps         88 ps
 Channel wire, 150 um from spine to tile pin    60 ps         60 ps
-OR gate of a pin channel, four inputs                        67 ps
 Top register setup                                           11 ps
 Clock latency mismatch between levels          30 ps         30 ps
 Late derate, 5%                                11 ps         11 ps
-Total                                          265 ps        267 ps
+Total                                          265 ps        200 ps
 Budget                                         400 ps        400 ps
 =============================================  ============  ============
 
 The 150 um of channel wire is the distance from the spine channel to the
-far end of the pin strip of a 232 um tall tile. ``busy`` passes no OR gate
-and so has about 70 ps more margin than ``res_*``. The remaining 461 ps of
+far end of the pin strip of a 232 um tall tile. Neither ``busy`` nor
+``res_*`` passes a gate on its way to its register; up to RTL freeze
+``res_*`` passed the four-input OR of its pin channel (67 ps, 267 ps in
+all, section 10). The remaining 461 ps of
 each period (888 - 27 - 400) is the tile's, from its pin to its first
 register or from its last register to its pin, which no logic but buffers
 uses.
@@ -677,7 +682,7 @@ The width follows from the outline target of about 2:1 rather than from
 the contents. A west strip of 150 um holds the skid buffer, the decoder
 and the load bus's first registers, the three columns and their channels
 take 490 um, and the east strip takes the rest, about 320 um, which holds
-the merge registers and is otherwise free. The core is 959.9 x 480.6 um
+the east port registers and is otherwise free. The core is 959.9 x 480.6 um
 and the die 964.3 x 484.9 um (1.99:1). With six tiles in place of the
 plan's eight, the east strip is wider than the plan's, and a narrower die
 would miss the aspect target. The stream pins lie on the west edge and the
@@ -799,3 +804,16 @@ The RTL of revision A is frozen at commit 8ff739b, whose last change is
 the busy return's third register stage (section 5.1, design review
 R16). A later change to it needs a reason from a report, a review or a
 failing test, and names that reason.
+
+Changes after freeze:
+
+- Tile result registers in place of the pin-channel merge registers
+  (section 5.1). Reason: the paths from the tiles' results to channel 0's
+  merge register missed setup at SS by 75.2 ps (run R39), 51.8 ps (run
+  R43) and, in flat timing, 39.6 ps (run R44f), while placement regions
+  that held the channel registers by the pins failed (design review
+  R21). The east port is unchanged cycle for cycle: ``make merge-equiv``
+  proves by k-induction that the new merge and the frozen one give the
+  same ``m_axis_*`` and ``east_idle`` from the third edge on, from any
+  state, and its self-test sees the proof fail on a merge with a
+  misrouted reset.

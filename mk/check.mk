@@ -28,7 +28,7 @@ ci:
 	@failed=""; \
 	$(MAKE) --no-print-directory ci-design-tile > $(SIGNOFF_OUT)/ci-design-tile.log 2>&1 & tile=$$!; \
 	$(MAKE) --no-print-directory ci-design-top > $(SIGNOFF_OUT)/ci-design-top.log 2>&1 & top=$$!; \
-	for step in ci-flow ci-early-tile ci-early-top check-floorplan; do \
+	for step in ci-flow ci-early-tile ci-early-top check-floorplan merge-equiv merge-equiv-selftest; do \
 	  echo "==== $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
@@ -104,7 +104,7 @@ check-floorplan-selftest:
 # step runs even when another fails, and the target fails at the end if
 # any did. signoff-tile and signoff-top run one level each.
 SIGNOFF_STEPS := signoff-tile signoff-top check-floorplan check-floorplan-top \
-                 flat-timing ir-sum scan-shift-tile scan-shift-top four-state-reset
+                 flat-timing ir-sum scan-shift-tile scan-shift-top four-state-reset merge-equiv
 
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)

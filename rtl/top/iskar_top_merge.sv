@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------
-// iskar_top_merge.sv    Result merge and east port register
+// iskar_top_merge.sv    Tile result registers, merge and east port register
 // ----------------------------------------------------------------
 
 module iskar_top_merge
@@ -23,8 +23,8 @@ module iskar_top_merge
   localparam int RESULT_WIDTH = 43;
 
   logic [NUM_TILES-1:0][RESULT_WIDTH-1:0]    result_word;
-  logic [NUM_CHANNELS-1:0]                   channel_valid;
-  logic [NUM_CHANNELS-1:0][RESULT_WIDTH-1:0] channel_data;
+  logic [NUM_TILES-1:0]                      tile_valid;
+  logic [NUM_TILES-1:0][RESULT_WIDTH-1:0]    tile_data;
   logic                                      merged_valid;
   logic [RESULT_WIDTH-1:0]                   merged_data;
   logic                                      east_valid;
@@ -39,39 +39,34 @@ module iskar_top_merge
   end
 
   // ----------------------------------------------------------------
-  // Pin channel OR registers
+  // Tile result registers
   // ----------------------------------------------------------------
 
-  for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_channel
-    logic                    member_valid;
-    logic [RESULT_WIDTH-1:0] member_data;
+  // One register a tile, which the placer puts by that tile's result pins
+  // in its pin channel, on the reset of the tile's pin channel. A channel
+  // register shared by the channel's tiles stood up to 235 um from the
+  // farthest of their pins and was pulled toward the east port, so that
+  // the tiles' outputs missed setup by up to 75 ps (design review R21);
+  // the long wire to the east port now starts at a register of its own.
+  // The OR of the channel's tiles moved behind these registers, so the
+  // east port sees every result at the same edge as before.
+  for (genvar t = 0; t < NUM_TILES; t++) begin : g_tile
     logic                    valid_q;
     logic [RESULT_WIDTH-1:0] data_q;
 
-    always_comb begin
-      member_valid = 1'b0;
-      member_data  = '0;
-      for (int t = 0; t < NUM_TILES; t++) begin
-        if ((t % NUM_COLUMNS) / 2 == c) begin
-          member_valid = member_valid | res_valid[t];
-          member_data  = member_data | result_word[t];
-        end
-      end
-    end
-
     always_ff @(posedge clk) begin
-      if (!channel_reset_n[c]) begin
+      if (!channel_reset_n[(t % NUM_COLUMNS) / 2]) begin
         valid_q <= 1'b0;
         data_q  <= '0;
       end
       else begin
-        valid_q <= member_valid;
-        data_q  <= member_data;
+        valid_q <= res_valid[t];
+        data_q  <= result_word[t];
       end
     end
 
-    assign channel_valid[c] = valid_q;
-    assign channel_data[c]  = data_q;
+    assign tile_valid[t] = valid_q;
+    assign tile_data[t]  = data_q;
   end
 
   // ----------------------------------------------------------------
@@ -81,9 +76,9 @@ module iskar_top_merge
   always_comb begin
     merged_valid = 1'b0;
     merged_data  = '0;
-    for (int c = 0; c < NUM_CHANNELS; c++) begin
-      merged_valid = merged_valid | channel_valid[c];
-      merged_data  = merged_data | channel_data[c];
+    for (int t = 0; t < NUM_TILES; t++) begin
+      merged_valid = merged_valid | tile_valid[t];
+      merged_data  = merged_data | tile_data[t];
     end
   end
 
