@@ -116,10 +116,11 @@ R20    The top's register tree is balanced on       serious   The ECO stage read
                                                                                                             -62.8 ps on the west inputs through hold
                                                                                                             buffers put in before the trim's wires were
                                                                                                             routed (*open*)
-R21    With the tiles clocked with the top's        serious   Open. Held in the pin channels by placement   Runs R39 (-75.2 ps), R43 (-51.8 ps);
-       registers, the paths from the tiles'                   regions, the merge registers left the tiles'  region trials R43a (placement diverged)
-       results to channel 0's merge registers in              scan outputs no buffer site (R43b). Left:     and R43b (-138.4 ps after the placement
-       the east strip miss setup by up to 75 ps               a register stage by the pin channel (an RTL   repair stage)
-                                                              change after freeze) or a region that leaves
-                                                              the scan wires room
+R21    With the tiles clocked with the top's        serious   A result register for each tile, at its pin   Runs R39 (-75.2 ps), R43 (-51.8 ps), R44f
+       registers, the paths from the tiles'                   channel, in place of the pin-channel OR       (-39.6 ps flat); region trials R43a
+       results to channel 0's merge registers in              registers, with the OR ahead of the east      (placement diverged) and R43b (-138.4 ps
+       the east strip miss setup by up to 75 ps               port register (RTL change after freeze,       after the placement repair stage). The
+                                                              specification section 10); the east port is   new merge is proved equal at the east port
+                                                              unchanged cycle for cycle                     (make merge-equiv); its timing waits on
+                                                                                                            the top's rebuild (*open*)
 =====  ===========================================  ========  ============================================  ==========================================
