@@ -136,6 +136,7 @@ repository.
 | OpenROAD | Floorplan, power grid, placement, clock tree, routing |
 | Verilator 5 | Testbench |
 | Icarus Verilog 13 | Four-state reset simulation |
+| SymbiYosys with Yices | Proof that the tile result merge keeps the frozen merge's east port (`make merge-equiv`) |
 | Python 3 with NumPy | Reference model and test vectors |
 | ORFS ASAP7 platform files (`$FLOW_HOME/platforms/asap7`) | Cell and SRAM views |
 
