@@ -112,10 +112,14 @@ R20    The top's register tree is balanced on       serious   The ECO stage read
        spread from 626 to 777 ps at SS, up to                 to their mean: delay buffers ahead of early   and 26.7 ps at SS, before the reroute.
        86 ps from their mean                                  branches, the tree's own delay buffers taken  Through make, R44: the command's clocks
                                                               out of late ones (register_trim.tcl), ahead   check passes (port registers within 22.2
-                                                              of the tiles' lead trim                       ps at SS, TT and FF, run R44s), but setup
-                                                                                                            -62.8 ps on the west inputs through hold
-                                                                                                            buffers put in before the trim's wires were
-                                                                                                            routed (*open*)
+                                                              of the tiles' lead trim. The ECO stage and    ps at SS, TT and FF, run R44s), but setup
+                                                              the final report read the SDC after the       -62.8 ps on the west inputs through hold
+                                                              extraction, so that the port budgets count    buffers put in against a reference register
+                                                              from the extracted mean, and the third ECO    picked on estimated wires. Ordered so, the
+                                                              round repairs hold                            final report on R44 reads the command's
+                                                                                                            -62.8 ps and -9.6 ps; the ECO stage so
+                                                                                                            ordered left the tile unchanged (R46) and
+                                                                                                            waits on the top's rebuild (*open*)
 R21    With the tiles clocked with the top's        serious   A result register for each tile, at its pin   Runs R39 (-75.2 ps), R43 (-51.8 ps), R44f
        registers, the paths from the tiles'                   channel, in place of the pin-channel OR       (-39.6 ps flat); region trials R43a
        results to channel 0's merge registers in              registers, with the OR ahead of the east      (placement diverged) and R43b (-138.4 ps
