@@ -114,9 +114,10 @@ R20    The top's register tree is balanced on       serious   The ECO stage read
                                                               out of late ones (register_trim.tcl), ahead   check passes (port registers within 22.2
                                                               of the tiles' lead trim. The ECO stage and    ps at SS, TT and FF, run R44s), but setup
                                                               the final report read the SDC after the       -62.8 ps on the west inputs through hold
-                                                              extraction, so that the port budgets count    buffers put in against a reference register
-                                                              from the extracted mean, and the third ECO    picked on estimated wires. Ordered so, the
-                                                              round repairs hold                            final report on R44 reads the command's
+                                                              extraction, so that the port budgets count    buffers put in while the trim's wires were
+                                                              from the extracted mean, and the third ECO    unrouted and the reference register had
+                                                              round repairs hold                            been picked on estimated wires. Ordered so,
+                                                                                                            the final report on R44 reads the command's
                                                                                                             -62.8 ps and -9.6 ps; the ECO stage so
                                                                                                             ordered left the tile unchanged (R46) and
                                                                                                             waits on the top's rebuild (*open*)

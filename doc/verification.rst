@@ -74,3 +74,9 @@ No.    Mutant                                    Why no port sees it
 
 The mutant numbers are the command's own for each run; the same number
 in two runs is not the same mutant.
+
+On the RTL with the tile result registers (commit d7bca3a, specification
+section 10), the top's mutants check in ``make ci`` caught 30 of 30
+mutants and 15 of 20 control mutants, and named 91, 95, 102, 107 and 110
+as survivors, with the same lines and terms as in the first table. It
+did not name mutant 21 of that table.

@@ -45,7 +45,11 @@ scratch copy of R33's placement; R41 the tile's whole sign-off run on
 R37; R42 the top's placement and its repair stage by make on the tile
 views of R37, and R42e the repair stage with a tie cell for each load
 and the clock tree stage's wire length, then the clock tree and global
-route on it (see r37_place_repair_trim.rst).
+route on it (see r37_place_repair_trim.rst). R45 is make signoff run
+whole on the build cache (no stage rebuilt: the tile of R37, the top of
+R44), R45d the top's drc, lvs and macros checks alone on R44, and R46
+the rebuild with the ECO stage's new SDC order and the tile result
+registers in a build folder of its own (see r45_make_signoff.rst).
 
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 Run    Level       Commit        Stage         WNS (ps)  TNS (ps)  Hold    Overflow  DRC  Cells      Area (cell um2 / util %)
@@ -113,6 +117,11 @@ R44    iskar_pme   c9edc25       ECO + trims   -105.3    -4,872    -9.6    --   
 R44    iskar_pme   c9edc25       final         -89.8     -2,674    -9.6    --        0    12,673     2,110 / 48.8
 R44f   both        852307e       flat timing   -39.6     -203      -20.5   --        --   --         -- / --
 R44s   iskar_pme   c9edc25       timing chk    -62.8     -906      -9.6    --        --   12,673     2,110 / 48.8
+R45    iskar_tile  3bb683c       sign-off      +14.0     0.0       +7.8    --        0    41,024     5,686 / 54.8
+R45    iskar_pme   3bb683c       sign-off      --        --        --      --        --   12,673     2,110 / 48.8
+R45d   iskar_pme   3bb683c       decks chk     --        --        --      --        --   12,673     2,110 / 48.8
+R46    iskar_tile  53f7587       ECO (make)    +14.0     0.0       +7.8    --        0    41,024     5,686 / 54.8
+R46    iskar_pme   d7bca3a       synthesis     --        --        --      --        --   4,589      744 / --
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 
 2 Records
@@ -131,3 +140,4 @@ design or the flow.
 - `R31 to R36, the top's sign-off attempt, the tile's ECO rounds and the top rebuilt <r31_top_rebuild.rst>`_
 - `R37 to R42, the tile's three ECO rounds, the top's timing checks, placement repair and lead trim <r37_place_repair_trim.rst>`_
 - `R43 and R44, the top routed through make, the register tree trim, the merge-register trials and flat timing <r43_top_route_register_trim.rst>`_
+- `R45 and R46, make signoff whole on the build cache, the top's checks in parts, and the rebuild with the tile result registers <r45_make_signoff.rst>`_

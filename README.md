@@ -17,67 +17,64 @@ The specification is in [doc/spec.rst](doc/spec.rst) and
 
 ## Status
 
-The design is **not signed off**. What stands now (this README's
-figures come from the runs named, up to commit c9edc25; the records were written after it), with the runs
-of [runs/](runs/README.rst):
+The design is **not signed off**. This README's figures come from the
+runs named, up to commit 81ca067 (the records of runs R45 and R46 were
+written after it); the runs are in [runs/](runs/README.rst).
 
 - Closed: specification, reference model and test vectors; RTL of both
   levels at full size with `NUM_TILES` set to 6 from the cell counts
-  (spec section 9); the bench passes all 11 runs on the RTL; `signoff
-  run --only lock,design,bench,coverage,mutants` passes on the tile and,
-  on the RTL of commit 8ff739b, on the top (run R34: coverage 99.5% of
-  lines and branches, mutants 96.7%). The mutants that survive are
-  listed with their reasons in [doc/verification.rst](doc/verification.rst).
-  `make ci` passed in a fresh clone of commit 4d5b3c4. RTL freeze is
-  declared at commit 8ff739b (below).
-- Tile: make rebuilt it from its ECO stage in three rounds (run R37):
-  +14.0 ps setup at SS and +7.8 ps hold at FF extracted, no slew,
-  capacitance or hold miss, no router marker. The sign-off command's
-  whole run on it (R41) says **SIGNOFF PASS**: 28 checks pass, among
-  them DRC, LVS, routing, grid, IR drop (0.447%), slack, clocks,
-  electrical, power (116.2 mW at TT) and record.
-- Top, routed by make to GDS (run R43, flow of commit 4d02937 on the
-  tile views of R37): detailed route with no router marker; ECO stage
-  with the tile lead trim (leads 59 to 104 ps long, then within 3.7 ps)
-  and three rounds; final, extracted, one corner a session: **-51.8 ps
-  setup at SS** (tile results to channel 0's merge registers, and the
-  reset synchroniser to the tile resets at -46.5 ps) and **-33.1 ps hold
-  at FF** (west input ports to the skid registers, read against a
-  reference register that the report picked before it read the
-  extraction, 70 ps before the mean at FF), 12,194 cells, 10.9% SLVT,
-  no slew or capacitance miss (the tie-cell slews of R38 are gone). The
-  sign-off command's run on it without the timing group (R43s) passes
-  size, structure, equiv, rtl, crossings, placement and grid, and was
-  then ended by the out-of-memory killer at 23.2 GB while it read the
-  power check's table, since it ran beside a flow run: macros, routing,
-  power, ir, drc, lvs and levels have not reported on the routed top.
-- Register tree (design review R7, R20): the routed tree spreads the
-  top's registers (660 to 784 ps at SS on R43, the skid's up to 66 ps
-  before the mean), which fails the port window of the clocks check.
-  The ECO stage now balances the tree on the extracted wires before the
-  lead trim (`flow/register_trim.tcl`, commit c9edc25). Make reran the
-  top's ECO stage with it (run R44): the skid's and the east beat's
-  registers lie within 22.2 ps of the mean at SS and FF (own report
-  script, `scripts/register_spread.tcl`), but the final setup fell to
-  **-89.8 ps at SS** on the west inputs, through hold buffers that the
-  ECO rounds put in while the trim's new clock wires were unrouted;
-  hold at FF is -9.6 ps at two endpoints. The command's timing checks
-  on R44 (run R44s) now **pass clocks** (port registers within 22.2 ps
-  of the mean at SS, TT and FF, against 92.6 ps on R33) and
-  **electrical**, with parasitics, corners, sdc, constrained and
-  exceptions; slack stays open at -62.8 ps setup at SS on those inputs
-  and -9.6 ps hold at FF.
-- Merge paths (R21): placement regions that held channel 0's merge
-  registers in the pin channels made global placement diverge (a small
-  region) or left the tiles' scan outputs without buffer sites (-138.4
-  ps after the placement repair stage), so they were not kept (runs
-  R43a, R43b). A register stage by the pin channel, an RTL change after
-  freeze with R39 and R43 as its reports, is the fix left.
-- Open: `make signoff` as one command from a clean checkout has not
-  been run whole. The top's whole sign-off run needs the machine to
-  itself: the command's own process passes 23 GB on the top. Flat timing
-  on R44 fails in func mode and in shift hold (run R44f); the IR sum
-  waits on the top's ir check.
+  (spec section 9); the bench passes all 11 runs on the RTL. `make ci`
+  passes on commit 1ca5320: the command's lock, design, bench, coverage
+  and mutants checks on both levels (top: 99.5% of lines and branches,
+  30 of 30 mutants and 15 of 20 control mutants caught), the early
+  constraint checks, the floorplan check and the merge proof. The
+  surviving mutants are listed with their reasons in
+  [doc/verification.rst](doc/verification.rst). RTL freeze is declared
+  at commit 8ff739b, with one change after it (below).
+- `make signoff` ran whole as one command (run R45, 3 h 0 min) on the
+  build cache, whose stages all matched their inputs' content: the
+  tile of R37 and the top of R44. It has not yet run from an empty
+  build folder.
+- Tile: its whole sign-off run in `make signoff` (R45) says **SIGNOFF
+  PASS** again: 28 checks, DRC, LVS, routing, grid, IR drop 0.447%,
+  slack, clocks, electrical, power, gatesim and mutants among them. The
+  ECO stage with the SDC read after the extraction (below) rebuilt the
+  same tile, byte for byte in its DEF, netlist and views (R46).
+- Top (routed top of R44): the whole run in `make signoff` passed
+  lock, size, structure, design, equiv, rtl, placement and coverage,
+  and was then ended by the out-of-memory killer in its routing check:
+  the command's own process held 25 to 29 GB of the check's shape
+  table while the check's router session grew to 20 GB, against the
+  machine's 48. A run of drc, lvs and macros alone (R45d) was ended when
+  the command's own process reached 48.7 GB, after the DRC deck had
+  reported on 3 windows (3,652 markers, in rules that the tile's passing
+  run also shows and leaves unjudged, and in V5.M6.AUX.2, M5.S.5 and
+  V6.M7.AUX.2 on the layers only the top routes, not yet judged).
+  routing and drc are open as **tool:** rows in `signoff/pending`, with
+  the flow's router markers (none) as their stand-in. The timing group
+  on R44 (R44s) passes clocks, electrical, sdc, constrained, exceptions,
+  corners and parasitics; **slack is open: -62.8 ps setup at SS** on the
+  west inputs and **-9.6 ps hold at FF**. macros, lvs, power, ir,
+  gatesim and levels have not reported on a routed top.
+- Port budgets (design review R20): the ECO stage and the final report
+  read the SDC before the extraction, so that the reference register
+  for the port budgets was picked on estimated wires. Both now read it
+  after (commit 53f7587); the final report so ordered reads R44's
+  -62.8 ps and -9.6 ps exactly as the command does, where it had read
+  -89.8 ps.
+- Merge paths (design review R21): a result register for each tile at
+  its pin channel now replaces the pin-channel OR registers (RTL change
+  after freeze, commit d7bca3a, spec section 10; reason: -75.2 ps in
+  R39, -51.8 ps in R43, -39.6 ps in flat timing R44f and R45). The east
+  port is unchanged cycle for cycle: `make merge-equiv` proves it by
+  k-induction against the frozen merge, and fails on a planted fault.
+  The top's rebuild with it (R46) has reached placement only.
+- Open: the top's slack, flat timing (func SS -39.6 ps on the tile
+  results to the merge registers, R45; the hold corners not timed since
+  the top's run was ended before its FF extraction), the IR sum (the
+  top's ir check has not run), the top's checks that the command could
+  not finish on this machine, and the rebuild R46 through routing and
+  sign-off.
 
 ## Targets and results
 
@@ -95,17 +92,17 @@ figures until a newer run measures them.
 | Hold at FF, top | 8 ps uncertainty | final, extracted, one corner a session: -33.1 ps, TNS -961.1 ps (2,690 hold buffers), west inputs to the skid registers, against a reference register picked before the extraction (R43); -9.6 ps at two endpoints (3,123 hold buffers, R44) | runs R43, R44 |
 | SRAM clock lead at FF (design review R6) | at least 45 ps | 60.1 to 76.2 ps on the final extracted wires | run R32, final report |
 | Top register latency against the tiles' (R7) | within 30 ps | final routed tree of R29: tiles clocked 25 to 87 ps after the top's registers at FF; R33, with a 55 ps allowance: tiles 41 to 82 ps before them at FF, 76 to 128 ps at SS; the ECO stage's lead trim on a copy of R33 took every tile to within 5.3 ps, centred over FF and SS, as measured before the reroute (R39), and through make on R43 every tile to within 3.7 ps. Port registers: up to 92.6 ps from their mean at SS, against 44.4 ps (R38); on R43 the skid registers 73.9 ps after the mean reference at FF; the register trim of the ECO stage: within 27.2 ps at FF and 26.7 ps at SS on a copy of R33, before the reroute (R43t); on R44 the command's clocks check passes, port registers within 22.2 ps of the mean at SS, TT and FF (R44s) | runs R29, R33, R38, R39, R43, R43t, R44s |
-| Scan shift clock | 5.0 ns | tile in shift mode: setup +2.25 ns at SS, hold +7.8 ps at FF; top not timed by the command on a layout yet | run R35, sign-off slack |
+| Scan shift clock | 5.0 ns | tile in shift mode: setup +2.25 ns at SS, hold +7.8 ps at FF (R35); top in shift mode, the command's slack check on R44: setup +228.9 ps at SS (`rst_n` to the synchroniser), hold -9.6 ps at FF on one scan input (R44s) | runs R35, R44s |
 | Throughput | at least 155 pixels per 1,000 cycles, 24 per tile | 156.7, 26.1 per tile (6 tiles) | `make sim`, workload run |
 | Latency, offset read to winner write | at most 44 cycles | 36 cycles, held by an RTL assertion in every bench run | spec section 4.1 |
 | Bench | every run passes | 11 of 11 runs pass on the RTL | `make sim` |
-| Coverage | 90% of lines and branches | tile 100% and 100%, top 99.5% and 99.5% | signoff coverage, both levels |
+| Coverage | 90% of lines and branches | tile 100% and 100%; top 99.5% and 99.5%, also on the RTL with the tile result registers (make ci at 1ca5320) | signoff coverage, both levels |
 | SLVT share | at most 32% of cells | tile 9.4% routed; top 10.9% final (R43), 1.8% placed (R42e) | runs R37, R43, R42e |
 | Tile outline | about 3:2, 52% utilization | 156.06 x 232.20 um core (1.49:1), 54.8% with taps routed | run R22 |
 | Top outline | about 2:1, channels at most 12 um | 964.3 x 484.9 um die (1.99:1), channels 11.99, 11.88 and 2.97 um | runs R07, R15 |
 | Routing layers | tile M1 to M5, top M1 to M7 | tile routed on M2 to M5 with no router marker, sign-off routing and DRC pass; top routed on M2 to M7 with no router marker, sign-off routing passes on R29; R43 routed by make with no router marker, sign-off routing not yet reported on it | runs R32, R35, R33, R31b, R43 |
-| Static IR drop | 3% per rail: 0.6% tile, 2.4% top | tile 0.448% (3.13 mV); top not analysed yet | run R35, sign-off ir |
-| Cells | about 26,000 a tile, 12,000 of the top's own | tile 36,422 synthesised, 41,024 routed; top 4,209 synthesised, 8,740 placed (R42e), 12,194 final (R43) | runs R37, R42e, R43 |
+| Static IR drop | 3% per rail: 0.6% tile, 2.4% top | tile 0.447% (R45); top not analysed yet (its ir check has not run on a routed top) | runs R45, R35 |
+| Cells | about 26,000 a tile, 12,000 of the top's own | tile 36,422 synthesised, 41,024 routed; top 4,209 synthesised, 8,740 placed (R42e), 12,673 final (R44); with the tile result registers 4,589 synthesised (R46) | runs R37, R42e, R44, R46 |
 | West stream budget | input 400 ps, tready output 400 ps | +6.4 ps at placement without repair, ideal clock | run R14 |
 | East stream budget | output 355 ps | +197.4 ps at placement without repair, ideal clock | run R14 |
 
@@ -154,7 +151,7 @@ the sign-off command on each, then the project's own checks),
 `make four-state FOUR_STATE_PACKETS=0` (Icarus reset check, about 25 s),
 `make scan-shift LEVEL=iskar_tile` (scan chains of the final netlist),
 `make flat-timing` and `make ir-sum` (across the two levels' whole
-sign-off runs) and `make check-floorplan` and `check-floorplan-top`. The
+sign-off runs), `make merge-equiv` (the merge proof) and `make check-floorplan` and `check-floorplan-top`. The
 build folder `build/` may be a link to a cache folder; each flow stage is
 redone when the content of its inputs changes, and the thread count of
 each level is part of that content.
@@ -167,21 +164,23 @@ seen to fail on a broken input (its self-test target).
 
 | Check | Target | Result |
 |---|---|---|
-| Scan shift simulation | every chain shifts a pattern end to end | tile final netlist of R22: 4 chains of 895, 895, 895 and 893, pass; top final netlist of R43 with six tiles of R37: 26 chains (24 of the tiles, 881 and 879 of the top), 23,228 scan flops, pass |
-| Four-state reset simulation (R2) | no control output unknown after reset | pass on the RTL of 8ff739b with two resets and no packets (73 cycles checked); a run with packets takes hours in Icarus |
+| Scan shift simulation | every chain shifts a pattern end to end | in make signoff (R45): tile 4 chains of 895, 895, 895 and 893, pass; top of R44 with six tiles of R37, 26 chains, 23,228 scan flops, pass (the cross-check against the flow's chain report did not run: the top's place-stage log of R42 no longer holds it) |
+| Four-state reset simulation (R2) | no control output unknown after reset | pass in make signoff (R45), two resets and no packets, 73 cycles checked; a run with packets takes hours in Icarus |
 | Floorplan check | outlines, channels, pin sides, layers, SLVT, chains | tile pass (placed tile, in CI); top pass, every item, on the repaired placement of R42e |
-| Flat timing | both levels' netlists and SPEFs, both modes | fail on the top of R44 with the tile of R37 (the flow's final files, run R44f): func setup -39.6 ps at SS (16 endpoints, tile 1 to channel 0's merge registers), func hold -20.5 ps at FF (308 endpoints, west inputs to the skid), shift setup +228.9 ps, shift hold -14.5 ps (166 endpoints). Earlier: R29 with the tile of R22, func setup -546.5 ps |
-| IR sum | tile plus top at most 3% | not formed: the top's ir check has not run; the tile alone drops 0.448% (R35) |
+| Flat timing | both levels' netlists and SPEFs, both modes | fail in make signoff (R45), on the command's own extractions: func setup -39.6 ps at SS (16 endpoints, tile 1 to channel 0's merge registers); func and shift hold at FF not timed, since the top's run was ended before it wrote its FF extraction; shift setup +228.9 ps. On the flow's extraction (R44f): func hold -20.5 ps at FF (308 endpoints, west inputs to the skid), shift hold -14.5 ps (166 endpoints) |
+| IR sum | tile plus top at most 3% | fail in make signoff (R45): the top's figure is missing, since its ir check has not run; the tile alone drops 0.447% |
+| Merge proof | the tile result merge gives the frozen merge's east port | pass by k-induction (SymbiYosys, Yices), in make ci and make signoff; its self-test sees it fail with tiles 2 and 5 on channel 0's reset |
 
 ## RTL freeze
 
 RTL freeze is declared at commit 8ff739b. Its last change, the third
 register stage of the busy return, came from the top's timing reports
-(design review R16: -546.5 ps in run R29); on it the top's final timing
-misses by 31.1 ps on wire paths (load bus, west input ports) rather
-than logic depth (run R33). With the tiles clocked as design review R7
-asks, the merge paths from the tiles to channel 0's merge registers miss
-by up to 75.2 ps (run R39) and 51.8 ps (run R43, through make); a
-register stage on them would be an RTL change with those reports as its
-reason, and has not been made (design review R21). Coverage and mutants run in CI. Any later
-RTL change needs a reason from a report, a review or a failing test.
+(design review R16: -546.5 ps in run R29). One change came after it,
+with its reason from the reports: the tile result registers in place of
+the pin-channel merge registers (commit d7bca3a, design review R21),
+since the paths from the tiles to channel 0's merge registers missed
+setup by 75.2 ps (R39), 51.8 ps (R43) and 39.6 ps in flat timing (R44f,
+R45). The east port is unchanged cycle for cycle (`make merge-equiv`).
+The specification's section 10 lists it. Coverage and mutants run in
+CI. Any later RTL change needs a reason from a report, a review or a
+failing test.
