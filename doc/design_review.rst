@@ -126,6 +126,9 @@ R21    With the tiles clocked with the top's        serious   A result register 
        results to channel 0's merge registers in              registers, with the OR ahead of the east      (placement diverged) and R43b (-138.4 ps
        the east strip miss setup by up to 75 ps               port register (RTL change after freeze,       after the placement repair stage). The
                                                               specification section 10); the east port is   new merge is proved equal at the east port
-                                                              unchanged cycle for cycle                     (make merge-equiv); its timing waits on
-                                                                                                            the top's rebuild (*open*)
+                                                              unchanged cycle for cycle. Global placement   (make merge-equiv). R46: placement put the
+                                                              put the registers at the east edge, so the    registers at the east edge (-673.5 ps);
+                                                              placement repair stage moves them next to     the repair stage's move was tried on that
+                                                              their tiles' pins (pinned_registers)          database (R46t); routing and sign-off
+                                                                                                            wait on the rebuild (*open*)
 =====  ===========================================  ========  ============================================  ==========================================

@@ -113,7 +113,33 @@ The flow and RTL changes of this session, in a build folder of its own
   the same either way.
 - Top: synthesis of the tile result registers (commit d7bca3a) gives
   4,589 cells and 1,919 flip-flops (R44's: 4,209 and 1,760).
-  Placement was ended twice by the out-of-memory killer beside the
-  command's runs of R45 and R45d (it had the higher kill score).
+  Placement was ended three times by the out-of-memory killer beside
+  the command's runs of R45 and R45d (it had the higher kill score).
 
-RESULTS_R46
+- Top placement (``flow/place.tcl``, 14 threads; the fourth attempt,
+  beside the command's power and IR checks): 13,925 cells, 3,243.7 um2,
+  WNS -673.5 ps and TNS -15,907.9 ps at SS after the stage's repair,
+  against R42's 7,611 cells and -138.0 ps. The database, read back: the
+  246 tile result registers lay at the east edge (x = 898 to 961 um),
+  not by their tiles' pins (x = 312 to 644 um), since global placement
+  weighs wire length and a register between one pin and one net may lie
+  anywhere between them. The worst paths were the scan ports of tiles 0
+  and 1 (``scan_in[7]`` to ``u_tile_1``: -673.5 ps), whose wire buffers
+  had been legalised into the east strip, 320 um off their route. The
+  stage's trial global route then ran its overflow iterations for 34
+  minutes, and the run was stopped; its database is kept outside the
+  build folder.
+- A first fix moved the registers in ``place.tcl``; since that file
+  serves both levels, make reran the tile's placement stage too (its
+  stamp hashes the file), and that run was stopped at once and the
+  change reverted. The fix now stands in the top's own placement repair
+  stage (``place_repair.tcl``, setting ``pinned_registers``): each
+  register moves next to the block pin in its input cone, after the
+  buffers that placement's repair put between them for the old place
+  are taken out.
+- Trial of that stage on R46's placed database (R46t, 8 threads, in a
+  scratch folder): it moved all 246 registers and took out 1,705
+  buffers; the fresh estimate then read -2,519.8 ps before the stage's
+  repair passes.
+
+RESULTS_R46T

@@ -68,7 +68,11 @@ written after it); the runs are in [runs/](runs/README.rst).
   R39, -51.8 ps in R43, -39.6 ps in flat timing R44f and R45). The east
   port is unchanged cycle for cycle: `make merge-equiv` proves it by
   k-induction against the frozen merge, and fails on a planted fault.
-  The top's rebuild with it (R46) has reached placement only.
+  In the top's rebuild with it (R46), global placement put the 246
+  registers at the east edge and placement read -673.5 ps; the top's
+  placement repair stage now moves them next to their tiles' pins
+  (commit bf32054, tried on that placement as R46t). The rebuilt top
+  has not gone past placement.
 - Open: the top's slack, flat timing (func SS -39.6 ps on the tile
   results to the merge registers, R45; the hold corners not timed since
   the top's run was ended before its FF extraction), the IR sum (the
