@@ -124,6 +124,85 @@ fail_on_unconnected_supply
 global_placement -timing_driven -density $place_density
 
 # ================================================================
+# Registers pinned to the block pins that feed them
+# ================================================================
+
+# Global placement weighs wire length, and a register that sits between
+# one block pin and a long net can lie anywhere along the line between
+# them: it put the tile result registers at the east edge, up to 640 um
+# from their tiles' pins (run R46). Each register of pinned_registers is
+# therefore moved next to the block pin in its input cone (through up to
+# three gates, buffers not counted), just outside the block on the side of that pin, before
+# legalisation places it on the nearest free site.
+proc block_pin_in_cone {iterm depth {steps 40}} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || $steps == 0} {
+        return NULL
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return NULL
+    }
+    set master [[$driver getInst] getMaster]
+    if {[$master isBlock]} {
+        return $driver
+    }
+    # Buffers and inverters, such as the timing-driven placer's, do not
+    # count as gates.
+    if {![regexp {^(BUF|INV|HB)} [$master getName]]} {
+        if {$depth == 0} {
+            return NULL
+        }
+        incr depth -1
+    }
+    foreach input [[$driver getInst] getITerms] {
+        if {[$input isInputSignal]} {
+            set found [block_pin_in_cone $input $depth [expr {$steps - 1}]]
+            if {$found ne "NULL"} {
+                return $found
+            }
+        }
+    }
+    return NULL
+}
+
+if {[info exists pinned_registers]} {
+    set pinned 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set match 0
+        foreach pattern $pinned_registers {
+            if {[string match $pattern $name]} {
+                set match 1
+            }
+        }
+        if {!$match || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set pin [block_pin_in_cone [$inst findITerm D] 3]
+        if {$pin eq "NULL"} {
+            error "pinned register $name: no block pin within three gates of its D input"
+        }
+        lassign [$pin getAvgXY] found pin_x pin_y
+        set box [[$pin getInst] getBBox]
+        set gap [dbu 1.5]
+        set width [[$inst getMaster] getWidth]
+        if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+            set x [expr {[$box xMin] - $gap - $width}]
+        } else {
+            set x [expr {[$box xMax] + $gap}]
+        }
+        $inst setLocation $x $pin_y
+        $inst setPlacementStatus PLACED
+        incr pinned
+    }
+    puts "pinned registers: $pinned moved next to their block pins"
+    if {$pinned == 0} {
+        error "pinned_registers matched no register"
+    }
+}
+
+# ================================================================
 # Scan chains by location
 # ================================================================
 
