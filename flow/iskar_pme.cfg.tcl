@@ -106,10 +106,6 @@ set legalize_reach  {160 240}
 # stage ahead, and away from both ends of a chain.
 set scan_pairs {{*u_sync*stage_1* *u_sync*stage_2*}}
 
-# The tile result registers stand by their tiles' result pins, in the
-# pin channels (design review R21); placement moves them there.
-set pinned_registers {u_merge.g_tile*}
-
 # ================================================================
 # Clock tree
 # ================================================================
