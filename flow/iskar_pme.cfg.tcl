@@ -106,6 +106,11 @@ set legalize_reach  {160 240}
 # stage ahead, and away from both ends of a chain.
 set scan_pairs {{*u_sync*stage_1* *u_sync*stage_2*}}
 
+# The tile result registers stand by their tiles' result pins, in the
+# pin channels (design review R21); the placement repair stage moves
+# them there (place_repair.tcl).
+set pinned_registers {u_merge.g_tile*}
+
 # ================================================================
 # Clock tree
 # ================================================================

@@ -43,6 +43,100 @@ dict for {name master} $tie_masters {
     }
 }
 
+# ================================================================
+# Registers pinned to the block pins that feed them
+# ================================================================
+
+# Global placement weighs wire length, and a register between one block
+# pin and a long net may lie anywhere on the line between them: it put
+# the tile result registers at the east edge, up to 640 um from their
+# tiles' pins, and placement read -673.5 ps (run R46). Each register of
+# pinned_registers is moved next to the block pin in its input cone
+# (through up to three gates, buffers not counted), just outside the
+# block on that pin's side. The buffers that placement's repair put
+# between pin and register for the old place are taken out first, and
+# the passes below buffer the register's new long output net.
+proc pin_cone {iterm depth buffers_name {steps 40}} {
+    upvar $buffers_name buffers
+    set net [$iterm getNet]
+    if {$net eq "NULL" || $steps == 0} {
+        return NULL
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return NULL
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        return $driver
+    }
+    set buffer [regexp {^BUF} [$master getName]]
+    if {!$buffer && ![regexp {^(INV|HB)} [$master getName]]} {
+        if {$depth == 0} {
+            return NULL
+        }
+        incr depth -1
+    }
+    foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+            set found [pin_cone $input $depth buffers [expr {$steps - 1}]]
+            if {$found ne "NULL"} {
+                if {$buffer} {
+                    lappend buffers [$inst getName]
+                }
+                return $found
+            }
+        }
+    }
+    return NULL
+}
+
+if {[info exists pinned_registers]} {
+    set registers {}
+    foreach inst [$block getInsts] {
+        foreach pattern $pinned_registers {
+            if {[string match $pattern [$inst getName]] && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+                lappend registers [$inst getName]
+                break
+            }
+        }
+    }
+    if {[llength $registers] == 0} {
+        error "pinned_registers matched no register"
+    }
+    set buffers {}
+    foreach name $registers {
+        set cone {}
+        if {[pin_cone [[$block findInst $name] findITerm D] 3 cone] eq "NULL"} {
+            error "pinned register $name: no block pin within three gates of its D input"
+        }
+        set buffers [concat $buffers $cone]
+    }
+    set buffers [lsort -unique $buffers]
+    # remove_buffers with no argument would take out every buffer.
+    if {[llength $buffers] > 0} {
+        remove_buffers {*}$buffers
+    }
+    foreach name $registers {
+        set inst [$block findInst $name]
+        set cone {}
+        set pin [pin_cone [$inst findITerm D] 3 cone]
+        lassign [$pin getAvgXY] found pin_x pin_y
+        set box [[$pin getInst] getBBox]
+        set gap [dbu 1.5]
+        if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+            set x [expr {[$box xMin] - $gap - [[$inst getMaster] getWidth]}]
+        } else {
+            set x [expr {[$box xMax] + $gap}]
+        }
+        $inst setLocation $x $pin_y
+    }
+    detailed_placement -max_displacement $legalize_reach
+    check_placement -verbose
+    puts "pinned registers: [llength $registers] moved next to their block pins, [llength $buffers] buffers taken out"
+}
+
 estimate_parasitics -placement
 set slack_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 puts [format "fresh estimate on the legal placement: WNS %.1f ps" $slack_before]
