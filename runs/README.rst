@@ -47,7 +47,8 @@ views of R37, and R42e the repair stage with a tie cell for each load
 and the clock tree stage's wire length, then the clock tree and global
 route on it (see r37_place_repair_trim.rst). R45 is make signoff run
 whole on the build cache (no stage rebuilt: the tile of R37, the top of
-R44), R45d the top's drc, lvs and macros checks alone on R44, and R46
+R44), R45d the top's drc, lvs and macros checks alone on R44, R45p its
+power and ir checks alone, and R46
 the rebuild with the ECO stage's new SDC order and the tile result
 registers in a build folder of its own (see r45_make_signoff.rst).
 
@@ -120,8 +121,11 @@ R44s   iskar_pme   c9edc25       timing chk    -62.8     -906      -9.6    --   
 R45    iskar_tile  3bb683c       sign-off      +14.0     0.0       +7.8    --        0    41,024     5,686 / 54.8
 R45    iskar_pme   3bb683c       sign-off      --        --        --      --        --   12,673     2,110 / 48.8
 R45d   iskar_pme   3bb683c       decks chk     --        --        --      --        --   12,673     2,110 / 48.8
+R45p   iskar_pme   3bb683c       power chk     --        --        --      --        --   12,673     2,110 / 48.8
 R46    iskar_tile  53f7587       ECO (make)    +14.0     0.0       +7.8    --        0    41,024     5,686 / 54.8
 R46    iskar_pme   d7bca3a       synthesis     --        --        --      --        --   4,589      744 / --
+R46    iskar_pme   d7bca3a       placement     -673.5    -15,908   --      --        --   13,925     3,244 / 49.1
+R46t   iskar_pme   bf32054       place repair  -400.4    -7,439    --      --        --   --         -- / --
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 
 2 Records

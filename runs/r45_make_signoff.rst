@@ -97,6 +97,20 @@ checks gave a verdict. What the deck had written by then:
   M5 stands twice at the same place in the top's GDS (two instances of
   the same via cell); the geometry is the same either way.
 
+The power and IR checks alone, R45p
+-----------------------------------
+
+``signoff run signoff/iskar_pme.toml --only power,ir -j 1 --out
+build/signoff/pme_r44_power``, from a checkout of 3bb683c (the RTL of
+R44, since the power check simulates the bench for its activity), from
+05:22. The power check's own items pass on the routed top (3 of 4; the
+fourth is the stale pending row, since removed), with each tile counted
+at the 116.2 mW of its own run; the per-instance table
+(``power/instances.tsv``, 416 MB) was read with the command's process
+at 12.5 GB. The ir check's analysis of VDD had run for over half an
+hour, its session at 17 to 18 GB, when the session's runs were
+stopped; the ir check has not reported.
+
 4 The rebuild, R46
 ==================
 
@@ -142,4 +156,18 @@ The flow and RTL changes of this session, in a build folder of its own
   buffers; the fresh estimate then read -2,519.8 ps before the stage's
   repair passes.
 
-RESULTS_R46T
+  In the stage's first pass, electrical repair inserted 6,254 buffers in
+  1,966 nets (1,957 long wires, 985 slew misses), and setup repair
+  ended at -400.4 ps (TNS -7,438.9 ps, 223 endpoints), the worst at
+  ``scan_out[7]``. The pass's legalisation had not ended after 15
+  minutes when the session's runs were stopped, so the trial gave no
+  placed database.
+
+The tile result registers make 246 long nets from the pin channels to
+the east port, where the pin-channel registers made 88, and their
+buffers compete with the scan ports' for the channels' rows (R42's
+placed top, with the channel registers, had 7,611 cells in all; R46's
+13,925). The next step is
+judged at placement: the OR of each pin channel's tiles kept inside
+the channel (88 long nets again, each a full cycle from a register), or
+the channel registers kept with a register stage at the pins.

@@ -18,7 +18,7 @@ The specification is in [doc/spec.rst](doc/spec.rst) and
 ## Status
 
 The design is **not signed off**. This README's figures come from the
-runs named, up to commit 81ca067 (the records of runs R45 and R46 were
+runs named, up to commit bf32054 (the records of runs R45 and R46 were
 written after it); the runs are in [runs/](runs/README.rst).
 
 - Closed: specification, reference model and test vectors; RTL of both
@@ -54,8 +54,10 @@ written after it); the runs are in [runs/](runs/README.rst).
   the flow's router markers (none) as their stand-in. The timing group
   on R44 (R44s) passes clocks, electrical, sdc, constrained, exceptions,
   corners and parasitics; **slack is open: -62.8 ps setup at SS** on the
-  west inputs and **-9.6 ps hold at FF**. macros, lvs, power, ir,
-  gatesim and levels have not reported on a routed top.
+  west inputs and **-9.6 ps hold at FF**. The power check alone on
+  R44 (R45p) passes its items, each tile counted at its own run's
+  116.2 mW; macros, lvs, ir, gatesim and levels have not reported on a
+  routed top.
 - Port budgets (design review R20): the ECO stage and the final report
   read the SDC before the extraction, so that the reference register
   for the port budgets was picked on estimated wires. Both now read it
