@@ -107,9 +107,14 @@ R44, since the power check simulates the bench for its activity), from
 fourth is the stale pending row, since removed), with each tile counted
 at the 116.2 mW of its own run; the per-instance table
 (``power/instances.tsv``, 416 MB) was read with the command's process
-at 12.5 GB. The ir check's analysis of VDD had run for over half an
-hour, its session at 17 to 18 GB, when the session's runs were
-stopped; the ir check has not reported.
+at 12.5 GB. The ir check's analysis of VDD (38 minutes, its session at
+17 to 18 GB) ended with the analyser's own report (``ir/VDD.log``):
+worst drop 155 mV, 22.19% of 0.70 V, and 23.7 mV on average; 186,618
+of the VDD nodes in ``ir/VDD.voltage.csv`` lie below 0.60 V (for
+example the top row of pin channel 0, x = 320 um, y = 482 um, at
+0.571 V). The analysis of VSS had not started when the run was stopped,
+so the check gave no verdict; on VDD alone the drop is far over the
+specification's 2.4% for the top.
 
 4 The rebuild, R46
 ==================
@@ -159,9 +164,8 @@ The flow and RTL changes of this session, in a build folder of its own
   In the stage's first pass, electrical repair inserted 6,254 buffers in
   1,966 nets (1,957 long wires, 985 slew misses), and setup repair
   ended at -400.4 ps (TNS -7,438.9 ps, 223 endpoints), the worst at
-  ``scan_out[7]``. The pass's legalisation had not ended after 15
-  minutes when the session's runs were stopped, so the trial gave no
-  placed database.
+  ``scan_out[7]``. The trial's 40-minute time limit then ended it in the
+  pass's legalisation, so it gave no placed database.
 
 The tile result registers make 246 long nets from the pin channels to
 the east port, where the pin-channel registers made 88, and their

@@ -56,8 +56,11 @@ written after it); the runs are in [runs/](runs/README.rst).
   corners and parasitics; **slack is open: -62.8 ps setup at SS** on the
   west inputs and **-9.6 ps hold at FF**. The power check alone on
   R44 (R45p) passes its items, each tile counted at its own run's
-  116.2 mW; macros, lvs, ir, gatesim and levels have not reported on a
-  routed top.
+  116.2 mW. Its ir check's VDD analysis reads a worst drop of **22.19%**
+  (155 mV; 23.7 mV on average; channel rows such as the top of pin
+  channel 0 at 0.571 V), far over the top's 2.4%; VSS was not analysed
+  before the run was stopped. macros, lvs, gatesim and levels have not
+  reported on a routed top.
 - Port budgets (design review R20): the ECO stage and the final report
   read the SDC before the extraction, so that the reference register
   for the port budgets was picked on estimated wires. Both now read it
@@ -107,7 +110,7 @@ figures until a newer run measures them.
 | Tile outline | about 3:2, 52% utilization | 156.06 x 232.20 um core (1.49:1), 54.8% with taps routed | run R22 |
 | Top outline | about 2:1, channels at most 12 um | 964.3 x 484.9 um die (1.99:1), channels 11.99, 11.88 and 2.97 um | runs R07, R15 |
 | Routing layers | tile M1 to M5, top M1 to M7 | tile routed on M2 to M5 with no router marker, sign-off routing and DRC pass; top routed on M2 to M7 with no router marker, sign-off routing passes on R29; R43 routed by make with no router marker, sign-off routing not yet reported on it | runs R32, R35, R33, R31b, R43 |
-| Static IR drop | 3% per rail: 0.6% tile, 2.4% top | tile 0.447% (R45); top not analysed yet (its ir check has not run on a routed top) | runs R45, R35 |
+| Static IR drop | 3% per rail: 0.6% tile, 2.4% top | tile 0.447% (R45); top, VDD only, the ir check's analysis before its verdict: 22.19% worst, 3.4% on average (R45p) | runs R45, R45p |
 | Cells | about 26,000 a tile, 12,000 of the top's own | tile 36,422 synthesised, 41,024 routed; top 4,209 synthesised, 8,740 placed (R42e), 12,673 final (R44); with the tile result registers 4,589 synthesised (R46) | runs R37, R42e, R44, R46 |
 | West stream budget | input 400 ps, tready output 400 ps | +6.4 ps at placement without repair, ideal clock | run R14 |
 | East stream budget | output 355 ps | +197.4 ps at placement without repair, ideal clock | run R14 |
