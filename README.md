@@ -80,8 +80,9 @@ written after it); the runs are in [runs/](runs/README.rst).
   has not gone past placement.
 - Open: the top's slack, flat timing (func SS -39.6 ps on the tile
   results to the merge registers, R45; the hold corners not timed since
-  the top's run was ended before its FF extraction), the IR sum (the
-  top's ir check has not run), the top's checks that the command could
+  the top's run was ended before its FF extraction), the top's IR drop
+  (22.19% on VDD in the ir check's analysis, R45p; the top's grid in the
+  channels is next), the IR sum, the top's checks that the command could
   not finish on this machine, and the rebuild R46 through routing and
   sign-off.
 
