@@ -496,7 +496,10 @@ Of the flip-flops, 1,542 hold beats on their way to the tiles (the two
 skid registers of 257 bits with ``s_axis_tlast``, the dispatch and west
 data registers of 256 bits, and two spine copies of 258 bits with the
 kind). The rest are valid bits, the decoder, the busy state, the merge
-(131 bits) and 18 reset registers.
+(131 bits) and 18 reset registers. These counts are those of the
+frozen RTL; with the tile result registers (section 10) the merge holds
+six registers of up to 44 bits, and the flow's synthesis, with its own
+settings, gives 4,589 cells and 1,919 flip-flops (run R46).
 
 6 Timing budgets
 ================
