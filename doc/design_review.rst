@@ -14,7 +14,7 @@ against the requirements and worked through concrete cases: packet
 sequences, reset in each phase of a tile, SRAM timing at both corners,
 register placement against the port budgets, the IR split and the
 channel capacity. R11 and R12 came from a second reading of the plan
-while the specification was written; R13 to R15 came from the
+while the specification was written; R13 to R22 came from the
 specification's own definitions and from the runs of the top. Each row
 gives the failing case, its severity, the fix now in the specification,
 and the test or run that covers it. A run marked *open* has not been
@@ -128,7 +128,14 @@ R21    With the tiles clocked with the top's        serious   A result register 
                                                               specification section 10); the east port is   new merge is proved equal at the east port
                                                               unchanged cycle for cycle. Global placement   (make merge-equiv). R46: placement put the
                                                               put the registers at the east edge, so the    registers at the east edge (-673.5 ps);
-                                                              placement repair stage moves them next to     the repair stage's move was tried on that
-                                                              their tiles' pins (pinned_registers)          database (R46t); routing and sign-off
-                                                                                                            wait on the rebuild (*open*)
+                                                              floorplan places them, fixed, next to their   moved after placement (R46t), 6,254
+                                                              tiles' result pins, in slots as wide as the   buffers went back in; small regions stop
+                                                              widest scan twin                              global placement (R47). Rebuild R48
+                                                                                                            (*open*)
+R22    The top's straps on M8 and M9 at 43.2 um     serious   M8 and M9 straps of 1.92 um at 5.4 um, M7     R45p (22.19%); estimates R47i on the
+       give a 22% drop on VDD: a bump's current               of 0.544 um at 5.4 um and M6 of 0.16 um at    grid with the tiles' power alone (1.77%
+       runs along a 1.6 um M9 strap at 0.25 ohm               2.7 um, where a tile's current enters its     for this grid, 2.31% with M6 at 3.6 um);
+       per um, and the M5 segments between M6                 M5 pins; each bump feeds every strap of its   the ir check on the rebuilt top (*open*)
+       crossings at 10.8 um carry each tile's                 rail under its pad
+       166 mA into its pins
 =====  ===========================================  ========  ============================================  ==========================================

@@ -366,8 +366,12 @@ R + 2 (L_out). Up to RTL freeze one register of each pin channel took the
 OR of the channel's tiles; it stood up to 235 um from the farthest of
 their pins and was pulled toward the east port, and the tiles' results
 missed setup there (design review R21). The tile result registers keep
-the east port's behaviour cycle for cycle (section 10). The tile index is added to each tile's result before
-the OR, as ``res_valid`` ANDed with the constant index. The merge needs no
+the east port's behaviour cycle for cycle (section 10). The floorplan
+places each tile's result registers, fixed, in the half of the pin
+channel next to that tile's result pins. The OR is taken first over the
+tiles of each pin channel, on nets that synthesis keeps, so that one wire
+a bit leaves each channel for the east port. The tile index is added to
+each tile's result before the OR, as ``res_valid`` ANDed with the constant index. The merge needs no
 arbitration, because the result windows of two tiles never overlap
 (interface section 6), and an assertion checks that no two ``res_valid``
 are high together.
@@ -761,6 +765,25 @@ to M9. Each 256x128 SRAM counts 6 mW and each 256x64 3.5 mW. The IR-drop
 budget of 3% per rail is shared out as 0.6% in the tile and 2.4% in the
 top.
 
+The top's straps are listed below, one VDD and one VSS strap each pitch.
+The package's bumps stand on a lattice of 43.2 um, VDD and VSS in turn
+along each row and column, and each 16 um bump pad feeds the three M9
+straps of its rail that lie under it. M6 to M9 have about 0.4 ohm a
+square, so the top layers are dense. A tile draws its current where the
+top's M6 straps cross its M5 supply pins, and the M5 segments between
+crossings drop the most, which sets the M6 pitch. M6 is narrow because it
+is the only layer that runs east over the tiles.
+
+=====  ===========  ===========  ===========
+Layer  Width (um)   Pitch (um)   Direction
+=====  ===========  ===========  ===========
+M5     0.120        5.40         vertical, strips and channels only
+M6     0.160        2.70         horizontal
+M7     0.544        5.40         vertical
+M8     1.920        5.40         horizontal
+M9     1.920        5.40         vertical
+=====  ===========  ===========  ===========
+
 9 Size and the sizing parameter
 ===============================
 
@@ -820,3 +843,9 @@ Changes after freeze:
   same ``m_axis_*`` and ``east_idle`` from the third edge on, from any
   state, and its self-test sees the proof fail on a merge with a
   misrouted reset.
+- The OR of the tile result registers taken by pin channel first, on kept
+  nets (section 5.1). Reason: synthesis regrouped the six-input OR, so
+  that every tile's register drove its own wire through the spine; run
+  R48 placed 4,942 repair buffers, read -439.3 ps after the placement
+  repair stage and overflowed the spine and the M6 tracks beside it in
+  global routing. ``make merge-equiv`` proves the east port unchanged.

@@ -235,6 +235,176 @@ if {$held == 0} {
 puts "west stage region: $held instances"
 
 # ================================================================
+# Result registers
+# ================================================================
+
+# Each tile's result registers are placed here, fixed, next to that
+# tile's result pins, in the half of the pin channel on the tile's side.
+# Global placement weighs only wire length, and a register between a
+# tile pin and the long net to the east port can lie anywhere on that
+# line: it put them at the east edge, up to 640 um from the pins, and
+# placement read -673.5 ps (run R46). Inclusive regions this small stop
+# global placement (GPL-0304): it counts 1,427 um2 of fixed area in
+# every region, whatever its size. The registers are swapped for their
+# scan twins here as in place.tcl, since a swap there would unplace them.
+set scan_enable [[$block findBTerm scan_en] getNet]
+if {$scan_enable eq "NULL"} {
+    set scan_enable [odb::dbNet_create $block scan_en]
+    [$block findBTerm scan_en] connect $scan_enable
+}
+set db [ord::get_db]
+set result_members [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp $result_registers [string map {\\ {}} [$inst getName]] -> index]} {
+        continue
+    }
+    set master [$inst getMaster]
+    if {![regexp {^DFFHQN(x\d)_ASAP7_75t_(\w+)$} [$master getName] -> size vt]} {
+        error "result register [$inst getName] is a [$master getName]"
+    }
+    set name [$inst getName]
+    set nets {}
+    foreach pin {D CLK QN} {
+        dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan_flop [odb::dbInst_create $block [$db findMaster SDFH${size}_ASAP7_75t_$vt] $name]
+    dict for {pin net} $nets {
+        [$scan_flop findITerm $pin] connect $net
+    }
+    [$scan_flop findITerm SE] connect $scan_enable
+    dict lappend result_members $index $scan_flop
+}
+
+# The tile pin in a register's input cone, through up to three gates
+proc feeding_pin {iterm depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return NULL
+    }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [[[$other getInst] getMaster] isBlock]} {
+            return $other
+        }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $depth == 0} {
+        return NULL
+    }
+    foreach input [[$driver getInst] getITerms] {
+        if {[$input isInputSignal]} {
+            set found [feeding_pin $input [expr {$depth - 1}]]
+            if {$found ne "NULL"} {
+                return $found
+            }
+        }
+    }
+    return NULL
+}
+
+set result_held 0
+set row [dbu $row_height]
+set site [dbu $site_width]
+dict for {index tile} $tiles {
+    if {![dict exists $result_members $index]} {
+        error "no result register of tile $index matches $result_registers"
+    }
+    set tile_box [$tile getBBox]
+    set west_side [expr {[$tile getOrient] eq "R0"}]
+    if {$west_side} {
+        set x1 [expr {[$tile_box xMin] - [dbu $macro_halo_x]}]
+        set x0 [expr {$x1 - [dbu $result_depth]}]
+    } else {
+        set x0 [expr {[$tile_box xMax] + [dbu $macro_halo_x]}]
+        set x1 [expr {$x0 + [dbu $result_depth]}]
+    }
+
+    # Free slots of the half channel, row by row, the tile's side first
+    set flops {}
+    foreach inst [dict get $result_members $index] {
+        set pin [feeding_pin [$inst findITerm D] 3]
+        if {$pin eq "NULL" || [$pin getInst] ne $tile} {
+            error "result register [$inst getName]: no pin of its tile within three gates"
+        }
+        lassign [$pin getAvgXY] found pin_x pin_y
+        lappend flops [list $pin_y $inst]
+    }
+    # A slot is as wide as the widest twin, since repair may resize a
+    # register that the legaliser cannot move.
+    set width 0
+    foreach lib [$db getLibs] {
+        foreach master [$lib getMasters] {
+            if {[regexp {^SDFHx\d_ASAP7_75t_} [$master getName]]} {
+                set width [expr {max($width, [$master getWidth])}]
+            }
+        }
+    }
+    set pin_ys [lsort -integer [lmap flop $flops {lindex $flop 0}]]
+    set y0 [expr {[lindex $pin_ys 0] - [dbu 20]}]
+    set y1 [expr {[lindex $pin_ys end] + [dbu 20]}]
+    set placed_cells [dict create]
+    foreach inst [$block getInsts] {
+        set inst_box [$inst getBBox]
+        if {[$inst isPlaced] && [$inst_box xMax] > $x0 && [$inst_box xMin] < $x1
+            && [$inst_box yMax] > $y0 && [$inst_box yMin] < $y1} {
+            dict lappend placed_cells [$inst_box yMin] [list [$inst_box xMin] [$inst_box xMax]]
+        }
+    }
+    set slots {}
+    foreach block_row [$block getRows] {
+        set box [$block_row getBBox]
+        if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMin] < $y0 || [$box yMax] > $y1} {
+            continue
+        }
+        set taken [expr {[dict exists $placed_cells [$box yMin]] ? [dict get $placed_cells [$box yMin]] : {}}]
+        set start [expr {max($x0, [$box xMin])}]
+        set start [expr {[$box xMin] + (($start - [$box xMin] + $site - 1) / $site) * $site}]
+        for {set x $start} {$x + $width <= min($x1, [$box xMax])} {incr x $site} {
+            set free 1
+            foreach span $taken {
+                if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+                    set free 0
+                }
+            }
+            if {$free} {
+                set edge_distance [expr {$west_side ? $x1 - ($x + $width) : $x - $x0}]
+                lappend slots [list [$box yMin] $x $edge_distance [$block_row getOrient]]
+                incr x [expr {$width - $site}]
+            }
+        }
+    }
+
+    # Each register takes the free slot nearest its pin, rows first
+    set used [dict create]
+    foreach flop [lsort -integer -index 0 $flops] {
+        lassign $flop pin_y inst
+        set best {}
+        set best_cost {}
+        foreach slot $slots {
+            lassign $slot y x edge_distance orient
+            if {[dict exists $used "$x,$y"]} {
+                continue
+            }
+            set cost [expr {abs($y + $row / 2 - $pin_y) + $edge_distance}]
+            if {$best_cost eq "" || $cost < $best_cost} {
+                set best $slot
+                set best_cost $cost
+            }
+        }
+        if {$best eq ""} {
+            error "tile $index: no free slot left for [$inst getName]"
+        }
+        lassign $best y x edge_distance orient
+        dict set used "$x,$y" 1
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        incr result_held
+    }
+}
+puts "result registers: $result_held placed by the result pins of [dict size $tiles] tiles"
+
+# ================================================================
 # Summary
 # ================================================================
 
@@ -248,6 +418,7 @@ puts $file [format "%-26s %10d in %d columns" "tiles" $tile_count $columns]
 puts $file [format "%-26s %10.2f" "pin channels um" $pin_channel]
 puts $file [format "%-26s %10.2f" "spine um" $spine_channel]
 puts $file [format "%-26s %10d" "west stage cells" $held]
+puts $file [format "%-26s %10d" "result registers placed" $result_held]
 close $file
 puts [exec cat $reports/floorplan.txt]
 

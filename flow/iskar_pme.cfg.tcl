@@ -42,6 +42,13 @@ set west_stage_box   {40 270 80 310}
 set macro_halo_x   1.08
 set macro_halo_y   1.08
 
+# Each tile's result registers are placed and fixed by its result pins
+# (floorplan_top.tcl, design review R21), within result_depth of the
+# tile's halo: half the pin channel between the halos. The expression's
+# first group is the tile index.
+set result_registers {^u_merge\.g_tile\[(\d+)\]\.}
+set result_depth     4.86
+
 set tap_distance   25
 set tap_reach      28
 
@@ -61,7 +68,7 @@ set scan_pin_tracks  6
 # Power grid
 # ================================================================
 
-# M6 to M9 above the tiles, landing on the tiles' M5 straps
+# M5 straps in the strips and channels
 set strap_width    0.120
 set strap_spacing  0.072
 set strap_pitch    5.400
@@ -69,11 +76,20 @@ set strap_offset   0.300
 # check_power_grid in the grid stage (see pdn_top.tcl)
 set pdn_check_grid 0
 
+# Straps over the tiles, VDD and VSS as a pair each pitch. The bumps
+# feed M9 every 43.2 um (signoff/iskar_pme.bumps.toml), and M6 to M9
+# have about 0.4 ohm a square in sign-off, so M8 and M9 are dense and
+# near their 2 um width limit. A tile draws its current where an M6
+# strap crosses its M5 pins, and the M5 segments between crossings drop
+# the most, so M6 crosses every 2.7 um, narrow, since it is the only
+# layer that runs east over the tiles. With M6 to M9 at 10.8, 21.6, 43.2
+# and 43.2 um the drop was 22% (run R45p). Runs R47i and R48 give the
+# estimates and the congestion behind these figures.
 set top_straps {
-    {M6  0.288  0.096  10.80   1.0}
-    {M7  0.544  0.128  21.60   2.0}
-    {M8  1.600  0.320  43.20   4.0}
-    {M9  1.600  0.320  43.20  12.0}
+    {M6  0.160  0.096   2.70   1.0}
+    {M7  0.544  0.128   5.40   2.0}
+    {M8  1.920  0.780   5.40   1.0}
+    {M9  1.920  0.780   5.40   1.0}
 }
 
 # ================================================================
@@ -105,11 +121,6 @@ set legalize_reach  {160 240}
 # The reset synchroniser's two stages stay next to each other, first
 # stage ahead, and away from both ends of a chain.
 set scan_pairs {{*u_sync*stage_1* *u_sync*stage_2*}}
-
-# The tile result registers stand by their tiles' result pins, in the
-# pin channels (design review R21); the placement repair stage moves
-# them there (place_repair.tcl).
-set pinned_registers {u_merge.g_tile*}
 
 # ================================================================
 # Clock tree

@@ -73,12 +73,29 @@ module iskar_top_merge
   // East port register
   // ----------------------------------------------------------------
 
+  // Each pin channel's tiles are ORed first, on nets that synthesis
+  // keeps, so that the OR stays in the channel and one wire a bit runs
+  // east from each channel. Regrouped by synthesis, the OR took every
+  // tile's register output through the spine, and the spine overflowed
+  // (run R48).
+  (* keep *) logic [NUM_CHANNELS-1:0]                   channel_valid;
+  (* keep *) logic [NUM_CHANNELS-1:0][RESULT_WIDTH-1:0] channel_data;
+
+  always_comb begin
+    channel_valid = '0;
+    channel_data  = '0;
+    for (int t = 0; t < NUM_TILES; t++) begin
+      channel_valid[(t % NUM_COLUMNS) / 2] |= tile_valid[t];
+      channel_data[(t % NUM_COLUMNS) / 2]  |= tile_data[t];
+    end
+  end
+
   always_comb begin
     merged_valid = 1'b0;
     merged_data  = '0;
-    for (int t = 0; t < NUM_TILES; t++) begin
-      merged_valid = merged_valid | tile_valid[t];
-      merged_data  = merged_data | tile_data[t];
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      merged_valid = merged_valid | channel_valid[c];
+      merged_data  = merged_data | channel_data[c];
     end
   end
 
