@@ -120,9 +120,13 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 write_def $build/4_repair.def
 write_db $build/4_repair.odb
 
-# Routability again by a trial global route, left out of the database
+# Routability again by a trial global route, left out of the database,
+# with the routing stage's layer adjustment. At placement's 0.25 the
+# router spent up to 50 extra passes on overflow that the routing
+# stage's 0.05 does not have (run R49).
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
 tee -variable route_messages \
-    "global_route -allow_congestion -verbose -congestion_report_file $reports/place_repair_congestion.rpt"
+    "global_route -allow_congestion -congestion_iterations 10 -verbose -congestion_report_file $reports/place_repair_congestion.rpt"
 set file [open $reports/place_repair_timing.txt a]
 set layers 0
 foreach line [split $route_messages \n] {

@@ -254,7 +254,7 @@ $(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place.inputs
 # The legaliser's reach at the top is a whole tile, so setup is repaired
 # again on a fresh estimate once cells are legal (place_repair.tcl).
 $(TOP_DIR)/4_repair.inputs: $(TOP_DIR)/4_place.odb FORCE
-	$(call stamp,$< $(TILE_VIEWS) $(TILE_LATENCY) flow/place_repair.tcl $(OPENROAD_COMMON) constraints/iskar_pme_func.sdc,iskar_pme,Placement Clock tree)
+	$(call stamp,$< $(TILE_VIEWS) $(TILE_LATENCY) flow/place_repair.tcl $(OPENROAD_COMMON) constraints/iskar_pme_func.sdc,iskar_pme,Placement Clock tree Routing)
 
 $(TOP_DIR)/4_repair.odb: $(TOP_DIR)/4_repair.inputs
 	$(call openroad,flow/place_repair.tcl,iskar_pme)

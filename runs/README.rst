@@ -126,6 +126,14 @@ R46    iskar_tile  53f7587       ECO (make)    +14.0     0.0       +7.8    --   
 R46    iskar_pme   d7bca3a       synthesis     --        --        --      --        --   4,589      744 / --
 R46    iskar_pme   d7bca3a       placement     -673.5    -15,908   --      --        --   13,925     3,244 / 49.1
 R46t   iskar_pme   bf32054       place repair  -400.4    -7,439    --      --        --   --         -- / --
+R47    iskar_pme   3bb683c       routing chk   --        --        --      --        0    12,673     2,110 / 48.8
+R47d   iskar_pme   3bb683c       decks chk     --        --        --      --        --   12,673     2,110 / 48.8
+R47i   iskar_pme   trial         grid, IR      --        --        --      --        --   --         -- / --
+R47p   iskar_pme   trial         placement     --        --        --      --        --   --         -- / --
+R48    iskar_pme   trial         placement     -561.1    -118,638  --      3,501     --   12,388     2,824 / 49.0
+R48    iskar_pme   trial         place repair  -439.3    -19,483   --      --        --   14,266     3,454 / --
+R49    iskar_pme   b3e7352       synthesis     --        --        --      --        --   4,607      -- / --
+R49    iskar_pme   b3e7352       placement     -327.0    -5,676    --      983       --   8,964      1,867 / 48.8
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 
 2 Records
@@ -145,3 +153,4 @@ design or the flow.
 - `R37 to R42, the tile's three ECO rounds, the top's timing checks, placement repair and lead trim <r37_place_repair_trim.rst>`_
 - `R43 and R44, the top routed through make, the register tree trim, the merge-register trials and flat timing <r43_top_route_register_trim.rst>`_
 - `R45 and R46, make signoff whole on the build cache, the top's checks in parts, and the rebuild with the tile result registers <r45_make_signoff.rst>`_
+- `R47 to R49, the top's routing check, its grid and merge placement <r47_grid_and_merge.rst>`_

@@ -133,3 +133,49 @@ channel 1's two, and ``make merge-equiv`` passes), and the grid's M6
 straps are narrower (grid K). The first placement with the kept OR, on
 grid J, inserted 2,654 buffers in 1,112 nets at placement; that run was
 stopped for grid K, since J's estimate left 0.09% of margin.
+
+4 The rebuild, R49
+==================
+
+R49 is the top rebuilt by make from synthesis on the kept OR and grid K
+(commit b3e7352), with the tile of R37. Synthesis gives 4,607 cells.
+A global route of the placed database at the routing stage's layer
+adjustment (0.05, three passes, in a scratch session) left 149
+overflow; at placement's 0.25 it left 983 (R48: 3,501), on the load and
+dispatch buses over the tiles beside the spine and in the spine.
+
+==========================================  ==================  ==================
+Item                                        R48                 R49
+==========================================  ==================  ==================
+repair_design at placement                  4,942 buffers in    2,654 buffers in
+                                            1,584 nets          1,112 nets
+WNS after placement (SS, ideal clock)       -561.1 ps           -327.0 ps
+TNS after placement                         -118,638 ps         -5,676 ps
+cells after placement                       12,388              8,964
+WNS after the placement repair stage        -439.3 ps           -137.4 ps
+TNS after the placement repair stage        -19,483 ps          -503.2 ps
+cells after the placement repair stage      14,266              10,302
+trial global route overflow (0.05)          --                  0
+==========================================  ==================  ==================
+
+The placement stage's own trial global route, at 0.25, was still in its
+extra passes after 17 of 50 (26 minutes) and was stopped. The stage had
+written its database before the trial, and the copy taken then was put
+back, so that make went on from it; the stage's report lacks its
+overflow lines. The placement repair stage's trial now routes at the
+routing stage's adjustment with ten passes at most, and found no
+overflow.
+
+The worst paths after the repair stage run from the reset synchroniser's
+second stage to the tile reset registers of tiles 5 and 2 and to the
+east port's clear (-137.4, -86.0 and -86.3 ps), through thirteen
+buffers over 700 um with stages of 60 to 114 ps, and from tile 1's
+result register to the east port's valid and idle registers (-46.4 and
+-32.8 ps). The scan outputs, R48's worst, are not among the worst
+paths reported.
+
+.. figure:: figures/top_place_r49.png
+
+   Placed top of R49, drawn from the placement stage's DEF: the six
+   tiles, the spine between the rows, the fixed result registers in the
+   pin channels beside the result pins.

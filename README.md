@@ -18,8 +18,8 @@ The specification is in [doc/spec.rst](doc/spec.rst) and
 ## Status
 
 The design is **not signed off**. This README's figures come from the
-runs named, up to commit bf32054 (the records of runs R45 and R46 were
-written after it); the runs are in [runs/](runs/README.rst).
+runs named, up to commit b3e7352 (run R49's figures were recorded
+after it); the runs are in [runs/](runs/README.rst).
 
 - Closed: specification, reference model and test vectors; RTL of both
   levels at full size with `NUM_TILES` set to 6 from the cell counts
@@ -30,7 +30,7 @@ written after it); the runs are in [runs/](runs/README.rst).
   constraint checks, the floorplan check and the merge proof. The
   surviving mutants are listed with their reasons in
   [doc/verification.rst](doc/verification.rst). RTL freeze is declared
-  at commit 8ff739b, with one change after it (below).
+  at commit 8ff739b, with two changes after it (below).
 - `make signoff` ran whole as one command (run R45, 3 h 0 min) on the
   build cache, whose stages all matched their inputs' content: the
   tile of R37 and the top of R44. It has not yet run from an empty
@@ -40,51 +40,49 @@ written after it); the runs are in [runs/](runs/README.rst).
   slack, clocks, electrical, power, gatesim and mutants among them. The
   ECO stage with the SDC read after the extraction (below) rebuilt the
   same tile, byte for byte in its DEF, netlist and views (R46).
-- Top (routed top of R44): the whole run in `make signoff` passed
-  lock, size, structure, design, equiv, rtl, placement and coverage,
-  and was then ended by the out-of-memory killer in its routing check:
-  the command's own process held 25 to 29 GB of the check's shape
-  table while the check's router session grew to 20 GB, against the
-  machine's 48. A run of drc, lvs and macros alone (R45d) was ended when
-  the command's own process reached 48.7 GB, after the DRC deck had
-  reported on 3 windows (3,652 markers, in rules that the tile's passing
-  run also shows and leaves unjudged, and in V5.M6.AUX.2, M5.S.5 and
-  V6.M7.AUX.2 on the layers only the top routes, not yet judged).
-  routing and drc are open as **tool:** rows in `signoff/pending`, with
-  the flow's router markers (none) as their stand-in. The timing group
-  on R44 (R44s) passes clocks, electrical, sdc, constrained, exceptions,
-  corners and parasitics; **slack is open: -62.8 ps setup at SS** on the
-  west inputs and **-9.6 ps hold at FF**. The power check alone on
-  R44 (R45p) passes its items, each tile counted at its own run's
-  116.2 mW. Its ir check's VDD analysis reads a worst drop of **22.19%**
-  (155 mV; 23.7 mV on average; channel rows such as the top of pin
-  channel 0 at 0.571 V), far over the top's 2.4%; VSS was not analysed
-  before the run was stopped. macros, lvs, gatesim and levels have not
-  reported on a routed top.
+- Top, routed top of R44 (RTL of commit 3bb683c): the whole run in
+  `make signoff` (R45) passed lock, size, structure, design, equiv,
+  rtl, placement and coverage and was then ended by the out-of-memory
+  killer in its routing check. With version 1.6d of the command, which
+  routes the top in windows, the routing check alone passes on R44
+  (R47: no open of 13,236 nets, no short, no violation, 102 min). The
+  run of drc, lvs and macros alone (R45d) was ended at 48.7 GB after
+  3 windows, whose 3,652 markers all lie in rules that the command
+  counts as stock; drc stays a **tool:** row in `signoff/pending` (a
+  retry beside flow runs, R47d, was ended at 26.1 GB and decides
+  nothing). The timing group on R44 (R44s) passes every item but
+  slack: **-62.8 ps setup at SS** on the west inputs, **-9.6 ps hold
+  at FF**. The power check alone (R45p) passes; its ir analysis read
+  **22.19%** on VDD, far over the top's 2.4%.
 - Port budgets (design review R20): the ECO stage and the final report
-  read the SDC before the extraction, so that the reference register
-  for the port budgets was picked on estimated wires. Both now read it
-  after (commit 53f7587); the final report so ordered reads R44's
-  -62.8 ps and -9.6 ps exactly as the command does, where it had read
-  -89.8 ps.
+  read the SDC after the extraction (commit 53f7587), so that the
+  reference register for the port budgets is picked on extracted
+  wires; so ordered, the final report reads R44's -62.8 ps and -9.6 ps
+  as the command does.
+- Top grid (design review R22): the M8 and M9 straps at 43.2 um caused
+  the drop. The grid now has M8 and M9 straps of 1.92 um every 5.4 um,
+  M7 every 5.4 um and narrow M6 straps every 2.7 um, where each tile's
+  current enters its M5 pins, and each bump feeds the three M9 straps of
+  its rail under its pad. An estimate with OpenROAD's solver on the
+  grid and the tiles' power alone reads 1.77% (R47i, not the command's
+  check).
 - Merge paths (design review R21): a result register for each tile at
-  its pin channel now replaces the pin-channel OR registers (RTL change
-  after freeze, commit d7bca3a, spec section 10; reason: -75.2 ps in
-  R39, -51.8 ps in R43, -39.6 ps in flat timing R44f and R45). The east
-  port is unchanged cycle for cycle: `make merge-equiv` proves it by
-  k-induction against the frozen merge, and fails on a planted fault.
-  In the top's rebuild with it (R46), global placement put the 246
-  registers at the east edge and placement read -673.5 ps; the top's
-  placement repair stage now moves them next to their tiles' pins
-  (commit bf32054, tried on that placement as R46t). The rebuilt top
-  has not gone past placement.
-- Open: the top's slack, flat timing (func SS -39.6 ps on the tile
-  results to the merge registers, R45; the hold corners not timed since
-  the top's run was ended before its FF extraction), the top's IR drop
-  (22.19% on VDD in the ir check's analysis, R45p; the top's grid in the
-  channels is next), the IR sum, the top's checks that the command could
-  not finish on this machine, and the rebuild R46 through routing and
-  sign-off.
+  its pin channel replaces the pin-channel OR registers (RTL change
+  after freeze, commit d7bca3a). The floorplan now places those
+  registers, fixed, next to their tiles' result pins, and the OR is
+  taken by pin channel first on nets that synthesis keeps (second RTL
+  change after freeze, commit b3e7352; reason: run R48, where the
+  regrouped OR sent every register's wire through the spine, 4,942
+  repair buffers, -439.3 ps after the placement repair stage and
+  3,501 overflow in a trial route). `make merge-equiv` proves the east
+  port unchanged cycle for cycle, and the command's design, bench,
+  coverage and mutants checks pass on the new RTL (R49c: 99.5% of
+  lines and branches, 30 of 30 mutants, 15 of 20 control mutants).
+- Top rebuild R49 (new grid, kept OR): placement reads -327.0 ps on the
+  reset distribution, 8,964 cells (R48: -561.1 ps, 12,388 cells). It
+  has not yet been routed, so the top's slack, ir, drc, lvs, macros,
+  gatesim and levels checks, flat timing and the IR sum stay open on
+  the rebuilt top.
 
 ## Targets and results
 
