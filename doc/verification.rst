@@ -80,3 +80,9 @@ section 10), the top's mutants check in ``make ci`` caught 30 of 30
 mutants and 15 of 20 control mutants, and named 91, 95, 102, 107 and 110
 as survivors, with the same lines and terms as in the first table. It
 did not name mutant 21 of that table.
+
+With the OR kept by pin channel (commit b3e7352), the command's top
+checks (lock, design, bench, coverage and mutants, run R49c) passed
+with 99.5% of lines and branches covered, 30 of 30 mutants and 15 of
+20 control mutants caught, and the same five survivors, 91, 95, 102,
+107 and 110.

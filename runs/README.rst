@@ -134,6 +134,9 @@ R48    iskar_pme   trial         placement     -561.1    -118,638  --      3,501
 R48    iskar_pme   trial         place repair  -439.3    -19,483   --      --        --   14,266     3,454 / --
 R49    iskar_pme   b3e7352       synthesis     --        --        --      --        --   4,607      -- / --
 R49    iskar_pme   b3e7352       placement     -327.0    -5,676    --      983       --   8,964      1,867 / 48.8
+R49    iskar_pme   3fe9304       place repair  -137.4    -503      --      0         --   10,302     2,305 / --
+R49    iskar_pme   3fe9304       clock tree    -153.1    -3,230    +8.9    --        --   13,753     2,610 / 49.0
+R49    iskar_pme   3fe9304       global route  -381.3    -94,602   -92.7   0         --   13,753     2,610 / 49.0
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 
 2 Records

@@ -179,3 +179,34 @@ paths reported.
    Placed top of R49, drawn from the placement stage's DEF: the six
    tiles, the spine between the rows, the fixed result registers in the
    pin channels beside the result pins.
+
+5 Clock tree and global route of R49
+====================================
+
+The clock tree stage built the register tree by location (167 leaves,
+49 branches, 38 repeaters, 340 delay buffers): the top's 1,919
+registers are clocked 585.7 to 603.5 ps at FF, and each tile's clock
+pin leads them by 277.5 to 281.7 ps at FF against the 286.6 ps that the
+tiles' register latency asks for, and by 425.0 to 444.8 ps at SS
+against 415.8 ps. Hold repair put in 2,799 buffers (R44: 3,123).
+
+==========================================  ==================  ==================
+Item                                        clock tree          global route
+==========================================  ==================  ==================
+WNS (SS, setup)                             -153.1 ps           -381.3 ps
+TNS (SS, setup)                             -3,230 ps           -94,602 ps
+WNS (FF, hold)                              +8.9 ps             -92.7 ps
+cells                                       13,753              13,753
+overflow                                    --                  0 (after 30 extra
+                                                                passes, 14 min)
+==========================================  ==================  ==================
+
+After the tree, the worst paths still run from the reset synchroniser
+to the far distribution registers (-153.1 ps to tile 5's). On the
+global routes 298 pins break the 320 ps slew limit, in the west strip's
+load-bus registers and on the net of channel 0's reset register, which
+now resets the result registers of four tiles 250 um apart (517 ps of
+slew, and -381.3 ps through it to the load bus's spine clock gate).
+The top leaves repair on the global route off (``groute_repair``),
+since it stopped with GRT-0228 in run R19, and repairs on the routed
+wires in the ECO stage.

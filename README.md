@@ -95,7 +95,7 @@ figures until a newer run measures them.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock, tile | 888 ps at SS with 5% OCV, 27 ps setup uncertainty | placed +51.2 ps; clock tree +26.6 ps; routed +4.7 ps (R22); after the ECO stage's three rounds +14.0 ps, extracted (R37); sign-off slack passes (R41) | runs R22, R37, R41 |
-| Core clock, top | 888 ps, placed within 44 ps | placed, ideal clock, after the repair stage: +1.1 ps WNS, 0 TNS (R42e; -138.0 ps before it); routed by make from it, with the tiles' lead trim: final, extracted, -51.8 ps WNS, TNS -175.2 ps (R43); with the register trim as well, -89.8 ps, TNS -2,673.8 ps in the flow's report, -62.8 ps in the command's slack check (R44, R44s). Earlier routed top R33: -31.1 ps, sign-off slack the same (R38) | runs R42e, R43, R44, R33, R38 |
+| Core clock, top | 888 ps, placed within 44 ps | placed, ideal clock, after the repair stage: +1.1 ps WNS, 0 TNS (R42e; -138.0 ps before it); routed by make from it, with the tiles' lead trim: final, extracted, -51.8 ps WNS, TNS -175.2 ps (R43); with the register trim as well, -89.8 ps, TNS -2,673.8 ps in the flow's report, -62.8 ps in the command's slack check (R44, R44s). Earlier routed top R33: -31.1 ps, sign-off slack the same (R38). Rebuild R49 (new grid, fixed result registers, kept OR): -137.4 ps after the placement repair stage, -153.1 ps after the clock tree (reset synchroniser to the far distribution registers), -381.3 ps on global-route parasitics before any repair there | runs R42e, R43, R44, R33, R38, R49 |
 | Hold at FF, tile | 8 ps uncertainty | clock tree +9.1 ps (R22); after the ECO stage +7.8 ps extracted (1,709 hold buffers) | runs R22, R37 |
 | Hold at FF, top | 8 ps uncertainty | final, extracted, one corner a session: -33.1 ps, TNS -961.1 ps (2,690 hold buffers), west inputs to the skid registers, against a reference register picked before the extraction (R43); -9.6 ps at two endpoints (3,123 hold buffers, R44) | runs R43, R44 |
 | SRAM clock lead at FF (design review R6) | at least 45 ps | 60.1 to 76.2 ps on the final extracted wires | run R32, final report |
@@ -105,12 +105,12 @@ figures until a newer run measures them.
 | Latency, offset read to winner write | at most 44 cycles | 36 cycles, held by an RTL assertion in every bench run | spec section 4.1 |
 | Bench | every run passes | 11 of 11 runs pass on the RTL | `make sim` |
 | Coverage | 90% of lines and branches | tile 100% and 100%; top 99.5% and 99.5%, also on the RTL with the tile result registers (make ci at 1ca5320) | signoff coverage, both levels |
-| SLVT share | at most 32% of cells | tile 9.4% routed; top 10.9% final (R43), 1.8% placed (R42e) | runs R37, R43, R42e |
+| SLVT share | at most 32% of cells | tile 9.4% routed; top 10.9% final (R43), 1.8% placed (R42e); 8.3% placed, 13.3% after the clock tree (R49) | runs R37, R43, R42e, R49 |
 | Tile outline | about 3:2, 52% utilization | 156.06 x 232.20 um core (1.49:1), 54.8% with taps routed | run R22 |
 | Top outline | about 2:1, channels at most 12 um | 964.3 x 484.9 um die (1.99:1), channels 11.99, 11.88 and 2.97 um | runs R07, R15 |
 | Routing layers | tile M1 to M5, top M1 to M7 | tile routed on M2 to M5 with no router marker, sign-off routing and DRC pass; top routed on M2 to M7 with no router marker, sign-off routing passes on R29; R43 routed by make with no router marker, sign-off routing not yet reported on it | runs R32, R35, R33, R31b, R43 |
-| Static IR drop | 3% per rail: 0.6% tile, 2.4% top | tile 0.447% (R45); top, VDD only, the ir check's analysis before its verdict: 22.19% worst, 3.4% on average (R45p) | runs R45, R45p |
-| Cells | about 26,000 a tile, 12,000 of the top's own | tile 36,422 synthesised, 41,024 routed; top 4,209 synthesised, 8,740 placed (R42e), 12,673 final (R44); with the tile result registers 4,589 synthesised (R46) | runs R37, R42e, R44, R46 |
+| Static IR drop | 3% per rail: 0.6% tile, 2.4% top | tile 0.447% (R45); top, VDD only, the ir check's analysis before its verdict: 22.19% worst, 3.4% on average (R45p); new grid, estimate with the tiles' power alone (not the command's check): 1.77% (R47i) | runs R45, R45p, R47i |
+| Cells | about 26,000 a tile, 12,000 of the top's own | tile 36,422 synthesised, 41,024 routed; top 4,209 synthesised, 8,740 placed (R42e), 12,673 final (R44); with the tile result registers 4,589 synthesised (R46); with the kept OR 4,607 synthesised, 10,302 placed, 13,753 after the clock tree (R49) | runs R37, R42e, R44, R46, R49 |
 | West stream budget | input 400 ps, tready output 400 ps | +6.4 ps at placement without repair, ideal clock | run R14 |
 | East stream budget | output 355 ps | +197.4 ps at placement without repair, ideal clock | run R14 |
 
@@ -174,7 +174,7 @@ seen to fail on a broken input (its self-test target).
 |---|---|---|
 | Scan shift simulation | every chain shifts a pattern end to end | in make signoff (R45): tile 4 chains of 895, 895, 895 and 893, pass; top of R44 with six tiles of R37, 26 chains, 23,228 scan flops, pass (the cross-check against the flow's chain report did not run: the top's place-stage log of R42 no longer holds it) |
 | Four-state reset simulation (R2) | no control output unknown after reset | pass in make signoff (R45), two resets and no packets, 73 cycles checked; a run with packets takes hours in Icarus |
-| Floorplan check | outlines, channels, pin sides, layers, SLVT, chains | tile pass (placed tile, in CI); top pass, every item, on the repaired placement of R42e |
+| Floorplan check | outlines, channels, pin sides, layers, SLVT, chains | tile pass (placed tile, in CI); top pass, every item, on the repaired placement of R42e and of the rebuild R49 |
 | Flat timing | both levels' netlists and SPEFs, both modes | fail in make signoff (R45), on the command's own extractions: func setup -39.6 ps at SS (16 endpoints, tile 1 to channel 0's merge registers); func and shift hold at FF not timed, since the top's run was ended before it wrote its FF extraction; shift setup +228.9 ps. On the flow's extraction (R44f): func hold -20.5 ps at FF (308 endpoints, west inputs to the skid), shift hold -14.5 ps (166 endpoints) |
 | IR sum | tile plus top at most 3% | fail in make signoff (R45): the top's figure is missing, since its ir check has not run; the tile alone drops 0.447% |
 | Merge proof | the tile result merge gives the frozen merge's east port | pass by k-induction (SymbiYosys, Yices), in make ci and make signoff; its self-test sees it fail with tiles 2 and 5 on channel 0's reset |
@@ -183,12 +183,15 @@ seen to fail on a broken input (its self-test target).
 
 RTL freeze is declared at commit 8ff739b. Its last change, the third
 register stage of the busy return, came from the top's timing reports
-(design review R16: -546.5 ps in run R29). One change came after it,
-with its reason from the reports: the tile result registers in place of
+(design review R16: -546.5 ps in run R29). Two changes came after it,
+with their reasons from the reports: the tile result registers in place of
 the pin-channel merge registers (commit d7bca3a, design review R21),
 since the paths from the tiles to channel 0's merge registers missed
 setup by 75.2 ps (R39), 51.8 ps (R43) and 39.6 ps in flat timing (R44f,
 R45). The east port is unchanged cycle for cycle (`make merge-equiv`).
-The specification's section 10 lists it. Coverage and mutants run in
+A second change keeps the OR of each pin channel's tiles as its own
+net (commit b3e7352), since synthesis had regrouped the OR so that every
+tile's register drove its own wire through the spine (run R48). The
+specification's section 10 lists both. Coverage and mutants run in
 CI. Any later RTL change needs a reason from a report, a review or a
 failing test.
