@@ -128,6 +128,7 @@ R46    iskar_pme   d7bca3a       placement     -673.5    -15,908   --      --   
 R46t   iskar_pme   bf32054       place repair  -400.4    -7,439    --      --        --   --         -- / --
 R47    iskar_pme   3bb683c       routing chk   --        --        --      --        0    12,673     2,110 / 48.8
 R47d   iskar_pme   3bb683c       decks chk     --        --        --      --        --   12,673     2,110 / 48.8
+R47d2  iskar_pme   3bb683c       drc chk       --        --        --      --        --   12,673     2,110 / 48.8
 R47i   iskar_pme   trial         grid, IR      --        --        --      --        --   --         -- / --
 R47p   iskar_pme   trial         placement     --        --        --      --        --   --         -- / --
 R48    iskar_pme   trial         placement     -561.1    -118,638  --      3,501     --   12,388     2,824 / 49.0
@@ -137,6 +138,7 @@ R49    iskar_pme   b3e7352       placement     -327.0    -5,676    --      983  
 R49    iskar_pme   3fe9304       place repair  -137.4    -503      --      0         --   10,302     2,305 / --
 R49    iskar_pme   3fe9304       clock tree    -153.1    -3,230    +8.9    --        --   13,753     2,610 / 49.0
 R49    iskar_pme   3fe9304       global route  -381.3    -94,602   -92.7   0         --   13,753     2,610 / 49.0
+R49g   iskar_pme   trial         gr. repair    -243.7    -21,354   --      --        --   --         -- / --
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 
 2 Records

@@ -210,3 +210,20 @@ slew, and -381.3 ps through it to the load bus's spine clock gate).
 The top leaves repair on the global route off (``groute_repair``),
 since it stopped with GRT-0228 in run R19, and repairs on the routed
 wires in the ECO stage.
+
+A trial of the repair on the global route (R49g, ``groute_repair`` set
+to 1 in a scratch copy of the settings, on R49's clock tree database,
+14 threads) routed without overflow as above. Its repair_design pass
+on the global-route parasitics took about 45 minutes on one busy
+thread; setup repair then started from -243.7 ps (968 endpoints, worst
+at tile 5's reset register) and stopped at once with GRT-0228, the
+router's edge usage underflow of run R19. The setting stays off, and
+the 298 slew pins go to the ECO stage's repair on the routed wires, as
+in R43 and R44. Detailed routing of R49 has not been started: with the
+ECO stage after it, it takes about four hours.
+
+A third probe of the command's drc alone on R44 (R47d2, nothing beside
+it but the trial above) ran from 12:49 to 13:20, when it was stopped
+for landing: its OpenROAD session reached 15.4 GB and its own process
+20.1 GB, growing by about 0.6 GB a minute, before any window was
+reported. It decides nothing either.

@@ -48,9 +48,9 @@ after it); the runs are in [runs/](runs/README.rst).
   (R47: no open of 13,236 nets, no short, no violation, 102 min). The
   run of drc, lvs and macros alone (R45d) was ended at 48.7 GB after
   3 windows, whose 3,652 markers all lie in rules that the command
-  counts as stock; drc stays a **tool:** row in `signoff/pending` (a
-  retry beside flow runs, R47d, was ended at 26.1 GB and decides
-  nothing). The timing group on R44 (R44s) passes every item but
+  counts as stock; drc stays a **tool:** row in `signoff/pending` (two
+  retries with 1.6d, R47d and R47d2, were ended or stopped at 26.1 and
+  20.1 GB before any window reported, and decide nothing). The timing group on R44 (R44s) passes every item but
   slack: **-62.8 ps setup at SS** on the west inputs, **-9.6 ps hold
   at FF**. The power check alone (R45p) passes; its ir analysis read
   **22.19%** on VDD, far over the top's 2.4%.
