@@ -207,3 +207,9 @@ set groute_repair    0
 # mean at both FF and SS, and the tiles then took 2 to 6 lead buffers in
 # place of 5 to 9.
 set eco_edit_scripts [linsert $eco_edit_scripts 0 flow/register_trim.tcl]
+
+# The tile result registers that the floorplan fixed are released to the
+# ECO's legalisation ahead of its repair (result_release.tcl): in run R49
+# four of them, resized while fixed, overlapped their locked neighbours
+# and the stage stopped with DPL-0033.
+lappend eco_edit_scripts flow/result_release.tcl
