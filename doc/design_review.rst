@@ -14,7 +14,7 @@ against the requirements and worked through concrete cases: packet
 sequences, reset in each phase of a tile, SRAM timing at both corners,
 register placement against the port budgets, the IR split and the
 channel capacity. R11 and R12 came from a second reading of the plan
-while the specification was written; R13 to R22 came from the
+while the specification was written; R13 to R23 came from the
 specification's own definitions and from the runs of the top. Each row
 gives the failing case, its severity, the fix now in the specification,
 and the test or run that covers it. A run marked *open* has not been
@@ -138,4 +138,12 @@ R22    The top's straps on M8 and M9 at 43.2 um     serious   M8 and M9 straps o
        per um, and the M5 segments between M6                 M5 pins; each bump feeds every strap of its   the ir check on the rebuilt top (*open*)
        crossings at 10.8 um carry each tile's                 rail under its pad
        166 mA into its pins
+R23    The reset synchroniser stands by rst_n's     serious   Not yet in the specification. Tried: rst_n    Run R49 (-153.1 ps after the tree, -72.2
+       south pin in the west strip, and global                beside clk at the back gap, the synchroniser  ps after the ECO's first repair); trials
+       placement lets the first-stage copies drift            fixed in the spine above it and each tile's   R50a to R50c at placement: with the pin
+       into the free east strip: each tile's copy,            copy fixed by its tile's pin (floorplan).     moved, the stages drift east (-173.7 ps
+       whose one load is its tile's pin, lies up              rst_n then runs unbuffered up the gap,        on rst_n); fixed, the tile copies sit by
+       to 390 um from it, and the second stage                which has no row (458 ps of slew at the       their pins and rst_n meets its 300 ps
+       drives registers up to 940 um away                     first stage in R50c); open                    (+27.3 ps) but breaks the slew limit
+                                                                                                            (*open*)
 =====  ===========================================  ========  ============================================  ==========================================

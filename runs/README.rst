@@ -50,7 +50,11 @@ whole on the build cache (no stage rebuilt: the tile of R37, the top of
 R44), R45d the top's drc, lvs and macros checks alone on R44, R45p its
 power and ir checks alone, and R46
 the rebuild with the ECO stage's new SDC order and the tile result
-registers in a build folder of its own (see r45_make_signoff.rst).
+registers in a build folder of its own (see r45_make_signoff.rst). R49
+continues from its global route: R49 is its detailed route and the ECO
+stage's first attempt, R49e the second, both stopped; R50 the tile's
+sign-off run again in the rebuild folder; R50a to R50c trials of the
+reset distribution at placement (see r50_route_eco_reset.rst).
 
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 Run    Level       Commit        Stage         WNS (ps)  TNS (ps)  Hold    Overflow  DRC  Cells      Area (cell um2 / util %)
@@ -139,6 +143,13 @@ R49    iskar_pme   3fe9304       place repair  -137.4    -503      --      0    
 R49    iskar_pme   3fe9304       clock tree    -153.1    -3,230    +8.9    --        --   13,753     2,610 / 49.0
 R49    iskar_pme   3fe9304       global route  -381.3    -94,602   -92.7   0         --   13,753     2,610 / 49.0
 R49g   iskar_pme   trial         gr. repair    -243.7    -21,354   --      --        --   --         -- / --
+R49    iskar_pme   36038b6       detail route  -381.1    -114,175  -76.4   --        1    13,753     2,610 / 49.0
+R49    iskar_pme   36038b6       ECO (stop)    --        --        --      --        --   --         -- / --
+R49e   iskar_pme   71a8bbb       ECO (stop)    --        --        --      --        1    --         -- / --
+R50    iskar_tile  36038b6       sign-off      +14.0     0.0       +7.8    --        0    41,024     5,686 / 54.8
+R50a   iskar_pme   trial         placement     -389.0    -12,021   --      --        --   10,125     2,083 / 48.8
+R50b   iskar_pme   trial         placement     -496.4    -14,712   --      --        --   10,134     2,165 / 48.9
+R50c   iskar_pme   trial         placement     -816.6    -181,464  --      --        --   11,409     2,456 / 48.9
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 
 2 Records
@@ -159,3 +170,4 @@ design or the flow.
 - `R43 and R44, the top routed through make, the register tree trim, the merge-register trials and flat timing <r43_top_route_register_trim.rst>`_
 - `R45 and R46, make signoff whole on the build cache, the top's checks in parts, and the rebuild with the tile result registers <r45_make_signoff.rst>`_
 - `R47 to R49, the top's routing check, its grid and merge placement <r47_grid_and_merge.rst>`_
+- `R49 routed and through the ECO stage, the tile's run R50 and the reset trials <r50_route_eco_reset.rst>`_

@@ -18,8 +18,9 @@ The specification is in [doc/spec.rst](doc/spec.rst) and
 ## Status
 
 The design is **not signed off**. This README's figures come from the
-runs named, up to commit b3e7352 (run R49's figures were recorded
-after it); the runs are in [runs/](runs/README.rst).
+runs named, up to commit 71a8bbb (the records of R49's route and ECO
+stage and of R50 were written after it); the runs are in
+[runs/](runs/README.rst).
 
 - Closed: specification, reference model and test vectors; RTL of both
   levels at full size with `NUM_TILES` set to 6 from the cell counts
@@ -39,7 +40,9 @@ after it); the runs are in [runs/](runs/README.rst).
   PASS** again: 28 checks, DRC, LVS, routing, grid, IR drop 0.447%,
   slack, clocks, electrical, power, gatesim and mutants among them. The
   ECO stage with the SDC read after the extraction (below) rebuilt the
-  same tile, byte for byte in its DEF, netlist and views (R46).
+  same tile, byte for byte in its DEF, netlist and views (R46), and its
+  sign-off run in that build folder says **SIGNOFF PASS** too (R50, 28
+  checks).
 - Top, routed top of R44 (RTL of commit 3bb683c): the whole run in
   `make signoff` (R45) passed lock, size, structure, design, equiv,
   rtl, placement and coverage and was then ended by the out-of-memory
@@ -79,10 +82,27 @@ after it); the runs are in [runs/](runs/README.rst).
   coverage and mutants checks pass on the new RTL (R49c: 99.5% of
   lines and branches, 30 of 30 mutants, 15 of 20 control mutants).
 - Top rebuild R49 (new grid, kept OR): placement reads -327.0 ps on the
-  reset distribution, 8,964 cells (R48: -561.1 ps, 12,388 cells). It
-  has not yet been routed, so the top's slack, ir, drc, lvs, macros,
-  gatesim and levels checks, flat timing and the IR sum stay open on
-  the rebuilt top.
+  reset distribution, 8,964 cells (R48: -561.1 ps, 12,388 cells). It is
+  detail-routed (75 min, one router marker: M2 spacing at the west edge
+  of `u_tile_4`), -381.1 ps setup and -76.4 ps hold on its extracted
+  wires before any repair. Its ECO stage has not finished: the first
+  attempt stopped with DPL-0033 (fixed result registers resized into
+  their locked neighbours; they are now released to the ECO's
+  legalisation, commit 71a8bbb), and the second in its second round
+  with RSZ-0060, after the reroute put hold at -395.0 ps on scan links
+  between the load bus's spine and west branches and repair reached its
+  buffer limit at 8,183 hold buffers (R49e; cause not found yet). The
+  top therefore has no final database, GDS or sign-off run, and its
+  slack, ir, drc, lvs, macros, gatesim and levels checks, flat timing
+  and the IR sum stay open.
+- Reset distribution (design review R23, open): the synchroniser stands
+  by `rst_n`'s pin in the west strip and its first-stage copies drift
+  into the free east strip at placement, so the second stage drives
+  registers up to 940 um away (-72.2 ps after the ECO's first repair
+  round). Floorplan trials (R50a to R50c) that move the pin to the
+  middle of the core and fix the synchroniser and the tile copies
+  place them as planned but leave `rst_n` over its slew limit; none is
+  in the flow.
 
 ## Targets and results
 
@@ -95,7 +115,7 @@ figures until a newer run measures them.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock, tile | 888 ps at SS with 5% OCV, 27 ps setup uncertainty | placed +51.2 ps; clock tree +26.6 ps; routed +4.7 ps (R22); after the ECO stage's three rounds +14.0 ps, extracted (R37); sign-off slack passes (R41) | runs R22, R37, R41 |
-| Core clock, top | 888 ps, placed within 44 ps | placed, ideal clock, after the repair stage: +1.1 ps WNS, 0 TNS (R42e; -138.0 ps before it); routed by make from it, with the tiles' lead trim: final, extracted, -51.8 ps WNS, TNS -175.2 ps (R43); with the register trim as well, -89.8 ps, TNS -2,673.8 ps in the flow's report, -62.8 ps in the command's slack check (R44, R44s). Earlier routed top R33: -31.1 ps, sign-off slack the same (R38). Rebuild R49 (new grid, fixed result registers, kept OR): -137.4 ps after the placement repair stage, -153.1 ps after the clock tree (reset synchroniser to the far distribution registers), -381.3 ps on global-route parasitics before any repair there | runs R42e, R43, R44, R33, R38, R49 |
+| Core clock, top | 888 ps, placed within 44 ps | placed, ideal clock, after the repair stage: +1.1 ps WNS, 0 TNS (R42e; -138.0 ps before it); routed by make from it, with the tiles' lead trim: final, extracted, -51.8 ps WNS, TNS -175.2 ps (R43); with the register trim as well, -89.8 ps, TNS -2,673.8 ps in the flow's report, -62.8 ps in the command's slack check (R44, R44s). Earlier routed top R33: -31.1 ps, sign-off slack the same (R38). Rebuild R49 (new grid, fixed result registers, kept OR): -137.4 ps after the placement repair stage, -153.1 ps after the clock tree (reset synchroniser to the far distribution registers), -381.3 ps on global-route parasitics before any repair there, -381.1 ps on the routed wires, extracted; its ECO stage stopped twice (R49, R49e) | runs R42e, R43, R44, R33, R38, R49 |
 | Hold at FF, tile | 8 ps uncertainty | clock tree +9.1 ps (R22); after the ECO stage +7.8 ps extracted (1,709 hold buffers) | runs R22, R37 |
 | Hold at FF, top | 8 ps uncertainty | final, extracted, one corner a session: -33.1 ps, TNS -961.1 ps (2,690 hold buffers), west inputs to the skid registers, against a reference register picked before the extraction (R43); -9.6 ps at two endpoints (3,123 hold buffers, R44) | runs R43, R44 |
 | SRAM clock lead at FF (design review R6) | at least 45 ps | 60.1 to 76.2 ps on the final extracted wires | run R32, final report |
@@ -108,7 +128,7 @@ figures until a newer run measures them.
 | SLVT share | at most 32% of cells | tile 9.4% routed; top 10.9% final (R43), 1.8% placed (R42e); 8.3% placed, 13.3% after the clock tree (R49) | runs R37, R43, R42e, R49 |
 | Tile outline | about 3:2, 52% utilization | 156.06 x 232.20 um core (1.49:1), 54.8% with taps routed | run R22 |
 | Top outline | about 2:1, channels at most 12 um | 964.3 x 484.9 um die (1.99:1), channels 11.99, 11.88 and 2.97 um | runs R07, R15 |
-| Routing layers | tile M1 to M5, top M1 to M7 | tile routed on M2 to M5 with no router marker, sign-off routing and DRC pass; top routed on M2 to M7 with no router marker, sign-off routing passes on R29; R43 routed by make with no router marker, sign-off routing not yet reported on it | runs R32, R35, R33, R31b, R43 |
+| Routing layers | tile M1 to M5, top M1 to M7 | tile routed on M2 to M5 with no router marker, sign-off routing and DRC pass; top routed on M2 to M7 with no router marker, sign-off routing passes on R29; R43 routed by make with no router marker, sign-off routing not yet reported on it; R44's passes the command's routing check (R47); R49 routed on M2 to M7 with one router marker | runs R32, R35, R33, R31b, R43, R47, R49 |
 | Static IR drop | 3% per rail: 0.6% tile, 2.4% top | tile 0.447% (R45); top, VDD only, the ir check's analysis before its verdict: 22.19% worst, 3.4% on average (R45p); new grid, estimate with the tiles' power alone (not the command's check): 1.77% (R47i) | runs R45, R45p, R47i |
 | Cells | about 26,000 a tile, 12,000 of the top's own | tile 36,422 synthesised, 41,024 routed; top 4,209 synthesised, 8,740 placed (R42e), 12,673 final (R44); with the tile result registers 4,589 synthesised (R46); with the kept OR 4,607 synthesised, 10,302 placed, 13,753 after the clock tree (R49) | runs R37, R42e, R44, R46, R49 |
 | West stream budget | input 400 ps, tready output 400 ps | +6.4 ps at placement without repair, ideal clock | run R14 |
