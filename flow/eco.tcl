@@ -128,11 +128,12 @@ proc split_slew_nets {} {
 }
 
 # A round repairs on the parasitics last read, which are the extracted
-# ones for every net that they cover. The first round repairs slew,
-# capacitance, setup and hold; a later round repairs slew, capacitance
-# and hold, where the extraction after the round before still finds a
-# miss of those on the new wires; the third splits slew nets and repairs
-# hold.
+# ones for every net that they cover. Round 0 makes the level's own edits
+# on the routed wires (eco_edit_scripts, such as the top's clock trims)
+# and repairs nothing; the first round repairs slew, capacitance, setup
+# and hold; a later round repairs slew, capacitance and hold, where the
+# extraction after the round before still finds a miss of those on the
+# new wires; the third splits slew nets and repairs hold.
 proc eco_round {round spef} {
     global build reports slew_margin setup_margin hold_margin legalize_reach
     set block [ord::get_db_block]
@@ -154,16 +155,20 @@ proc eco_round {round spef} {
     set_false_path -from [get_ports scan_en]
 
     global_route -start_incremental
-    if {$round == 1} {
-        # A level's own edits on the routed wires, ahead of repair, such as
-        # the top's clock lead trim (lead_trim.tcl). They are sourced at
-        # global scope and routed with the repair's changes.
+    if {$round == 0} {
+        # A level's own edits on the routed wires, such as the top's clock
+        # trims (register_trim.tcl, lead_trim.tcl), sourced at global scope.
+        # They are routed and extracted before any repair: when they were
+        # routed together with the first round's repair, that repair timed
+        # the trimmed clock branches with no wire on their new nets, and
+        # the reroute then found hold misses on the scan links between
+        # them (-62.8 ps setup through the hold buffers of round 2 in run
+        # R44; -395.0 ps hold and RSZ-0060 in round 2 of run R49).
         global eco_edit_scripts
-        if {[info exists eco_edit_scripts]} {
-            foreach script $eco_edit_scripts {
-                uplevel #0 [list source $script]
-            }
+        foreach script $eco_edit_scripts {
+            uplevel #0 [list source $script]
         }
+    } elseif {$round == 1} {
         repair_design -slew_margin $slew_margin -cap_margin $slew_margin
         repair_timing -setup -setup_margin $setup_margin -repair_tns 100
         repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
@@ -270,7 +275,8 @@ proc eco_round {round spef} {
     set_case_analysis 0 [get_ports scan_en]
     if {$unrouted > 0} {
         read_extraction $spef
-    } elseif {$round == 1} {
+        set ::eco_extracted 1
+    } elseif {!$::eco_extracted} {
         file copy -force $build/6_route.spef $spef
     }
     return [list $violations_before $violations]
@@ -298,7 +304,21 @@ proc electrical_misses {} {
 # the margin, the third by splitting the nets that still miss their slew
 # and repairing hold once more.
 set eco_rounds [expr {[info exists eco_rounds] ? $eco_rounds : 3}]
-lassign [eco_round 1 $build/6_eco.spef] violations_before violations
+# Set once a round has written its own extraction to 6_eco.spef; until
+# then a round that changed nothing copies the route stage's.
+set eco_extracted 0
+if {[info exists eco_edit_scripts] && [llength $eco_edit_scripts] > 0} {
+    lassign [eco_round 0 $build/6_eco.spef] violations_before violations
+    write_summary $reports/eco_edit_timing.txt eco_edit
+    if {$violations > $violations_before} {
+        error "the edit round's route left $violations violations, the route stage $violations_before"
+    }
+    set violations_route $violations_before
+    lassign [eco_round 1 $build/6_eco.spef] ignored violations
+    set violations_before $violations_route
+} else {
+    lassign [eco_round 1 $build/6_eco.spef] violations_before violations
+}
 set round 1
 set misses [electrical_misses]
 puts "round 1: $misses slew, capacitance or hold misses on the extracted wires"
