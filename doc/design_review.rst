@@ -141,9 +141,13 @@ R22    The top's straps on M8 and M9 at 43.2 um     serious   M8 and M9 straps o
 R23    The reset synchroniser stands by rst_n's     serious   Not yet in the specification. Tried: rst_n    Run R49 (-153.1 ps after the tree, -72.2
        south pin in the west strip, and global                beside clk at the back gap, the synchroniser  ps after the ECO's first repair); trials
        placement lets the first-stage copies drift            fixed in the spine above it and each tile's   R50a to R50c at placement: with the pin
-       into the free east strip: each tile's copy,            copy fixed by its tile's pin (floorplan).     moved, the stages drift east (-173.7 ps
-       whose one load is its tile's pin, lies up              rst_n then runs unbuffered up the gap,        on rst_n); fixed, the tile copies sit by
-       to 390 um from it, and the second stage                which has no row (458 ps of slew at the       their pins and rst_n meets its 300 ps
-       drives registers up to 940 um away                     first stage in R50c); open                    (+27.3 ps) but breaks the slew limit
-                                                                                                            (*open*)
+       into the free east strip: each tile's copy,            copy fixed by its tile's pin (floorplan);     moved, the stages drift east (-173.7 ps on
+       whose one load is its tile's pin, lies up              rst_n then ran unbuffered up the gap, which   rst_n); fixed, the tile copies sit by
+       to 390 um from it, and the second stage                has no row (458 ps of slew at the first       their pins and rst_n meets its 300 ps
+       drives registers up to 940 um away                     stage in R50c). Now: rst_n under the first    (+27.3 ps) but breaks the slew limit
+                                                              pin channel, whose rows carry its buffers,    (*open*)
+                                                              the synchroniser fixed in the spine above it
+                                                              and the tile copies by their pins
+                                                              (floorplan_top.tcl); open until a top built
+                                                              so is timed
 =====  ===========================================  ========  ============================================  ==========================================

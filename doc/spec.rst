@@ -572,9 +572,10 @@ Ports                                     Dir    func      shift
 ``rst_n`` is asynchronous at the pin and enters the first stage of the
 two-flop synchroniser and nothing else. Its path to that stage is held to
 300 ps by a maximum delay that ignores clock latency, which keeps the first
-stage beside the south pin so that an edge reaches it within the cycle in
-which it arrives. That cycle is the one the minimum reset pulse of 8 cycles
-allows for. The hold check on the path is removed, because it has no
+stage near the south pin so that an edge reaches it within the cycle in
+which it arrives: the pin stands under the first pin channel, and both
+stages are fixed in the spine above it (section 7). That cycle is the
+one the minimum reset pulse of 8 cycles allows for. The hold check on the path is removed, because it has no
 meaning for an edge with no phase relation to ``clk``. From the
 synchroniser on, the reset is an ordinary synchronous signal and is timed
 like data.
@@ -695,7 +696,15 @@ plan's eight, the east strip is wider than the plan's, and a narrower die
 would miss the aspect target. The stream pins lie on the west edge and the
 results on the east edge, both centred on the spine. ``clk``, ``rst_n``,
 ``scan_en`` and the scan pins lie on the south edge, each tile's scan bits
-under its pin channel. The top routes on M1 to M7. Channel rows are under
+under its pin channel. ``clk`` enters at the gap between the backs of the
+second and third tile columns. ``rst_n`` enters after the scan bits under
+the first pin channel, whose rows carry its buffers, and the reset
+synchroniser's two stages are placed and fixed in the spine above it,
+with each tile's reset copy by the tile's ``rst_n`` pin, so that the
+second stage lies within about 450 um of every tile copy and 650 um of
+the east strip; from the west strip, where the pin stood before, the
+farthest distribution registers lay 850 to 950 um away and missed setup
+(design review R23). The top routes on M1 to M7. Channel rows are under
 14 um, so their taps are placed by script.
 
 8 Clock, reset, scan and power

@@ -169,6 +169,14 @@ foreach bterm [lsort -dictionary [lmap term [$block getBTerms] {$term getName}]]
     }
     dict lappend scan_groups $anchor $bterm
 }
+# Other ports under a pin channel follow its scan bits (channel_pins).
+if {[info exists channel_pins]} {
+    dict for {anchor ports} $channel_pins {
+        foreach port $ports {
+            dict lappend scan_groups $anchor $port
+        }
+    }
+}
 dict for {anchor ports} $scan_groups {
     lappend pin_sides [list south $scan_pin_layer $scan_pin_tracks $anchor $ports]
 }
@@ -403,6 +411,169 @@ dict for {index tile} $tiles {
     }
 }
 puts "result registers: $result_held placed by the result pins of [dict size $tiles] tiles"
+
+# ================================================================
+# Reset registers
+# ================================================================
+
+# rst_n enters under the first pin channel (channel_pins). The
+# synchroniser's two stages are placed here, fixed, side by side, first
+# stage west, in the free spine slot nearest the point above the pin,
+# and each tile's copy of the reset next to the tile's rst_n pin, so that
+# the second stage reaches every tile copy within about 450 um, and the
+# east strip's first stage within about 650 um, in one cycle, and the
+# pin's buffers stand in the channel's rows. From the west strip's pin,
+# tile 5's copy and the east strip's registers were 850 to 950 um away
+# (-153.1 ps after the clock tree, run R49). With the pin moved and the
+# registers free, global placement put the synchroniser at the east
+# edge, 470 um from the pin (-173.7 ps on rst_n, trial run R50a), and the
+# tile copies, whose one load is the tile's pin, drifted 250 to 390 um
+# east into the free east strip (R49, R50a, R50b).
+
+# The free slot for a cell of the given width nearest the target point,
+# within reach, on a row, clear of placed cells and placement blockages;
+# {} if none.
+proc free_slot {target_x target_y width reach} {
+    global row site
+    set block [ord::get_db_block]
+    set y0 [expr {$target_y - $reach}]
+    set y1 [expr {$target_y + $reach}]
+    set taken [dict create]
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[$inst isPlaced] && [$box yMax] > $y0 && [$box yMin] < $y1} {
+            dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+        }
+    }
+    set blockages {}
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set best {}
+    set best_cost {}
+    foreach block_row [$block getRows] {
+        set box [$block_row getBBox]
+        if {[$box yMin] < $y0 || [$box yMax] > $y1} {
+            continue
+        }
+        set spans [expr {[dict exists $taken [$box yMin]] ? [dict get $taken [$box yMin]] : {}}]
+        foreach blockage $blockages {
+            lassign $blockage bx0 by0 bx1 by1
+            if {$by1 > [$box yMin] && $by0 < [$box yMax]} {
+                lappend spans [list $bx0 $bx1]
+            }
+        }
+        set start [expr {max([$box xMin], $target_x - $reach)}]
+        set start [expr {[$box xMin] + (($start - [$box xMin] + $site - 1) / $site) * $site}]
+        for {set x $start} {$x + $width <= min([$box xMax], $target_x + $reach)} {incr x $site} {
+            set free 1
+            foreach span $spans {
+                if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+                    set free 0
+                    break
+                }
+            }
+            if {!$free} {
+                continue
+            }
+            set cost [expr {abs($x + $width / 2 - $target_x) + abs([$box yMin] + $row / 2 - $target_y)}]
+            if {$best_cost eq "" || $cost < $best_cost} {
+                set best [list $x [$box yMin] [$block_row getOrient]]
+                set best_cost $cost
+            }
+        }
+    }
+    return $best
+}
+
+# A plain flop swapped for its scan twin, as in place.tcl, since a swap
+# there would unplace it
+proc scan_twin {inst} {
+    global db scan_enable
+    set block [ord::get_db_block]
+    if {![regexp {^DFFHQN(x\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size vt]} {
+        error "reset register [$inst getName] is a [[$inst getMaster] getName]"
+    }
+    set name [$inst getName]
+    set nets {}
+    foreach pin {D CLK QN} {
+        dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan_flop [odb::dbInst_create $block [$db findMaster SDFH${size}_ASAP7_75t_$vt] $name]
+    dict for {pin net} $nets {
+        [$scan_flop findITerm $pin] connect $net
+    }
+    [$scan_flop findITerm SE] connect $scan_enable
+    return $scan_flop
+}
+
+proc only_match {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "reset register pattern $pattern matches [llength $found] instances"
+    }
+    return [lindex $found 0]
+}
+
+proc fix_at {inst slot} {
+    lassign $slot x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+}
+
+# The synchroniser, side by side, in the spine above rst_n's pin
+set sync_flops [lmap pattern $sync_registers {scan_twin [only_match $pattern]}]
+set reset_pin_box [[lindex [[$block findBTerm rst_n] getBPins] 0] getBBox]
+set reset_pin_x [expr {([$reset_pin_box xMin] + [$reset_pin_box xMax]) / 2}]
+set slot [free_slot $reset_pin_x [dbu $spine_y] [expr {[llength $sync_flops] * $width}] [dbu 40]]
+if {$slot eq ""} {
+    error "no free spine slot for the reset synchroniser within 40 um above rst_n"
+}
+lassign $slot x y orient
+foreach inst $sync_flops {
+    fix_at $inst [list $x $y $orient]
+    incr x $width
+}
+puts [format "reset synchroniser: %d stages placed at (%.2f, %.2f) um, rst_n at x %.2f um" \
+    [llength $sync_flops] [ord::dbu_to_microns [lindex $slot 0]] [ord::dbu_to_microns $y] \
+    [ord::dbu_to_microns $reset_pin_x]]
+
+# Each tile's copy, by the tile's pin, outside the tile's halo
+dict for {index tile} $tiles {
+    set inst [scan_twin [only_match [string map [list %t $index] $tile_reset_register]]]
+    # QN reaches the pin directly or through one gate
+    set pin [$tile findITerm $tile_reset_pin]
+    set reach [list [[$inst findITerm QN] getNet]]
+    foreach load [[lindex $reach 0] getITerms] {
+        if {[$load isInputSignal]} {
+            foreach output [[$load getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend reach [$output getNet]
+                }
+            }
+        }
+    }
+    if {$pin eq "NULL" || [$pin getNet] ni $reach} {
+        error "tile $index: [$inst getName] does not drive its pin $tile_reset_pin"
+    }
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set slot [free_slot $pin_x $pin_y $width [dbu 20]]
+    if {$slot eq ""} {
+        error "tile $index: no free slot within 20 um of its $tile_reset_pin pin"
+    }
+    fix_at $inst $slot
+    puts [format "tile %d reset copy placed at (%.2f, %.2f) um, its pin at (%.2f, %.2f) um" $index \
+        [ord::dbu_to_microns [lindex $slot 0]] [ord::dbu_to_microns [lindex $slot 1]] \
+        [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]]
+}
 
 # ================================================================
 # Summary

@@ -49,6 +49,13 @@ set macro_halo_y   1.08
 set result_registers {^u_merge\.g_tile\[(\d+)\]\.}
 set result_depth     4.86
 
+# The reset synchroniser's stages in chain order, placed and fixed in the
+# spine above rst_n's pin, and each tile's reset copy (%t the tile's
+# index), fixed by the tile's pin (floorplan_top.tcl)
+set sync_registers {u_reset.u_sync.stage_1* u_reset.u_sync.stage_2*}
+set tile_reset_register {u_reset.tile_reset_n\[%t\]*}
+set tile_reset_pin rst_n
+
 set tap_distance   25
 set tap_reach      28
 
@@ -58,9 +65,17 @@ set tap_reach      28
 set pin_sides {
     {west   M4  16  spine  {s_axis_tvalid s_axis_tlast s_axis_tready s_axis_tdata[0:255]}}
     {east   M4  16  spine  {m_axis_tvalid m_axis_tdata[0:63]}}
-    {south  M5  16  west   {rst_n scan_en}}
+    {south  M5  16  west   {scan_en}}
     {south  M5  16  back   {clk}}
 }
+# Ports placed after the scan bits under a pin channel, at their pitch.
+# rst_n enters under the first pin channel, whose rows carry its buffers
+# up to the synchroniser in the spine (sync_registers below): from the
+# west strip's pin, tile 5's reset copy and the east strip's registers
+# lay 850 to 950 um from the synchroniser (-153.1 ps after the clock
+# tree in run R49); at the back gap, which has no rows, the pin's net
+# could not be buffered (trial runs R50b and R50c).
+set channel_pins {channel0 {rst_n}}
 set scan_pin_layer   M5
 set scan_pin_tracks  6
 
@@ -208,8 +223,9 @@ set groute_repair    0
 # place of 5 to 9.
 set eco_edit_scripts [linsert $eco_edit_scripts 0 flow/register_trim.tcl]
 
-# The tile result registers that the floorplan fixed are released to the
-# ECO's legalisation ahead of its repair (result_release.tcl): in run R49
-# four of them, resized while fixed, overlapped their locked neighbours
-# and the stage stopped with DPL-0033.
-lappend eco_edit_scripts flow/result_release.tcl
+# The registers that the floorplan fixed (the tile result registers and
+# the reset synchroniser) are released to the ECO's legalisation ahead of
+# its repair (fixed_release.tcl): in run R49 four result registers,
+# resized while fixed, overlapped their locked neighbours and the stage
+# stopped with DPL-0033.
+lappend eco_edit_scripts flow/fixed_release.tcl

@@ -286,7 +286,7 @@ $(TOP_DIR)/6_route.odb: $(TOP_DIR)/6_route.inputs
 	$(call openroad,flow/droute.tcl,iskar_pme)
 
 $(TOP_DIR)/6_eco.inputs: $(TOP_DIR)/6_route.odb $(TILE_LATENCY) FORCE
-	$(call stamp,$< $(TILE_VIEWS) $(TILE_LATENCY) $(BACKEND_COMMON) flow/eco.tcl flow/register_trim.tcl flow/lead_trim.tcl flow/result_release.tcl constraints/iskar_pme_func.sdc,iskar_pme,Placement Clock tree Routing ECO)
+	$(call stamp,$< $(TILE_VIEWS) $(TILE_LATENCY) $(BACKEND_COMMON) flow/eco.tcl flow/register_trim.tcl flow/lead_trim.tcl flow/fixed_release.tcl constraints/iskar_pme_func.sdc,iskar_pme,Placement Clock tree Routing ECO)
 
 $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_eco.inputs
 	$(call openroad,flow/eco.tcl,iskar_pme,SS FF)
