@@ -56,11 +56,15 @@ ci-flow: place-tile
 # A stage depends on its .inputs file, which holds the digest of every
 # input and setting and is rewritten only when that digest changes. A
 # fresh checkout then reruns nothing whose content is unchanged, even
-# though every file in it is new.
+# though every file in it is new. The digest is written to a file named
+# by the shell's process id, since two makes in one checkout both rewrite
+# the stamps that they share (a shared name once stopped one of them with
+# a missing file).
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo "THREADS=$(THREADS_$(2))"; $(call settings,$(2),$(3)) | sha256sum; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+	@new=$@.$$$$.new; \
+	{ sha256sum $(1); echo "THREADS=$(THREADS_$(2))"; $(call settings,$(2),$(3)) | sha256sum; } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$@: inputs changed"; fi
 endef
 
 # $(call settings,LEVEL,SECTIONS): the settings file's lines ahead of
