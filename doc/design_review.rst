@@ -138,16 +138,17 @@ R22    The top's straps on M8 and M9 at 43.2 um     serious   M8 and M9 straps o
        per um, and the M5 segments between M6                 M5 pins; each bump feeds every strap of its   the ir check on the rebuilt top (*open*)
        crossings at 10.8 um carry each tile's                 rail under its pad
        166 mA into its pins
-R23    The reset synchroniser stands by rst_n's     serious   Not yet in the specification. Tried: rst_n    Run R49 (-153.1 ps after the tree, -72.2
-       south pin in the west strip, and global                beside clk at the back gap, the synchroniser  ps after the ECO's first repair); trials
-       placement lets the first-stage copies drift            fixed in the spine above it and each tile's   R50a to R50c at placement: with the pin
-       into the free east strip: each tile's copy,            copy fixed by its tile's pin (floorplan);     moved, the stages drift east (-173.7 ps on
-       whose one load is its tile's pin, lies up              rst_n then ran unbuffered up the gap, which   rst_n); fixed, the tile copies sit by
-       to 390 um from it, and the second stage                has no row (458 ps of slew at the first       their pins and rst_n meets its 300 ps
-       drives registers up to 940 um away                     stage in R50c). Now: rst_n under the first    (+27.3 ps) but breaks the slew limit
-                                                              pin channel, whose rows carry its buffers,    (*open*)
-                                                              the synchroniser fixed in the spine above it
-                                                              and the tile copies by their pins
-                                                              (floorplan_top.tcl); open until a top built
-                                                              so is timed
+R23    The reset synchroniser stands by rst_n's     serious   Specification section 7 (floorplans). Tried:  Run R49 (-153.1 ps after the tree, -72.2
+       south pin in the west strip, and global                rst_n beside clk at the back gap, the         ps after the ECO's first repair); trials
+       placement lets the first-stage copies drift            synchroniser fixed in the spine above it and  R50a to R50c at placement: with the pin
+       into the free east strip: each tile's copy,            each tile's copy fixed by its tile's pin      moved, the stages drift east (-173.7 ps on
+       whose one load is its tile's pin, lies up              (floorplan); rst_n then ran unbuffered up     rst_n); fixed, the tile copies sit by
+       to 390 um from it, and the second stage                the gap, which has no row (458 ps of slew at  their pins and rst_n meets its 300 ps
+       drives registers up to 940 um away                     the first stage in R50c). Now: rst_n under    (+27.3 ps) but breaks the slew limit; run
+                                                              the first pin channel, whose rows carry its   R51 (pin under the first pin channel):
+                                                              buffers, the synchroniser fixed in the spine  rst_n +26.1 ps after the placement repair
+                                                              above it and the tile copies by their pins    stage, -100.7 ps WNS there (R49: -137.4
+                                                              (floorplan_top.tcl); open until a top built   ps); after the clock tree the west second
+                                                              so is timed                                   stage to the load bus's west clock gate,
+                                                                                                            357 um east of it, -171.3 ps (*open*)
 =====  ===========================================  ========  ============================================  ==========================================

@@ -54,7 +54,12 @@ registers in a build folder of its own (see r45_make_signoff.rst). R49
 continues from its global route: R49 is its detailed route and the ECO
 stage's first attempt, R49e the second, both stopped; R50 the tile's
 sign-off run again in the rebuild folder; R50a to R50c trials of the
-reset distribution at placement (see r50_route_eco_reset.rst).
+reset distribution at placement (see r50_route_eco_reset.rst). R51 is
+both levels rebuilt by make from synthesis in an empty build folder on a
+new machine, with the reset moved under the first pin channel and the
+ECO stage's edit round, the tile's whole sign-off run on it, and R51s a
+scratch probe of the top's placement on stand-in tile views (see
+r51_rebuild_reset.rst).
 
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 Run    Level       Commit        Stage         WNS (ps)  TNS (ps)  Hold    Overflow  DRC  Cells      Area (cell um2 / util %)
@@ -150,6 +155,14 @@ R50    iskar_tile  36038b6       sign-off      +14.0     0.0       +7.8    --   
 R50a   iskar_pme   trial         placement     -389.0    -12,021   --      --        --   10,125     2,083 / 48.8
 R50b   iskar_pme   trial         placement     -496.4    -14,712   --      --        --   10,134     2,165 / 48.9
 R50c   iskar_pme   trial         placement     -816.6    -181,464  --      --        --   11,409     2,456 / 48.9
+R51    iskar_tile  8cd4ce7       ECO (make)    +14.0     0.0       +7.8    --        0    41,024     5,686 / 54.8
+R51    iskar_tile  8cd4ce7       sign-off      +14.0     0.0       +7.8    --        0    41,024     5,686 / 54.8
+R51s   iskar_pme   trial         place repair  -120.3    -2,606    --      --        --   11,849     2,782 / --
+R51    iskar_pme   8cd4ce7       synthesis     --        --        --      --        --   4,601      743 / --
+R51    iskar_pme   8cd4ce7       placement     -397.2    -11,158   --      --        --   10,407     2,251 / 48.9
+R51    iskar_pme   8cd4ce7       place repair  -100.7    -1,839    --      2         --   12,002     2,758 / --
+R51    iskar_pme   8cd4ce7       clock tree    -171.3    -7,374    +5.0    --        --   15,575     3,084 / 49.1
+R51    iskar_pme   8cd4ce7       global route  -341.6    -72,167   -148.1  0         --   15,575     3,084 / 49.1
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 
 2 Records
@@ -171,3 +184,4 @@ design or the flow.
 - `R45 and R46, make signoff whole on the build cache, the top's checks in parts, and the rebuild with the tile result registers <r45_make_signoff.rst>`_
 - `R47 to R49, the top's routing check, its grid and merge placement <r47_grid_and_merge.rst>`_
 - `R49 routed and through the ECO stage, the tile's run R50 and the reset trials <r50_route_eco_reset.rst>`_
+- `R51, both levels rebuilt from an empty build folder, the reset moved <r51_rebuild_reset.rst>`_

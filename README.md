@@ -18,8 +18,8 @@ The specification is in [doc/spec.rst](doc/spec.rst) and
 ## Status
 
 The design is **not signed off**. This README's figures come from the
-runs named, up to commit 71a8bbb (the records of R49's route and ECO
-stage and of R50 were written after it); the runs are in
+runs named, up to commit 5075cd4 (the records of R51 were written
+after it); the runs are in
 [runs/](runs/README.rst).
 
 - Closed: specification, reference model and test vectors; RTL of both
@@ -34,15 +34,22 @@ stage and of R50 were written after it); the runs are in
   at commit 8ff739b, with two changes after it (below).
 - `make signoff` ran whole as one command (run R45, 3 h 0 min) on the
   build cache, whose stages all matched their inputs' content: the
-  tile of R37 and the top of R44. It has not yet run from an empty
-  build folder.
+  tile of R37 and the top of R44. It has not yet run whole from an
+  empty build folder. On a new machine with an empty build folder
+  (R51), make rebuilt the tile from synthesis to GDS and views in 2 h 5
+  min, with R37's figures, and the top from synthesis through its
+  global route; the top's detailed route was running at the time of
+  writing (level targets, not `make signoff` as one command).
 - Tile: its whole sign-off run in `make signoff` (R45) says **SIGNOFF
   PASS** again: 28 checks, DRC, LVS, routing, grid, IR drop 0.447%,
   slack, clocks, electrical, power, gatesim and mutants among them. The
   ECO stage with the SDC read after the extraction (below) rebuilt the
   same tile, byte for byte in its DEF, netlist and views (R46), and its
   sign-off run in that build folder says **SIGNOFF PASS** too (R50, 28
-  checks).
+  checks). Rebuilt from synthesis in an empty build folder on a new
+  machine (R51): the same figures (+14.0 ps setup at SS, +7.8 ps hold at
+  FF, 41,024 cells), **SIGNOFF PASS** (28 checks, 80 min at two jobs),
+  and its floorplan check, scan shift, four-state and merge proof pass.
 - Top, routed top of R44 (RTL of commit 3bb683c): the whole run in
   `make signoff` (R45) passed lock, size, structure, design, equiv,
   rtl, placement and coverage and was then ended by the out-of-memory
@@ -95,14 +102,22 @@ stage and of R50 were written after it); the runs are in
   top therefore has no final database, GDS or sign-off run, and its
   slack, ir, drc, lvs, macros, gatesim and levels checks, flat timing
   and the IR sum stay open.
-- Reset distribution (design review R23, open): the synchroniser stands
-  by `rst_n`'s pin in the west strip and its first-stage copies drift
-  into the free east strip at placement, so the second stage drives
-  registers up to 940 um away (-72.2 ps after the ECO's first repair
-  round). Floorplan trials (R50a to R50c) that move the pin to the
-  middle of the core and fix the synchroniser and the tile copies
-  place them as planned but leave `rst_n` over its slew limit; none is
-  in the flow.
+- Reset distribution (design review R23, open): in R49 the
+  synchroniser stood by `rst_n`'s pin in the west strip and its
+  first-stage copies drifted into the free east strip, so the second
+  stage drove registers up to 940 um away (-72.2 ps after the ECO's
+  first repair round). Now `rst_n` enters under the first pin channel,
+  whose rows carry its buffers, the synchroniser is fixed in the spine
+  above it and each tile's reset copy by its tile's pin (commit
+  8cd4ce7). On the rebuilt top R51 `rst_n` meets its 300 ps (+26.1 ps
+  after the placement repair stage), and the worst path after the clock
+  tree is now the west second stage to the load bus's west clock gate,
+  357 um east of it (-171.3 ps; -341.6 ps on the global route before
+  any repair). Placement repair read -100.7 ps (R49: -137.4 ps).
+- ECO stage: the top's register and lead trims now get a round of
+  their own, routed and extracted before any repair (commit 77147ab),
+  since on R44 and R49 the first round's repair timed the trimmed
+  branches with no wire on their new nets; not yet run on a routed top.
 
 ## Targets and results
 
@@ -115,7 +130,7 @@ figures until a newer run measures them.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock, tile | 888 ps at SS with 5% OCV, 27 ps setup uncertainty | placed +51.2 ps; clock tree +26.6 ps; routed +4.7 ps (R22); after the ECO stage's three rounds +14.0 ps, extracted (R37); sign-off slack passes (R41) | runs R22, R37, R41 |
-| Core clock, top | 888 ps, placed within 44 ps | placed, ideal clock, after the repair stage: +1.1 ps WNS, 0 TNS (R42e; -138.0 ps before it); routed by make from it, with the tiles' lead trim: final, extracted, -51.8 ps WNS, TNS -175.2 ps (R43); with the register trim as well, -89.8 ps, TNS -2,673.8 ps in the flow's report, -62.8 ps in the command's slack check (R44, R44s). Earlier routed top R33: -31.1 ps, sign-off slack the same (R38). Rebuild R49 (new grid, fixed result registers, kept OR): -137.4 ps after the placement repair stage, -153.1 ps after the clock tree (reset synchroniser to the far distribution registers), -381.3 ps on global-route parasitics before any repair there, -381.1 ps on the routed wires, extracted; its ECO stage stopped twice (R49, R49e) | runs R42e, R43, R44, R33, R38, R49 |
+| Core clock, top | 888 ps, placed within 44 ps | placed, ideal clock, after the repair stage: +1.1 ps WNS, 0 TNS (R42e; -138.0 ps before it); routed by make from it, with the tiles' lead trim: final, extracted, -51.8 ps WNS, TNS -175.2 ps (R43); with the register trim as well, -89.8 ps, TNS -2,673.8 ps in the flow's report, -62.8 ps in the command's slack check (R44, R44s). Earlier routed top R33: -31.1 ps, sign-off slack the same (R38). Rebuild R49 (new grid, fixed result registers, kept OR): -137.4 ps after the placement repair stage, -153.1 ps after the clock tree (reset synchroniser to the far distribution registers), -381.3 ps on global-route parasitics before any repair there, -381.1 ps on the routed wires, extracted; its ECO stage stopped twice (R49, R49e). Rebuild R51 (reset under the first pin channel): -100.7 ps after the placement repair stage, -171.3 ps after the clock tree, -341.6 ps on global-route parasitics before any repair (west reset stage to the load bus's west clock gate) | runs R42e, R43, R44, R33, R38, R49, R51 |
 | Hold at FF, tile | 8 ps uncertainty | clock tree +9.1 ps (R22); after the ECO stage +7.8 ps extracted (1,709 hold buffers) | runs R22, R37 |
 | Hold at FF, top | 8 ps uncertainty | final, extracted, one corner a session: -33.1 ps, TNS -961.1 ps (2,690 hold buffers), west inputs to the skid registers, against a reference register picked before the extraction (R43); -9.6 ps at two endpoints (3,123 hold buffers, R44) | runs R43, R44 |
 | SRAM clock lead at FF (design review R6) | at least 45 ps | 60.1 to 76.2 ps on the final extracted wires | run R32, final report |
@@ -130,7 +145,7 @@ figures until a newer run measures them.
 | Top outline | about 2:1, channels at most 12 um | 964.3 x 484.9 um die (1.99:1), channels 11.99, 11.88 and 2.97 um | runs R07, R15 |
 | Routing layers | tile M1 to M5, top M1 to M7 | tile routed on M2 to M5 with no router marker, sign-off routing and DRC pass; top routed on M2 to M7 with no router marker, sign-off routing passes on R29; R43 routed by make with no router marker, sign-off routing not yet reported on it; R44's passes the command's routing check (R47); R49 routed on M2 to M7 with one router marker | runs R32, R35, R33, R31b, R43, R47, R49 |
 | Static IR drop | 3% per rail: 0.6% tile, 2.4% top | tile 0.447% (R45); top, VDD only, the ir check's analysis before its verdict: 22.19% worst, 3.4% on average (R45p); new grid, estimate with the tiles' power alone (not the command's check): 1.77% (R47i) | runs R45, R45p, R47i |
-| Cells | about 26,000 a tile, 12,000 of the top's own | tile 36,422 synthesised, 41,024 routed; top 4,209 synthesised, 8,740 placed (R42e), 12,673 final (R44); with the tile result registers 4,589 synthesised (R46); with the kept OR 4,607 synthesised, 10,302 placed, 13,753 after the clock tree (R49) | runs R37, R42e, R44, R46, R49 |
+| Cells | about 26,000 a tile, 12,000 of the top's own | tile 36,422 synthesised, 41,024 routed; top 4,209 synthesised, 8,740 placed (R42e), 12,673 final (R44); with the tile result registers 4,589 synthesised (R46); with the kept OR 4,607 synthesised, 10,302 placed, 13,753 after the clock tree (R49); 4,601 synthesised, 12,002 after the placement repair stage, 15,575 after the clock tree (R51) | runs R37, R42e, R44, R46, R49, R51 |
 | West stream budget | input 400 ps, tready output 400 ps | +6.4 ps at placement without repair, ideal clock | run R14 |
 | East stream budget | output 355 ps | +197.4 ps at placement without repair, ideal clock | run R14 |
 
