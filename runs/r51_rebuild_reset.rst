@@ -150,3 +150,14 @@ gate (-171.3 ps), which sits 357 um east of that register; whether the
 ECO's repair closes it on the routed wires is open. The top's sign-off
 run, its own checks (scan shift, flat timing, IR sum) and the drc retry
 wait for the top's GDS.
+
+A query on R51's clock-tree database (instance locations only) shows
+why the west reset path is long: the load bus's west register
+(``u_load_bus.west_data``, 256 flops behind ``u_west_gate``) lies at x
+546.5 to 830.6 um (median 686.4), in the free east strip rather than
+by the decoder, whose cells have their median at x 528.0 um; the west
+strip ends at x 152.3 um. Global placement draws the west-stage logic
+east towards the spine registers and the free strip. Keeping that
+register and its clock gate near the decoder (a region like the west
+stage's of design review R16) is the next step if the ECO's repair does
+not close the path; it has not been tried.
