@@ -142,7 +142,8 @@ stage was stopped before its recipe drew it.
 =============
 
 The detailed route of R51 started at 22:45 and had not ended when this
-record was written; make then goes on to the ECO stage, whose round 0
+record was written (at 23:51 its log read 8,787 violations after the
+first pass and 80 after the ninth, peak so far 13.2 GB); make then goes on to the ECO stage, whose round 0
 is the first test of the edit round. The reset change moved the worst
 path from the synchroniser's fan-out (R49: -153.1 ps after the clock
 tree) to the west second stage's path to the load bus's west clock
