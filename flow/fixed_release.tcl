@@ -7,7 +7,8 @@
 # The floorplan fixes (FIRM) each tile's result registers in slots by the
 # tile's result pins (design review R21), the reset synchroniser's two
 # stages in the spine above rst_n and each tile's reset copy by the
-# tile's pin (design review R23), so that placement, the clock tree and
+# tile's pin (design review R23), and the load bus's spine registers by
+# the pins of the tiles that they load, so that placement, the clock tree and
 # routing keep them there. The ECO's repair may still resize them, and
 # its legalisation locks every cell that repair left alone, so a register
 # that grew while still fixed could neither move nor push its locked
@@ -23,7 +24,7 @@ set block [ord::get_db_block]
 set released 0
 foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
-    set fixed_here [regexp $result_registers $name]
+    set fixed_here [expr {[regexp $result_registers $name] || [regexp $load_registers $name]}]
     foreach pattern [concat $sync_registers [list [string map {%t *} $tile_reset_register]]] {
         if {[string match $pattern $name]} {
             set fixed_here 1

@@ -576,6 +576,145 @@ dict for {index tile} $tiles {
 }
 
 # ================================================================
+# Load registers
+# ================================================================
+
+# Each channel's spine registers of the load bus are placed here, fixed,
+# in the free slots nearest the mean of the tile pins that they drive
+# (load_registers), so that each stands by the pin channel whose tiles
+# it loads. Left free, global placement put all of them and the west
+# register in the free east strip, channel 0's 550 um east of its tiles'
+# pins (-299.6 ps on the global route of run R51), and the west clock
+# gate with them, 357 um east of the reset stage that drives its enable
+# (-341.6 ps). A slot is twice a register's width, so that the rows
+# round the registers keep room for the buffers of the nets that pass.
+
+# The tile input pins that an output reaches through up to depth gates
+proc driven_pins {iterm depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return {}
+    }
+    set found {}
+    foreach other [$net getITerms] {
+        if {![$other isInputSignal]} {
+            continue
+        }
+        if {[[[$other getInst] getMaster] isBlock]} {
+            lappend found $other
+        } elseif {$depth > 0} {
+            foreach output [[$other getInst] getITerms] {
+                if {[$output isOutputSignal]} {
+                    lappend found {*}[driven_pins $output [expr {$depth - 1}]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Free slots of the given pitch on the rows within reach of a point, the
+# nearest first: {cost x y orient}
+proc free_slots {target_x target_y pitch reach} {
+    global row site
+    set block [ord::get_db_block]
+    set x0 [expr {$target_x - $reach}]
+    set x1 [expr {$target_x + $reach}]
+    set y0 [expr {$target_y - $reach}]
+    set y1 [expr {$target_y + $reach}]
+    set taken [dict create]
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[$inst isPlaced] && [$box yMax] > $y0 && [$box yMin] < $y1
+            && [$box xMax] > $x0 && [$box xMin] < $x1} {
+            lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set slots {}
+    foreach block_row [$block getRows] {
+        set box [$block_row getBBox]
+        if {[$box yMin] < $y0 || [$box yMax] > $y1 || [$box xMax] < $x0 || [$box xMin] > $x1} {
+            continue
+        }
+        set spans {}
+        foreach span $taken {
+            lassign $span bx0 by0 bx1 by1
+            if {$by1 > [$box yMin] && $by0 < [$box yMax]} {
+                lappend spans [list $bx0 $bx1]
+            }
+        }
+        set spans [lsort -integer -index 0 $spans]
+        set start [expr {max([$box xMin], $x0)}]
+        set start [expr {[$box xMin] + (($start - [$box xMin] + $site - 1) / $site) * $site}]
+        set stop [expr {min([$box xMax], $x1)}]
+        set x $start
+        foreach span [concat $spans [list [list $stop $stop]]] {
+            lassign $span sx0 sx1
+            while {$x + $pitch <= min($sx0, $stop)} {
+                set cost [expr {abs($x + $pitch / 2 - $target_x) + abs([$box yMin] + $row / 2 - $target_y)}]
+                lappend slots [list $cost $x [$box yMin] [$block_row getOrient]]
+                incr x $pitch
+            }
+            if {$sx1 > $x} {
+                set x [expr {[$box xMin] + (($sx1 - [$box xMin] + $site - 1) / $site) * $site}]
+            }
+        }
+    }
+    return [lsort -integer -index 0 $slots]
+}
+
+set load_groups [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp $load_registers [string map {\\ {}} [$inst getName]] -> group]} {
+        dict lappend load_groups $group $inst
+    }
+}
+if {[dict size $load_groups] == 0} {
+    error "no instance matches the load register expression $load_registers"
+}
+set load_held 0
+dict for {group members} $load_groups {
+    set flops [lmap inst $members {scan_twin $inst}]
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach inst $flops {
+        foreach pin [driven_pins [$inst findITerm QN] 3] {
+            lassign [$pin getAvgXY] found pin_x pin_y
+            set sum_x [expr {$sum_x + $pin_x}]
+            set sum_y [expr {$sum_y + $pin_y}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "load group $group: no tile pin within three gates of its registers"
+    }
+    set target_x [expr {$sum_x / $count}]
+    set target_y [expr {$sum_y / $count}]
+    set slots [free_slots $target_x $target_y [expr {2 * $width}] [dbu $load_reach]]
+    if {[llength $slots] < [llength $flops]} {
+        error "load group $group: [llength $slots] free slots within $load_reach um for [llength $flops] registers"
+    }
+    set index 0
+    set named [lsort -dictionary -index 0 [lmap inst $flops {list [$inst getName] $inst}]]
+    foreach pair $named {
+        set inst [lindex $pair 1]
+        lassign [lindex $slots $index] cost x y orient
+        fix_at $inst [list $x $y $orient]
+        incr index
+        incr load_held
+    }
+    lassign [lindex $slots [expr {$index - 1}]] cost
+    puts [format "load group %s: %d registers fixed round (%.2f, %.2f) um, from %d tile pins, farthest %.1f um" \
+        $group [llength $flops] [ord::dbu_to_microns $target_x] [ord::dbu_to_microns $target_y] $count \
+        [ord::dbu_to_microns $cost]]
+}
+
+# ================================================================
 # Summary
 # ================================================================
 
@@ -590,6 +729,7 @@ puts $file [format "%-26s %10.2f" "pin channels um" $pin_channel]
 puts $file [format "%-26s %10.2f" "spine um" $spine_channel]
 puts $file [format "%-26s %10d" "west stage cells" $held]
 puts $file [format "%-26s %10d" "result registers placed" $result_held]
+puts $file [format "%-26s %10d" "load registers placed" $load_held]
 close $file
 puts [exec cat $reports/floorplan.txt]
 

@@ -56,6 +56,13 @@ set sync_registers {u_reset.u_sync.stage_1* u_reset.u_sync.stage_2*}
 set tile_reset_register {u_reset.tile_reset_n\[%t\]*}
 set tile_reset_pin rst_n
 
+# Each channel's spine registers of the load bus (the expression's first
+# group names the channel), placed and fixed in the free slots nearest
+# the mean of the tile pins that they drive, within load_reach um
+# (floorplan_top.tcl)
+set load_registers {^u_load_bus\.g_channel\[(\d+)\]\.spine_data\[}
+set load_reach     60
+
 set tap_distance   25
 set tap_reach      28
 
