@@ -14,7 +14,7 @@ against the requirements and worked through concrete cases: packet
 sequences, reset in each phase of a tile, SRAM timing at both corners,
 register placement against the port budgets, the IR split and the
 channel capacity. R11 and R12 came from a second reading of the plan
-while the specification was written; R13 to R23 came from the
+while the specification was written; R13 to R24 came from the
 specification's own definitions and from the runs of the top. Each row
 gives the failing case, its severity, the fix now in the specification,
 and the test or run that covers it. A run marked *open* has not been
@@ -151,4 +151,12 @@ R23    The reset synchroniser stands by rst_n's     serious   Specification sect
                                                               (floorplan_top.tcl); open until a top built   ps); after the clock tree the west second
                                                               so is timed                                   stage to the load bus's west clock gate,
                                                                                                             357 um east of it, -171.3 ps (*open*)
+R24    The load bus's spine registers, one set a    serious   Specification section 7 (floorplans): each    Run R51 (-397.2 ps at placement, -341.6 ps
+       pin channel, and its west register lie in              channel's spine registers placed and fixed    and TNS -72.2 ns on the global route);
+       the free east strip: channel 0's 550 um                in the free slots nearest the mean of the     trial R52a on the same synthesis: -17.1 ps
+       east of the tile pins that they load, and              tile pins that they drive, two register       at placement, +0.6 ps after the placement
+       the west clock gate with them, 357 um from             widths a slot (floorplan_top.tcl); the west   repair stage, 7,378 cells (R51: -100.7 ps,
+       the reset stage that drives its enable                 register, the decoder and the west clock      12,002); the rebuilt top R52 (*open*)
+                                                              gate then settle between the west strip and
+                                                              channel 0
 =====  ===========================================  ========  ============================================  ==========================================

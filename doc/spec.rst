@@ -704,7 +704,12 @@ with each tile's reset copy by the tile's ``rst_n`` pin, so that the
 second stage lies within about 450 um of every tile copy and 650 um of
 the east strip; from the west strip, where the pin stood before, the
 farthest distribution registers lay 850 to 950 um away and missed setup
-(design review R23). The top routes on M1 to M7. Channel rows are under
+(design review R23). Each channel's spine registers of the load bus are
+placed and fixed in the free slots nearest the mean of the tile pins that
+they drive, at two register widths a slot, so that rows round them keep
+room for buffers; left to global placement, the whole load bus lay in the
+east strip, up to 550 um from its tiles (design review R24). The top
+routes on M1 to M7. Channel rows are under
 14 um, so their taps are placed by script.
 
 8 Clock, reset, scan and power
