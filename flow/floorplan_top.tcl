@@ -587,7 +587,8 @@ dict for {index tile} $tiles {
 # pins (-299.6 ps on the global route of run R51), and the west clock
 # gate with them, 357 um east of the reset stage that drives its enable
 # (-341.6 ps). A slot is twice a register's width, so that the rows
-# round the registers keep room for the buffers of the nets that pass.
+# round the registers keep room for the buffers of the nets that pass,
+# and no slot lies in the spine.
 
 # The tile input pins that an output reaches through up to depth gates
 proc driven_pins {iterm depth} {
@@ -614,9 +615,15 @@ proc driven_pins {iterm depth} {
 }
 
 # Free slots of the given pitch on the rows within reach of a point, the
-# nearest first: {cost x y orient}
+# nearest first: {cost x y orient}. Rows of the spine are left out: with
+# channel 0's registers round the point where the spine meets the pin
+# channel, their wires took the spine's tracks where it passes tile 1's
+# west edge, and the global route left 28 overflow there, all of it
+# across the spine (trial run R52a).
 proc free_slots {target_x target_y pitch reach} {
-    global row site
+    global row site spine_y spine_channel
+    set spine_y0 [dbu [expr {$spine_y - $spine_channel / 2}]]
+    set spine_y1 [dbu [expr {$spine_y + $spine_channel / 2}]]
     set block [ord::get_db_block]
     set x0 [expr {$target_x - $reach}]
     set x1 [expr {$target_x + $reach}]
@@ -638,6 +645,9 @@ proc free_slots {target_x target_y pitch reach} {
     foreach block_row [$block getRows] {
         set box [$block_row getBBox]
         if {[$box yMin] < $y0 || [$box yMax] > $y1 || [$box xMax] < $x0 || [$box xMin] > $x1} {
+            continue
+        }
+        if {[$box yMax] > $spine_y0 && [$box yMin] < $spine_y1} {
             continue
         }
         set spans {}
