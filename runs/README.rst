@@ -59,7 +59,11 @@ both levels rebuilt by make from synthesis in an empty build folder on a
 new machine, with the reset moved under the first pin channel and the
 ECO stage's edit round, the tile's whole sign-off run on it, and R51s a
 scratch probe of the top's placement on stand-in tile views (see
-r51_rebuild_reset.rst).
+r51_rebuild_reset.rst). R52a is a scratch trial with the load bus's
+spine registers fixed by their tiles' pins (one thread, stages run by
+hand on R51's synthesis), and R52 the top rebuilt by make from its
+floorplan with those registers outside the spine (see
+r52_load_registers.rst).
 
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 Run    Level       Commit        Stage         WNS (ps)  TNS (ps)  Hold    Overflow  DRC  Cells      Area (cell um2 / util %)
@@ -163,6 +167,14 @@ R51    iskar_pme   8cd4ce7       placement     -397.2    -11,158   --      --   
 R51    iskar_pme   8cd4ce7       place repair  -100.7    -1,839    --      2         --   12,002     2,758 / --
 R51    iskar_pme   8cd4ce7       clock tree    -171.3    -7,374    +5.0    --        --   15,575     3,084 / 49.1
 R51    iskar_pme   8cd4ce7       global route  -341.6    -72,167   -148.1  0         --   15,575     3,084 / 49.1
+R52a   iskar_pme   3ec5351       placement     -17.1     -35       --      0         --   6,753      1,280 / 48.7
+R52a   iskar_pme   3ec5351       place repair  +0.6      0.0       --      28        --   7,378      1,456 / --
+R52a   iskar_pme   3ec5351       clock tree    -42.7     -942      +9.7    --        --   9,691      1,659 / 48.8
+R52a   iskar_pme   3ec5351       global route  -110.7    -1,624    -11.3   28        --   9,691      1,659 / 48.8
+R52    iskar_pme   aecd406       placement     -97.7     -100      --      0         --   7,223      1,411 / 48.7
+R52    iskar_pme   aecd406       place repair  +1.8      0.0       --      0         --   7,903      1,602 / --
+R52    iskar_pme   aecd406       clock tree    -75.3     -1,763    +9.5    --        --   10,092     1,790 / 48.8
+R52    iskar_pme   aecd406       global route  -71.7     -3,084    -18.3   0         --   10,092     1,790 / 48.8
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 
 2 Records
@@ -185,3 +197,4 @@ design or the flow.
 - `R47 to R49, the top's routing check, its grid and merge placement <r47_grid_and_merge.rst>`_
 - `R49 routed and through the ECO stage, the tile's run R50 and the reset trials <r50_route_eco_reset.rst>`_
 - `R51, both levels rebuilt from an empty build folder, the reset moved <r51_rebuild_reset.rst>`_
+- `R52a and R52, the load bus's spine registers fixed by their tiles' pins <r52_load_registers.rst>`_
