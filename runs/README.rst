@@ -175,6 +175,9 @@ R52    iskar_pme   aecd406       placement     -97.7     -100      --      0    
 R52    iskar_pme   aecd406       place repair  +1.8      0.0       --      0         --   7,903      1,602 / --
 R52    iskar_pme   aecd406       clock tree    -75.3     -1,763    +9.5    --        --   10,092     1,790 / 48.8
 R52    iskar_pme   aecd406       global route  -71.7     -3,084    -18.3   0         --   10,092     1,790 / 48.8
+R52    iskar_pme   aecd406       detail route  -132.2    -2,351    -37.7   --        0    10,092     1,790 / 48.8
+R52    iskar_pme   aecd406       ECO + trims   -92.1     -2,260    +7.2    --        0    11,284     1,880 / 48.8
+R52    iskar_pme   aecd406       final         -91.8     -2,240    +7.2    --        0    11,284     1,880 / 48.8
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 
 2 Records

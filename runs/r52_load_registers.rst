@@ -103,3 +103,67 @@ The layout picture after the placement repair stage is
 strip's logic, the spine, the two load register groups at the channels
 and the merge registers at the east strip's west edge; the east strip
 is otherwise empty.
+
+5 R52: detailed route, ECO stage and final
+==========================================
+
+Stage times from the databases' dates, 14 threads: floorplan to the
+clock tree 16 minutes (the placement stage's trial global route ended
+by itself), global route 2, detailed route 32, ECO stage 1 h 57 min
+(peak 23.6 GB), final 5 and GDS 7; from the floorplan to the GDS 3 h
+0 min.
+
+- Detailed route: no router marker; on its extracted wires before any
+  repair -132.2 ps setup (merge paths, ``u_merge.g_tile[3].data_q[10]``
+  to ``u_merge.east_data[10]``), TNS -2,351 ps; hold -37.7 ps at FF
+  (``u_tile_2`` to its result register), TNS -1,021 ps.
+- ECO round 0 (the top's own edits, routed and extracted before any
+  repair, first use on a routed top): the register trim edited 81 clock
+  cells (75 delay buffers in, 40 out), bringing the registers from 57.2
+  to 19.3 ps off their mean at SS and from 42.2 to 31.8 ps at FF before
+  the reroute (``eco_register_trim.txt``); the lead trim put 4 to 6
+  buffers ahead of each tile, leads within 4.8 ps of the target
+  (``eco_lead_trim.txt``); 153 nets rerouted with no marker. Extracted:
+  -117.2 ps setup, hold -56.1 ps, TNS -2,218 ps
+  (``eco_edit_timing.txt``).
+- Round 1: slew repair on 153 nets (81 resized, 51 buffers), setup on
+  59 endpoints to +10.0 ps on the estimate (124 resized, 108 of them
+  threshold swaps), hold on 400 endpoints (757 buffers); 2,452 nets
+  rerouted with no marker; 69 slew, capacitance or hold misses on the
+  extraction.
+- Round 2: 245 slew violations (82 resized, 63 buffers), hold on 162
+  endpoints (240 buffers); 956 nets rerouted with no marker; 5 misses.
+- Round 3: slew splits; 49 nets rerouted with no marker; 4 misses left,
+  all slew: ``_3445_/Y`` 357.6 ps, ``_3107_/Y`` 344.8 ps, ``_5676_/Y``
+  339.8 ps and ``_3115_/Y`` 323.5 ps against 320 ps.
+- The ECO stage's R49 failures did not recur: no DPL-0033 (the fixed
+  registers, 766 with the load registers, were released first) and no
+  RSZ-0060; round 2 needed 240 hold buffers against round 1's 757, and
+  after round 3's extraction hold is +7.2 ps at FF. Whether round 0
+  is the reason is not shown: R52's placement differs from R49's.
+
+Final report (``report.tcl``, one corner a session, on the final
+extraction):
+
+==================  ===========================================
+Item                R52
+==================  ===========================================
+SS setup            -91.8 ps, TNS -2,240.4 ps: ``s_axis_tdata[205]``
+                    to ``u_skid.beat_data[205]``, then three more west
+                    inputs (-81.0 to -71.8 ps) and the merge paths
+                    (-69.7 ps, ``u_merge.g_tile[0].data_q[26]`` to
+                    ``east_data[26]``)
+SS hold             +31.0 ps
+FF setup, hold      +157.7 ps, +7.2 ps
+cells               11,284 without taps (2,705 hold buffers, 468
+                    clock buffers), 48.8% with taps, 8.7% SLVT
+tile leads at FF    250.2 to 265.5 ps (``final_macro_clocks_FF.txt``)
+==================  ===========================================
+
+The west input paths carry up to seven hold buffers of the ECO's hold
+repair, and the clock tree clocks the skid registers about 107 ps ahead
+of the reference register of the port budgets (``u_decoder``'s
+``dispatch_data[216]`` at 867.9 ps against 760.6 ps at SS), so the
+400 ps input budget leaves them too little. The picture of the routed
+and filled top is ``figures/top_final_r52.png`` (drawn by the final
+stage's recipe).

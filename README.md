@@ -18,106 +18,74 @@ The specification is in [doc/spec.rst](doc/spec.rst) and
 ## Status
 
 The design is **not signed off**. This README's figures come from the
-runs named, up to commit 5075cd4 (the records of R51 were written
-after it); the runs are in
+runs named; the newest, R52, is the top built by make on commit aecd406
+(flow) from R51's synthesis and R51's tile. The runs are in
 [runs/](runs/README.rst).
 
-- Closed: specification, reference model and test vectors; RTL of both
-  levels at full size with `NUM_TILES` set to 6 from the cell counts
-  (spec section 9); the bench passes all 11 runs on the RTL. `make ci`
-  passes on commit 1ca5320: the command's lock, design, bench, coverage
-  and mutants checks on both levels (top: 99.5% of lines and branches,
-  30 of 30 mutants and 15 of 20 control mutants caught), the early
-  constraint checks, the floorplan check and the merge proof. The
-  surviving mutants are listed with their reasons in
+Closed:
+
+- Specification, reference model and test vectors; RTL of both levels
+  at full size with `NUM_TILES` set to 6 from the cell counts (spec
+  section 9); the bench passes all 11 runs on the RTL. `make ci` passed in
+  CI at the last landing (commit a2fb587, whose RTL is this commit's):
+  the command's lock,
+  design, bench, coverage and mutants checks on both levels (top: 99.5%
+  of lines and branches, 30 of 30 mutants and 15 of 20 control mutants
+  caught), the early constraint checks, the floorplan check and the
+  merge proof. The surviving mutants are listed with their reasons in
   [doc/verification.rst](doc/verification.rst). RTL freeze is declared
   at commit 8ff739b, with two changes after it (below).
-- `make signoff` ran whole as one command (run R45, 3 h 0 min) on the
-  build cache, whose stages all matched their inputs' content: the
-  tile of R37 and the top of R44. It has not yet run whole from an
-  empty build folder. On a new machine with an empty build folder
-  (R51), make rebuilt the tile from synthesis to GDS and views in 2 h 5
-  min, with R37's figures, and the top from synthesis through its
-  global route; the top's detailed route was running at the time of
-  writing (level targets, not `make signoff` as one command).
-- Tile: its whole sign-off run in `make signoff` (R45) says **SIGNOFF
-  PASS** again: 28 checks, DRC, LVS, routing, grid, IR drop 0.447%,
-  slack, clocks, electrical, power, gatesim and mutants among them. The
-  ECO stage with the SDC read after the extraction (below) rebuilt the
-  same tile, byte for byte in its DEF, netlist and views (R46), and its
-  sign-off run in that build folder says **SIGNOFF PASS** too (R50, 28
-  checks). Rebuilt from synthesis in an empty build folder on a new
-  machine (R51): the same figures (+14.0 ps setup at SS, +7.8 ps hold at
-  FF, 41,024 cells), **SIGNOFF PASS** (28 checks, 80 min at two jobs),
-  and its floorplan check, scan shift, four-state and merge proof pass.
-- Top, routed top of R44 (RTL of commit 3bb683c): the whole run in
-  `make signoff` (R45) passed lock, size, structure, design, equiv,
-  rtl, placement and coverage and was then ended by the out-of-memory
-  killer in its routing check. With version 1.6d of the command, which
-  routes the top in windows, the routing check alone passes on R44
-  (R47: no open of 13,236 nets, no short, no violation, 102 min). The
-  run of drc, lvs and macros alone (R45d) was ended at 48.7 GB after
-  3 windows, whose 3,652 markers all lie in rules that the command
-  counts as stock; drc stays a **tool:** row in `signoff/pending` (two
-  retries with 1.6d, R47d and R47d2, were ended or stopped at 26.1 and
-  20.1 GB before any window reported, and decide nothing). The timing group on R44 (R44s) passes every item but
-  slack: **-62.8 ps setup at SS** on the west inputs, **-9.6 ps hold
-  at FF**. The power check alone (R45p) passes; its ir analysis read
-  **22.19%** on VDD, far over the top's 2.4%.
-- Port budgets (design review R20): the ECO stage and the final report
-  read the SDC after the extraction (commit 53f7587), so that the
-  reference register for the port budgets is picked on extracted
-  wires; so ordered, the final report reads R44's -62.8 ps and -9.6 ps
-  as the command does.
-- Top grid (design review R22): the M8 and M9 straps at 43.2 um caused
-  the drop. The grid now has M8 and M9 straps of 1.92 um every 5.4 um,
-  M7 every 5.4 um and narrow M6 straps every 2.7 um, where each tile's
-  current enters its M5 pins, and each bump feeds the three M9 straps of
-  its rail under its pad. An estimate with OpenROAD's solver on the
-  grid and the tiles' power alone reads 1.77% (R47i, not the command's
-  check).
-- Merge paths (design review R21): a result register for each tile at
-  its pin channel replaces the pin-channel OR registers (RTL change
-  after freeze, commit d7bca3a). The floorplan now places those
-  registers, fixed, next to their tiles' result pins, and the OR is
-  taken by pin channel first on nets that synthesis keeps (second RTL
-  change after freeze, commit b3e7352; reason: run R48, where the
-  regrouped OR sent every register's wire through the spine, 4,942
-  repair buffers, -439.3 ps after the placement repair stage and
-  3,501 overflow in a trial route). `make merge-equiv` proves the east
-  port unchanged cycle for cycle, and the command's design, bench,
-  coverage and mutants checks pass on the new RTL (R49c: 99.5% of
-  lines and branches, 30 of 30 mutants, 15 of 20 control mutants).
-- Top rebuild R49 (new grid, kept OR): placement reads -327.0 ps on the
-  reset distribution, 8,964 cells (R48: -561.1 ps, 12,388 cells). It is
-  detail-routed (75 min, one router marker: M2 spacing at the west edge
-  of `u_tile_4`), -381.1 ps setup and -76.4 ps hold on its extracted
-  wires before any repair. Its ECO stage has not finished: the first
-  attempt stopped with DPL-0033 (fixed result registers resized into
-  their locked neighbours; they are now released to the ECO's
-  legalisation, commit 71a8bbb), and the second in its second round
-  with RSZ-0060, after the reroute put hold at -395.0 ps on scan links
-  between the load bus's spine and west branches and repair reached its
-  buffer limit at 8,183 hold buffers (R49e; cause not found yet). The
-  top therefore has no final database, GDS or sign-off run, and its
-  slack, ir, drc, lvs, macros, gatesim and levels checks, flat timing
-  and the IR sum stay open.
-- Reset distribution (design review R23, open): in R49 the
-  synchroniser stood by `rst_n`'s pin in the west strip and its
-  first-stage copies drifted into the free east strip, so the second
-  stage drove registers up to 940 um away (-72.2 ps after the ECO's
-  first repair round). Now `rst_n` enters under the first pin channel,
-  whose rows carry its buffers, the synchroniser is fixed in the spine
-  above it and each tile's reset copy by its tile's pin (commit
-  8cd4ce7). On the rebuilt top R51 `rst_n` meets its 300 ps (+26.1 ps
-  after the placement repair stage), and the worst path after the clock
-  tree is now the west second stage to the load bus's west clock gate,
-  357 um east of it (-171.3 ps; -341.6 ps on the global route before
-  any repair). Placement repair read -100.7 ps (R49: -137.4 ps).
-- ECO stage: the top's register and lead trims now get a round of
-  their own, routed and extracted before any repair (commit 77147ab),
-  since on R44 and R49 the first round's repair timed the trimmed
-  branches with no wire on their new nets; not yet run on a routed top.
+- Tile: rebuilt from synthesis in an empty build folder (R51, 2 h 5 min
+  at 8 threads): +14.0 ps setup at SS, +7.8 ps hold at FF, 41,024
+  cells; its whole sign-off run says **SIGNOFF PASS** (28 checks, 80 min
+  at two jobs), as in R45 and R50; its floorplan check, scan shift,
+  four-state reset and merge proof pass.
+- Top, routed to GDS (R52): the load bus's spine registers are now
+  placed and fixed by the pins of the tiles that they load (design
+  review R24, commits 3ec5351 and aecd406); left to global placement
+  the whole load bus lay in the free east strip, up to 550 um from its
+  tiles (R51: -341.6 ps and TNS -72.2 ns on the global route). make ran
+  the top from its floorplan to GDS in 3 h 0 min at 14 threads:
+  placement repair +1.8 ps, global route with no overflow (-71.7 ps
+  before repair), detailed route 32 min with no marker, ECO stage 1 h 57
+  min (the edit round and three repair rounds, each route with no
+  marker), final report on the extracted wires **-91.8 ps setup at SS**
+  (TNS -2,240 ps; west inputs to the skid registers, then the merge
+  paths at -69.7 ps), **+7.2 ps hold at FF**, 11,284 cells, 8.7% SLVT.
+  The top's floorplan check passes on its placement.
+
+Open:
+
+- The top's sign-off run on R52 was started in parts (timing with the
+  logic checks; grid, power and ir); their results are in
+  [runs/r52_load_registers.rst](runs/r52_load_registers.rst) and
+  `signoff/pending` as far as they had reported when this README was
+  written. Routing, drc, lvs, macros, equiv, rtl, gatesim and levels
+  have not run on R52. drc stays a **tool:** row: on R44 the command's
+  own process passed the machine's 48 GB (R45d).
+- Top setup at SS: the west inputs reach the skid registers through up
+  to seven hold buffers, and the tree clocks the skid registers about
+  107 ps ahead of the reference register of the port budgets; the merge
+  paths from the tile result registers to `east_data` miss by up to
+  69.7 ps.
+- `make signoff` has not run whole from an empty build folder: the
+  tile (2 h 5 min), its sign-off run (80 min) and the top (3 h 0 min
+  from its floorplan) fit one session, the top's whole sign-off run
+  (several hours, one tool at a time for memory) does not.
+- Flat timing and the IR sum wait for the top's sign-off figures on R52
+  (their last results, on R44, are in the table of own checks below).
+- `lock:cells`: the locked cell counts (52,000 a tile, 24,000 the top)
+  are twice the requirements' estimates; pending.
+
+Earlier top (R44, RTL of commit 3bb683c): the whole run in `make
+signoff` (R45) passed lock, size, structure, design, equiv, rtl,
+placement and coverage and was then ended by the out-of-memory killer
+in its routing check; the routing check alone passed on R44 (R47); its
+timing group read -62.8 ps setup at SS and -9.6 ps hold at FF (R44s);
+its ir analysis read 22.19% on VDD (R45p) on the grid that design review
+R22 replaced (M8 and M9 straps of 1.92 um every 5.4 um, M7 every 5.4 um,
+narrow M6 every 2.7 um; estimate with OpenROAD's solver and the tiles'
+power alone 1.77%, R47i).
 
 ## Targets and results
 
