@@ -167,3 +167,33 @@ of the reference register of the port budgets (``u_decoder``'s
 400 ps input budget leaves them too little. The picture of the routed
 and filled top is ``figures/top_final_r52.png`` (drawn by the final
 stage's recipe).
+
+6 Sign-off on R52, in parts
+===========================
+
+The top's sign-off run was started in two parts beside each other, each
+with its own output folder: the timing and logic checks (``--only
+lock,size,structure,crossings,placement,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions``)
+and the grid, power and ir checks. Together they drove the machine out
+of memory: the sign-off command's own process holds about 7.8 GB in
+each part, its layout export 11 to 17 GB and each timing or grid
+session 16 to 18 GB. The out-of-memory killer ended the top's scan
+shift simulation (``iverilog``, 19 GB, started beside them) and then
+the timing part's func/SS session. The grid, power and ir part was then
+stopped by its process id, before its grid check reported, so that the
+timing part could finish alone.
+
+The timing part's result (excerpt in ``r52_top_signoff_parts.txt``):
+lock, size, structure, placement and crossings pass; corners,
+parasitics, clocks, electrical, sdc, constrained and exceptions report
+the error of the ended session, and slack stays open on it. The
+sessions that did finish read, in their reports: func/TT setup
++129.1 ps and hold +15.4 ps, func/FF setup +157.7 ps and hold +7.2 ps,
+no slew or capacitance miss at TT or FF. func/SS setup has no figure
+from the command; the flow's final report reads -91.8 ps.
+
+What this shows for the next run: the top's parts must run one at a
+time (as ``TOP_SIGNOFF_JOBS=1`` already sets for the whole run), and
+the scan shift simulation of the top alone. The timing part was started
+again alone (``--out build/signoff/pme_timing2``) when this record was
+written.

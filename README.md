@@ -56,13 +56,17 @@ Closed:
 
 Open:
 
-- The top's sign-off run on R52 was started in parts (timing with the
-  logic checks; grid, power and ir); their results are in
-  [runs/r52_load_registers.rst](runs/r52_load_registers.rst) and
-  `signoff/pending` as far as they had reported when this README was
-  written. Routing, drc, lvs, macros, equiv, rtl, gatesim and levels
-  have not run on R52. drc stays a **tool:** row: on R44 the command's
-  own process passed the machine's 48 GB (R45d).
+- The top's sign-off on R52 ran in parts. The timing part passes lock,
+  size, structure, placement and crossings; its other checks report an
+  error, since the out-of-memory killer ended its func/SS session while
+  the grid, power and ir part ran beside it (that part was then stopped
+  before its grid check reported). Its finished sessions read func/TT
+  +129.1 ps setup and +15.4 ps hold, func/FF +7.2 ps hold. The timing
+  part was started again alone at landing. Routing, drc, lvs, macros,
+  equiv, rtl, gatesim and levels have not run on R52; drc stays a
+  **tool:** row (on R44 the command's own process passed the machine's
+  48 GB, R45d). The top's scan shift simulation was ended by the same
+  out-of-memory killer (iverilog at 19 GB) and has to run alone.
 - Top setup at SS: the west inputs reach the skid registers through up
   to seven hold buffers, and the tree clocks the skid registers about
   107 ps ahead of the reference register of the port budgets; the merge
