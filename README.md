@@ -102,9 +102,9 @@ figures until a newer run measures them.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock, tile | 888 ps at SS with 5% OCV, 27 ps setup uncertainty | placed +51.2 ps; clock tree +26.6 ps; routed +4.7 ps (R22); after the ECO stage's three rounds +14.0 ps, extracted (R37); sign-off slack passes (R41) | runs R22, R37, R41 |
-| Core clock, top | 888 ps, placed within 44 ps | placed, ideal clock, after the repair stage: +1.1 ps WNS, 0 TNS (R42e; -138.0 ps before it); routed by make from it, with the tiles' lead trim: final, extracted, -51.8 ps WNS, TNS -175.2 ps (R43); with the register trim as well, -89.8 ps, TNS -2,673.8 ps in the flow's report, -62.8 ps in the command's slack check (R44, R44s). Earlier routed top R33: -31.1 ps, sign-off slack the same (R38). Rebuild R49 (new grid, fixed result registers, kept OR): -137.4 ps after the placement repair stage, -153.1 ps after the clock tree (reset synchroniser to the far distribution registers), -381.3 ps on global-route parasitics before any repair there, -381.1 ps on the routed wires, extracted; its ECO stage stopped twice (R49, R49e). Rebuild R51 (reset under the first pin channel): -100.7 ps after the placement repair stage, -171.3 ps after the clock tree, -341.6 ps on global-route parasitics before any repair (west reset stage to the load bus's west clock gate) | runs R42e, R43, R44, R33, R38, R49, R51 |
+| Core clock, top | 888 ps, placed within 44 ps | placed, ideal clock, after the repair stage: +1.1 ps WNS, 0 TNS (R42e; -138.0 ps before it); routed by make from it, with the tiles' lead trim: final, extracted, -51.8 ps WNS, TNS -175.2 ps (R43); with the register trim as well, -89.8 ps, TNS -2,673.8 ps in the flow's report, -62.8 ps in the command's slack check (R44, R44s). Earlier routed top R33: -31.1 ps, sign-off slack the same (R38). Rebuild R49 (new grid, fixed result registers, kept OR): -137.4 ps after the placement repair stage, -153.1 ps after the clock tree (reset synchroniser to the far distribution registers), -381.3 ps on global-route parasitics before any repair there, -381.1 ps on the routed wires, extracted; its ECO stage stopped twice (R49, R49e). Rebuild R51 (reset under the first pin channel): -100.7 ps after the placement repair stage, -171.3 ps after the clock tree, -341.6 ps on global-route parasitics before any repair (west reset stage to the load bus's west clock gate). Rebuild R52 (load registers fixed by their tiles' pins): +1.8 ps after the placement repair stage, -71.7 ps on the global route before repair, final, extracted, **-91.8 ps**, TNS -2,240 ps (west inputs to the skid registers) | runs R42e, R43, R44, R33, R38, R49, R51, R52 |
 | Hold at FF, tile | 8 ps uncertainty | clock tree +9.1 ps (R22); after the ECO stage +7.8 ps extracted (1,709 hold buffers) | runs R22, R37 |
-| Hold at FF, top | 8 ps uncertainty | final, extracted, one corner a session: -33.1 ps, TNS -961.1 ps (2,690 hold buffers), west inputs to the skid registers, against a reference register picked before the extraction (R43); -9.6 ps at two endpoints (3,123 hold buffers, R44) | runs R43, R44 |
+| Hold at FF, top | 8 ps uncertainty | final, extracted, one corner a session: -33.1 ps, TNS -961.1 ps (2,690 hold buffers), west inputs to the skid registers, against a reference register picked before the extraction (R43); -9.6 ps at two endpoints (3,123 hold buffers, R44); +7.2 ps (2,705 hold buffers, R52) | runs R43, R44, R52 |
 | SRAM clock lead at FF (design review R6) | at least 45 ps | 60.1 to 76.2 ps on the final extracted wires | run R32, final report |
 | Top register latency against the tiles' (R7) | within 30 ps | final routed tree of R29: tiles clocked 25 to 87 ps after the top's registers at FF; R33, with a 55 ps allowance: tiles 41 to 82 ps before them at FF, 76 to 128 ps at SS; the ECO stage's lead trim on a copy of R33 took every tile to within 5.3 ps, centred over FF and SS, as measured before the reroute (R39), and through make on R43 every tile to within 3.7 ps. Port registers: up to 92.6 ps from their mean at SS, against 44.4 ps (R38); on R43 the skid registers 73.9 ps after the mean reference at FF; the register trim of the ECO stage: within 27.2 ps at FF and 26.7 ps at SS on a copy of R33, before the reroute (R43t); on R44 the command's clocks check passes, port registers within 22.2 ps of the mean at SS, TT and FF (R44s) | runs R29, R33, R38, R39, R43, R43t, R44s |
 | Scan shift clock | 5.0 ns | tile in shift mode: setup +2.25 ns at SS, hold +7.8 ps at FF (R35); top in shift mode, the command's slack check on R44: setup +228.9 ps at SS (`rst_n` to the synchroniser), hold -9.6 ps at FF on one scan input (R44s) | runs R35, R44s |
@@ -112,12 +112,12 @@ figures until a newer run measures them.
 | Latency, offset read to winner write | at most 44 cycles | 36 cycles, held by an RTL assertion in every bench run | spec section 4.1 |
 | Bench | every run passes | 11 of 11 runs pass on the RTL | `make sim` |
 | Coverage | 90% of lines and branches | tile 100% and 100%; top 99.5% and 99.5%, also on the RTL with the tile result registers (make ci at 1ca5320) | signoff coverage, both levels |
-| SLVT share | at most 32% of cells | tile 9.4% routed; top 10.9% final (R43), 1.8% placed (R42e); 8.3% placed, 13.3% after the clock tree (R49) | runs R37, R43, R42e, R49 |
+| SLVT share | at most 32% of cells | tile 9.4% routed; top 10.9% final (R43), 1.8% placed (R42e); 8.3% placed, 13.3% after the clock tree (R49); 8.7% final (R52) | runs R37, R43, R42e, R49, R52 |
 | Tile outline | about 3:2, 52% utilization | 156.06 x 232.20 um core (1.49:1), 54.8% with taps routed | run R22 |
 | Top outline | about 2:1, channels at most 12 um | 964.3 x 484.9 um die (1.99:1), channels 11.99, 11.88 and 2.97 um | runs R07, R15 |
-| Routing layers | tile M1 to M5, top M1 to M7 | tile routed on M2 to M5 with no router marker, sign-off routing and DRC pass; top routed on M2 to M7 with no router marker, sign-off routing passes on R29; R43 routed by make with no router marker, sign-off routing not yet reported on it; R44's passes the command's routing check (R47); R49 routed on M2 to M7 with one router marker | runs R32, R35, R33, R31b, R43, R47, R49 |
+| Routing layers | tile M1 to M5, top M1 to M7 | tile routed on M2 to M5 with no router marker, sign-off routing and DRC pass; top routed on M2 to M7 with no router marker, sign-off routing passes on R29; R43 routed by make with no router marker, sign-off routing not yet reported on it; R44's passes the command's routing check (R47); R49 routed on M2 to M7 with one router marker; R52 routed and through its ECO rounds with no router marker, sign-off routing not yet run on it | runs R32, R35, R33, R31b, R43, R47, R49, R52 |
 | Static IR drop | 3% per rail: 0.6% tile, 2.4% top | tile 0.447% (R45); top, VDD only, the ir check's analysis before its verdict: 22.19% worst, 3.4% on average (R45p); new grid, estimate with the tiles' power alone (not the command's check): 1.77% (R47i) | runs R45, R45p, R47i |
-| Cells | about 26,000 a tile, 12,000 of the top's own | tile 36,422 synthesised, 41,024 routed; top 4,209 synthesised, 8,740 placed (R42e), 12,673 final (R44); with the tile result registers 4,589 synthesised (R46); with the kept OR 4,607 synthesised, 10,302 placed, 13,753 after the clock tree (R49); 4,601 synthesised, 12,002 after the placement repair stage, 15,575 after the clock tree (R51) | runs R37, R42e, R44, R46, R49, R51 |
+| Cells | about 26,000 a tile, 12,000 of the top's own | tile 36,422 synthesised, 41,024 routed; top 4,209 synthesised, 8,740 placed (R42e), 12,673 final (R44); with the tile result registers 4,589 synthesised (R46); with the kept OR 4,607 synthesised, 10,302 placed, 13,753 after the clock tree (R49); 4,601 synthesised, 12,002 after the placement repair stage, 15,575 after the clock tree (R51); 7,903 after the placement repair stage, 11,284 final (R52) | runs R37, R42e, R44, R46, R49, R51, R52 |
 | West stream budget | input 400 ps, tready output 400 ps | +6.4 ps at placement without repair, ideal clock | run R14 |
 | East stream budget | output 355 ps | +197.4 ps at placement without repair, ideal clock | run R14 |
 
