@@ -153,10 +153,12 @@ R23    The reset synchroniser stands by rst_n's     serious   Specification sect
                                                                                                             357 um east of it, -171.3 ps (*open*)
 R24    The load bus's spine registers, one set a    serious   Specification section 7 (floorplans): each    Run R51 (-397.2 ps at placement, -341.6 ps
        pin channel, and its west register lie in              channel's spine registers placed and fixed    and TNS -72.2 ns on the global route);
-       the free east strip: channel 0's 550 um                in the free slots nearest the mean of the     trial R52a on the same synthesis: -17.1 ps
-       east of the tile pins that they load, and              tile pins that they drive, two register       at placement, +0.6 ps after the placement
-       the west clock gate with them, 357 um from             widths a slot (floorplan_top.tcl); the west   repair stage, 7,378 cells (R51: -100.7 ps,
-       the reset stage that drives its enable                 register, the decoder and the west clock      12,002); the rebuilt top R52 (*open*)
-                                                              gate then settle between the west strip and
-                                                              channel 0
+       the free east strip: channel 0's 550 um                in the free slots nearest the mean of the     trial R52a: -17.1 ps at placement, 28
+       east of the tile pins that they load, and              tile pins that they drive, two register       overflow across the spine with the slots
+       the west clock gate with them, 357 um from             widths a slot, outside the spine              in it; R52 (slots outside the spine): +1.8
+       the reset stage that drives its enable                 (floorplan_top.tcl); the west register, the   ps after the placement repair stage, no
+                                                              decoder and the west clock gate then settle   overflow, -71.7 ps on the global route
+                                                              between the west strip and channel 0          before repair, final -91.8 ps on the west
+                                                                                                            inputs (design review R20's port budgets,
+                                                                                                            open)
 =====  ===========================================  ========  ============================================  ==========================================
