@@ -62,8 +62,8 @@ scratch probe of the top's placement on stand-in tile views (see
 r51_rebuild_reset.rst). R52a is a scratch trial with the load bus's
 spine registers fixed by their tiles' pins (one thread, stages run by
 hand on R51's synthesis), and R52 the top rebuilt by make from its
-floorplan with those registers outside the spine (see
-r52_load_registers.rst).
+floorplan with those registers outside the spine, and R52s the command's
+timing checks on it (see r52_load_registers.rst).
 
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 Run    Level       Commit        Stage         WNS (ps)  TNS (ps)  Hold    Overflow  DRC  Cells      Area (cell um2 / util %)
@@ -178,6 +178,7 @@ R52    iskar_pme   aecd406       global route  -71.7     -3,084    -18.3   0    
 R52    iskar_pme   aecd406       detail route  -132.2    -2,351    -37.7   --        0    10,092     1,790 / 48.8
 R52    iskar_pme   aecd406       ECO + trims   -92.1     -2,260    +7.2    --        0    11,284     1,880 / 48.8
 R52    iskar_pme   aecd406       final         -91.8     -2,240    +7.2    --        0    11,284     1,880 / 48.8
+R52s   iskar_pme   aecd406       timing chk    -91.8     -2,240    +7.2    --        --   11,284     1,880 / 48.8
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 
 2 Records

@@ -194,6 +194,30 @@ from the command; the flow's final report reads -91.8 ps.
 
 What this shows for the next run: the top's parts must run one at a
 time (as ``TOP_SIGNOFF_JOBS=1`` already sets for the whole run), and
-the scan shift simulation of the top alone. The timing part was started
-again alone (``--out build/signoff/pme_timing2``) when this record was
-written.
+the scan shift simulation of the top alone.
+
+The timing part was then run again alone (``--only
+lock,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions``,
+``--out build/signoff/pme_timing2``, 77 minutes; excerpt in
+``r52_top_timing.txt``):
+
+==============  ======================================================
+Check           R52, run alone
+==============  ======================================================
+lock, corners,  pass
+parasitics,
+sdc,
+constrained,
+exceptions
+clocks          pass, 10 of 10 items (the register latencies at ports
+                and the tiles' leads included)
+slack           open, 29 of 30 items pass: setup/func/SS -91.8 ps,
+                ``s_axis_tdata[205]`` to ``u_skid.beat_data[205]``, 74
+                of 5,428 endpoints, 2.24 ns in all; hold passes in
+                both modes at every corner (+7.2 ps at FF)
+electrical      fail, 11 of 13 items: 4 pins over the 320 ps slew
+                limit at SS in both modes, worst ``_3445_/Y`` 357.6 ps
+==============  ======================================================
+
+The command's figures equal the flow's final report (-91.8 ps setup,
++7.2 ps hold).

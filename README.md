@@ -56,17 +56,20 @@ Closed:
 
 Open:
 
-- The top's sign-off on R52 ran in parts. The timing part passes lock,
-  size, structure, placement and crossings; its other checks report an
-  error, since the out-of-memory killer ended its func/SS session while
-  the grid, power and ir part ran beside it (that part was then stopped
-  before its grid check reported). Its finished sessions read func/TT
-  +129.1 ps setup and +15.4 ps hold, func/FF +7.2 ps hold. The timing
-  part was started again alone at landing. Routing, drc, lvs, macros,
-  equiv, rtl, gatesim and levels have not run on R52; drc stays a
-  **tool:** row (on R44 the command's own process passed the machine's
-  48 GB, R45d). The top's scan shift simulation was ended by the same
-  out-of-memory killer (iverilog at 19 GB) and has to run alone.
+- The top's sign-off on R52 ran in parts. Its timing part, run alone,
+  passes clocks, sdc, constrained, exceptions, corners and parasitics;
+  slack is open on **setup/func/SS -91.8 ps** (74 of 5,428 endpoints,
+  every hold item passes) and electrical fails on 4 pins over the
+  320 ps slew limit (up to 357.6 ps). Lock, size, structure, placement
+  and crossings pass in the first timing part, whose other checks
+  reported an error after the out-of-memory killer ended a session
+  while the grid, power and ir part ran beside it; that part was
+  stopped before its grid check reported. Routing, drc, lvs, macros,
+  grid, power, ir, equiv, rtl, gatesim and levels have not run on R52;
+  drc stays a **tool:** row (on R44 the command's own process passed
+  the machine's 48 GB, R45d). The top's scan shift simulation was ended
+  by the same out-of-memory killer (iverilog at 19 GB) and has to run
+  alone.
 - Top setup at SS: the west inputs reach the skid registers through up
   to seven hold buffers, and the tree clocks the skid registers about
   107 ps ahead of the reference register of the port budgets; the merge
