@@ -221,3 +221,12 @@ electrical      fail, 11 of 13 items: 4 pins over the 320 ps slew
 
 The command's figures equal the flow's final report (-91.8 ps setup,
 +7.2 ps hold).
+
+7 Scan shift on R52
+===================
+
+``make scan-shift LEVEL=iskar_pme``, run alone on the final databases
+of R52 and R51's tile (18 minutes; iverilog needs about 19 GB): 26
+chains, 23,387 scan flops, all traced and none without scan; each chain
+shifts the pattern end to end (SCAN PASS), and the top's two chains
+(959 and 960 flops) match the placement stage's chain report.

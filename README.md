@@ -67,9 +67,9 @@ Open:
   stopped before its grid check reported. Routing, drc, lvs, macros,
   grid, power, ir, equiv, rtl, gatesim and levels have not run on R52;
   drc stays a **tool:** row (on R44 the command's own process passed
-  the machine's 48 GB, R45d). The top's scan shift simulation was ended
-  by the same out-of-memory killer (iverilog at 19 GB) and has to run
-  alone.
+  the machine's 48 GB, R45d). The top's scan shift simulation, ended
+  by the same out-of-memory killer (iverilog at 19 GB) beside those
+  parts, passes when run alone (26 chains).
 - Top setup at SS: the west inputs reach the skid registers through up
   to seven hold buffers, and the tree clocks the skid registers about
   107 ps ahead of the reference register of the port budgets; the merge
@@ -182,7 +182,7 @@ seen to fail on a broken input (its self-test target).
 
 | Check | Target | Result |
 |---|---|---|
-| Scan shift simulation | every chain shifts a pattern end to end | in make signoff (R45): tile 4 chains of 895, 895, 895 and 893, pass; top of R44 with six tiles of R37, 26 chains, 23,228 scan flops, pass (the cross-check against the flow's chain report did not run: the top's place-stage log of R42 no longer holds it) |
+| Scan shift simulation | every chain shifts a pattern end to end | top of R52 with six tiles of R51 (`make scan-shift LEVEL=iskar_pme`, run alone, 18 min): 26 chains, 23,387 scan flops, pass, the top's two chains (959 and 960) matching the placement stage's chain report; in make signoff (R45): tile 4 chains of 895, 895, 895 and 893, pass; top of R44 with six tiles of R37, 26 chains, 23,228 scan flops, pass (the cross-check against the flow's chain report did not run: the top's place-stage log of R42 no longer holds it) |
 | Four-state reset simulation (R2) | no control output unknown after reset | pass in make signoff (R45), two resets and no packets, 73 cycles checked; a run with packets takes hours in Icarus |
 | Floorplan check | outlines, channels, pin sides, layers, SLVT, chains | tile pass (placed tile, in CI); top pass, every item, on the repaired placement of R42e and of the rebuild R49 |
 | Flat timing | both levels' netlists and SPEFs, both modes | fail in make signoff (R45), on the command's own extractions: func setup -39.6 ps at SS (16 endpoints, tile 1 to channel 0's merge registers); func and shift hold at FF not timed, since the top's run was ended before it wrote its FF extraction; shift setup +228.9 ps. On the flow's extraction (R44f): func hold -20.5 ps at FF (308 endpoints, west inputs to the skid), shift hold -14.5 ps (166 endpoints) |
