@@ -3,7 +3,9 @@
 # ----------------------------------------------------------------
 
 source [file dirname [info script]]/load.tcl
-load_design $build/6_eco.odb
+# A level that closes its last misses in a stage of its own after the
+# ECO (close.tcl) names that stage's database in its settings.
+load_design $build/[expr {[info exists final_input] ? $final_input : "6_eco.odb"}]
 
 set block [ord::get_db_block]
 

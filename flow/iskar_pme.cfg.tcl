@@ -236,3 +236,15 @@ set eco_edit_scripts [linsert $eco_edit_scripts 0 flow/register_trim.tcl]
 # resized while fixed, overlapped their locked neighbours and the stage
 # stopped with DPL-0033.
 lappend eco_edit_scripts flow/fixed_release.tcl
+# ================================================================
+# Closing
+# ================================================================
+
+# Settings read by the closing ECO (close.tcl) and the final stage. On
+# R52's final wires the ECO stage left 74 setup misses at SS, west
+# inputs through up to eight hold buffers and merge paths (-91.8 ps),
+# and four drivers over the slew limit; the closing ECO takes hold
+# buffers out where hold at FF allows, sizes cells and steps up drivers,
+# in rounds of route and extraction.
+set close_rounds 2
+set final_input  6_close.odb

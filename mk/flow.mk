@@ -26,7 +26,7 @@ THREADS_iskar_tile ?= 8
 THREADS_iskar_pme  ?= 14
 
 .PHONY: synth-tile floorplan-tile pdn-tile place-tile abstract-tile cts-tile route-tile final-tile gds-tile
-.PHONY: synth-top floorplan-top pdn-top place-top cts-top route-top final-top gds-top ci-flow FORCE
+.PHONY: synth-top floorplan-top pdn-top place-top cts-top route-top eco-top close-top final-top gds-top ci-flow FORCE
 
 synth-tile:     $(TILE_DIR)/1_synth.v
 floorplan-tile: $(TILE_DIR)/2_floorplan.odb
@@ -44,6 +44,8 @@ pdn-top:        $(TOP_DIR)/3_pdn.odb
 place-top:      $(TOP_DIR)/4_repair.odb
 cts-top:        $(TOP_DIR)/5_cts.odb
 route-top:      $(TOP_DIR)/6_route.odb
+eco-top:        $(TOP_DIR)/6_eco.odb
+close-top:      $(TOP_DIR)/6_close.odb
 final-top:      $(TOP_DIR)/7_final.odb $(TOP_DIR)/reports/final_timing_FF.txt
 gds-top:        $(TOP_DIR)/7_final.gds
 
@@ -295,8 +297,16 @@ $(TOP_DIR)/6_eco.inputs: $(TOP_DIR)/6_route.odb $(TILE_LATENCY) FORCE
 $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_eco.inputs
 	$(call openroad,flow/eco.tcl,iskar_pme,SS FF)
 
-$(TOP_DIR)/7_final.inputs: $(TOP_DIR)/6_eco.odb FORCE
-	$(call stamp,$< $(TILE_VIEWS) $(BACKEND_COMMON) flow/finish.tcl flow/report.tcl constraints/iskar_pme_func.sdc,iskar_pme,Placement Clock tree)
+# The closing ECO (close.tcl) starts from the ECO stage's database and
+# its last extraction.
+$(TOP_DIR)/6_close.inputs: $(TOP_DIR)/6_eco.odb FORCE
+	$(call stamp,$< $(TOP_DIR)/6_eco.spef $(TILE_VIEWS) $(BACKEND_COMMON) flow/close.tcl constraints/iskar_pme_func.sdc,iskar_pme,Placement Clock tree Routing ECO Closing)
+
+$(TOP_DIR)/6_close.odb: $(TOP_DIR)/6_close.inputs
+	$(call openroad,flow/close.tcl,iskar_pme,SS FF)
+
+$(TOP_DIR)/7_final.inputs: $(TOP_DIR)/6_close.odb FORCE
+	$(call stamp,$< $(TILE_VIEWS) $(BACKEND_COMMON) flow/finish.tcl flow/report.tcl constraints/iskar_pme_func.sdc,iskar_pme,Placement Clock tree Closing)
 
 $(TOP_DIR)/7_final.odb: $(TOP_DIR)/7_final.inputs
 	$(call openroad,flow/finish.tcl,iskar_pme)

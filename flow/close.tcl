@@ -1,0 +1,512 @@
+# ----------------------------------------------------------------
+# close.tcl    Closing ECO on the routed database
+# ----------------------------------------------------------------
+#
+# The ECO stage repairs hold after setup with setup violations allowed,
+# on wires that the resizer times as wire-load models where it adds a
+# buffer (EST-0027), and its later rounds repair slew, capacitance and
+# hold alone. On the top of run R52 that left, after its last
+# extraction, 74 setup misses at SS (to -91.8 ps: west inputs that carry
+# up to eight hold buffers, and merge paths to -69.7 ps) and four
+# drivers over the slew limit that its net splitting does not take,
+# since it splits only at load pins. This stage reads the ECO's own
+# extraction and, in rounds of changes, legal placement, incremental
+# route and extraction:
+#   1. sizes cells for setup at SS (sizing and threshold-voltage swaps
+#      only: no buffer is added or removed, so every net keeps its
+#      extracted wires);
+#   2. takes hold buffers out of each setup miss that is left, as many
+#      as the hold slack at FF of every path through them allows after
+#      the hold margin, and no more than the miss needs;
+#   3. steps up the drive of each driver over its slew limit;
+#   4. repairs hold at FF where a miss is left, without breaking setup.
+#
+# The procedures that copy wires around an extraction and reroute the
+# changed nets follow those of eco.tcl, which the ECO stages of both
+# levels stamp: a change there reruns both.
+
+source [file dirname [info script]]/load.tcl
+load_design $build/6_eco.odb
+
+set block [ord::get_db_block]
+
+source $rc_script
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+
+set ::clock_tree_built 1
+
+# ================================================================
+# Extracted parasitics (as in eco.tcl)
+# ================================================================
+
+define_process_corner -ext_model_index 0 X
+
+# Extraction rewrites every wire and drops the router's patches, so the
+# wires are copied aside and put back once the parasitics are written.
+proc read_extraction {spef} {
+    global platform_dir
+    set block [ord::get_db_block]
+    set kept {}
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            set copy [odb::dbWire_create $block]
+            $copy append $wire
+            lappend kept $net $copy
+        }
+    }
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    foreach {net copy} $kept {
+        $net destroyParasitics
+        odb::dbWire_destroy [$net getWire]
+        $copy attach $net
+    }
+    read_timing $spef
+}
+
+# The SDC takes the mean clock arrival for the port budgets when it is
+# read, so it is read on the extracted wires, and the SPEF again after
+# it, since a load that the SDC sets is timed wrongly until then.
+proc read_timing {spef} {
+    global corners sdc_file
+    foreach view_corner $corners {
+        read_spef -corner $view_corner $spef
+    }
+    read_constraints $sdc_file
+    foreach view_corner $corners {
+        read_spef -corner $view_corner $spef
+    }
+}
+
+# The ECO stage's last extraction is of these very wires.
+read_timing $build/6_eco.spef
+
+source [file dirname [info script]]/summary.tcl
+write_summary $reports/close_start_timing.txt close_start
+
+# ================================================================
+# Path reading
+# ================================================================
+
+# A command's report as text, evaluated in the caller's scope. An error
+# stops the stage (with_output_to_variable would return it as text).
+proc report_of {command} {
+    sta::redirect_string_begin
+    set code [catch {uplevel 1 $command} message]
+    set text [sta::redirect_string_end]
+    if {$code} {
+        error "$command: $message"
+    }
+    return $text
+}
+
+# Units are the libraries' (ps).
+proc path_text {args} {
+    return [report_of [list report_checks {*}$args -fields {} -digits 3]]
+}
+
+proc path_slack {text} {
+    if {![regexp {(-?[\d.]+)\s+slack \((VIOLATED|MET)\)} $text -> slack]} {
+        error "no slack in the path report:\n$text"
+    }
+    return $slack
+}
+
+# Setup endpoints at SS with a slack below the threshold (ps): pin
+# names and slacks, worst first
+proc setup_misses {threshold} {
+    set text [report_of {report_checks -path_delay max -corner SS -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max $threshold -format end}]
+    set misses {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+\(\S+\)\s+-?[\d.]+\s+-?[\d.]+\s+(-?[\d.]+)\s+\((VIOLATED|MET)\)} $line -> pin slack]} {
+            if {$slack < $threshold} {
+                lappend misses $pin $slack
+            }
+        }
+    }
+    set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    if {[llength $misses] == 0 && $worst < $threshold} {
+        error "worst setup slack $worst ps, but no endpoint read below $threshold ps:\n$text"
+    }
+    return $misses
+}
+
+# Hold buffers on a path report in path order, each with its delay
+proc hold_buffers_on {text} {
+    set found {}
+    foreach line [split $text \n] {
+        if {[regexp {^\s*(-?[\d.]+)\s+-?[\d.]+\s+[\^v]\s+(hold\d+)/Y\s} $line -> delay inst]} {
+            lappend found $inst $delay
+        }
+    }
+    return $found
+}
+
+# Hold is judged with scan_en free, as the earlier stages repaired it,
+# so that the shift paths count too; setup in the functional mode, with
+# scan_en held low as the SDC holds it.
+proc scan_en_free {free} {
+    if {$free} {
+        unset_case_analysis [get_ports scan_en]
+    } else {
+        set_case_analysis 0 [get_ports scan_en]
+    }
+}
+
+# ================================================================
+# 1. Hold buffers out of setup misses
+# ================================================================
+
+# Each hold buffer on a miss's worst path at SS is timed at FF by the
+# worst min path through its output. The buffers taken out of a path
+# cost their FF delay on every path through any buffer of that path, so
+# a path's budget is the least of its buffers' slacks, less what earlier
+# picks have cost them, less the hold margin. Buffers go in path order
+# while the budget holds, until their SS delay covers the miss and the
+# setup margin. Every pick is made on the timing as read, and all are
+# taken out together. A buffer taken out merges its two nets, which are
+# routed and extracted again in the round.
+proc trim_hold_buffers {} {
+    global setup_margin hold_margin
+    scan_en_free 0
+    set misses {}
+    set chains [dict create]
+    foreach {pin ignored} [setup_misses $setup_margin] {
+        set text [path_text -path_delay max -corner SS -to [get_pins $pin]]
+        set chain [hold_buffers_on $text]
+        if {[llength $chain] > 0} {
+            lappend misses $pin [path_slack $text]
+            dict set chains $pin $chain
+        }
+    }
+
+    scan_en_free 1
+    set through [dict create]
+    set fast [dict create]
+    dict for {pin chain} $chains {
+        foreach {inst ss_delay} $chain {
+            if {[dict exists $through $inst]} {
+                continue
+            }
+            set text [path_text -path_delay min -corner FF -through [get_pins $inst/Y]]
+            dict set through $inst [path_slack $text]
+            foreach {name delay} [hold_buffers_on $text] {
+                if {$name eq $inst} {
+                    dict set fast $inst $delay
+                }
+            }
+            if {![dict exists $fast $inst]} {
+                error "$inst: not on the worst min path through its own output"
+            }
+        }
+    }
+    scan_en_free 0
+
+    set picked [dict create]
+    set spent [dict create]
+    foreach {pin slack} $misses {
+        set chain [dict get $chains $pin]
+        set need [expr {$setup_margin - $slack}]
+        set budget 1e9
+        set gain 0.0
+        foreach {inst ss_delay} $chain {
+            set used [expr {[dict exists $spent $inst] ? [dict get $spent $inst] : 0.0}]
+            set budget [expr {min($budget, [dict get $through $inst] - $used)}]
+            if {[dict exists $picked $inst]} {
+                set gain [expr {$gain + $ss_delay}]
+            }
+        }
+        set budget [expr {$budget - $hold_margin}]
+        set picks {}
+        set cost 0.0
+        foreach {inst ss_delay} $chain {
+            if {$gain >= $need} {
+                break
+            }
+            if {[dict exists $picked $inst]} {
+                continue
+            }
+            set ff_delay [dict get $fast $inst]
+            if {$cost + $ff_delay <= $budget} {
+                lappend picks $inst
+                dict set picked $inst 1
+                set cost [expr {$cost + $ff_delay}]
+                set gain [expr {$gain + $ss_delay}]
+            }
+        }
+        foreach {inst ss_delay} $chain {
+            set used [expr {[dict exists $spent $inst] ? [dict get $spent $inst] : 0.0}]
+            dict set spent $inst [expr {$used + $cost}]
+        }
+        puts [format "hold trim %s: setup %.1f ps, %d hold buffers, hold budget %.1f ps at FF; out: %s (then %.1f ps more at SS, %.1f ps less at FF)" \
+            $pin $slack [expr {[llength $chain] / 2}] $budget [expr {[llength $picks] ? $picks : "none"}] $gain $cost]
+    }
+    set taken [dict keys $picked]
+    if {[llength $taken] > 0} {
+        remove_buffers {*}$taken
+    }
+    puts "hold buffers taken out: [llength $taken]"
+    return [llength $taken]
+}
+
+# ================================================================
+# 3. Drivers over their slew limit
+# ================================================================
+
+# The drive strength of a master name such as INVx3 or BUFx12f (the f
+# variant counts as its number), or "" for a name without one
+proc drive_of {master_name} {
+    if {[regexp {^([A-Za-z0-9]+?)x(p?)(\d+)(f?)_ASAP7_75t_(\w+)$} $master_name -> family point number variant vt]} {
+        set drive [expr {$point eq "p" ? "0.$number" : $number}]
+        return [list $family$variant $vt $drive]
+    }
+    return ""
+}
+
+proc slew_violators {} {
+    set text [report_of {report_check_types -max_slew -violators}]
+    set pins [dict create]
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+(-[\d.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
+            if {![dict exists $pins $pin] || [dict get $pins $pin] < $slew} {
+                dict set pins $pin $slew
+            }
+        }
+    }
+    if {[dict size $pins] == 0 && [sta::max_slew_violation_count] > 0} {
+        error "[sta::max_slew_violation_count] slew violations, but none read:\n$text"
+    }
+    return $pins
+}
+
+# Each output pin over its slew limit takes the next stronger master of
+# its family and threshold voltage until it is within the limit, and
+# then one step more where there is one, as a margin for the wires that
+# the round's reroute changes.
+proc step_up_drivers {} {
+    global dont_use_cells
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set stepped 0
+    set loads {}
+    dict for {pin_name slew} [slew_violators] {
+        if {![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name mterm_name]} {
+            puts "slew miss on port $pin_name, left alone"
+            continue
+        }
+        set inst [$block findInst $inst_name]
+        if {![[$inst findITerm $mterm_name] isOutputSignal]} {
+            lappend loads $pin_name
+            continue
+        }
+        set own [drive_of [[$inst getMaster] getName]]
+        if {$own eq ""} {
+            puts "slew miss on $pin_name of [[$inst getMaster] getName], a master without a drive, left alone"
+            continue
+        }
+        lassign $own family vt drive
+        set stronger {}
+        foreach lib [$db getLibs] {
+            foreach master [$lib getMasters] {
+                set name [$master getName]
+                set other [drive_of $name]
+                if {$other ne "" && [lindex $other 0] eq $family && [lindex $other 1] eq $vt
+                    && [lindex $other 2] > $drive && [lsearch -exact $dont_use_cells $name] < 0} {
+                    lappend stronger [list [lindex $other 2] $name]
+                }
+            }
+        }
+        set steps "[[$inst getMaster] getName] ([format %.1f $slew] ps)"
+        set within 0
+        foreach step [lsort -real -index 0 $stronger] {
+            replace_cell [get_cells $inst_name] [lindex $step 1]
+            set violators [slew_violators]
+            if {[dict exists $violators $pin_name]} {
+                append steps " [lindex $step 1] ([format %.1f [dict get $violators $pin_name]] ps)"
+            } else {
+                append steps " [lindex $step 1] (within)"
+                incr within
+                if {$within == 2} {
+                    break
+                }
+            }
+        }
+        puts "slew miss on $pin_name: $steps"
+        incr stepped
+    }
+    puts "drivers stepped up: $stepped"
+    set left [slew_violators]
+    foreach pin_name $loads {
+        if {[dict exists $left $pin_name]} {
+            puts "slew miss on load pin $pin_name, left alone: [format %.1f [dict get $left $pin_name]] ps"
+        }
+    }
+    return $stepped
+}
+
+# ================================================================
+# One round: changes, legal placement, reroute, extraction
+# ================================================================
+
+# The kit's R, L and SL LEFs are the same but for the cell names and the
+# threshold-voltage implant layers, so a cell swapped to another
+# threshold voltage keeps its pins, and its wires stand. A cell's
+# placement is therefore its location, orientation and master with the
+# threshold-voltage suffix taken off.
+proc placement {inst} {
+    set footprint [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] ""]
+    return [list [$inst getLocation] [$inst getOrient] $footprint]
+}
+
+proc close_round {round spef} {
+    global setup_margin hold_margin legalize_reach reports
+    set block [ord::get_db_block]
+
+    set placed [dict create]
+    set connected [dict create]
+    foreach inst [$block getInsts] {
+        dict set placed [$inst getName] [placement $inst]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL"} {
+                dict set connected [$inst getName]/[[$iterm getMTerm] getName] [$net getName]
+            }
+        }
+    }
+    global_route -start_incremental
+
+    # Sizing first: a hold buffer swapped to SLVT loses about half its
+    # delay at SS and a fifth at FF, which keeps more of the hold that
+    # the buffers were put in for than taking one out.
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
+        -skip_buffering -skip_buffer_removal -skip_gate_cloning
+    set taken [trim_hold_buffers]
+    set stepped [step_up_drivers]
+
+    # Hold where a miss is left, keeping setup
+    scan_en_free 1
+    if {[sta::worst_slack_cmd min] < 0} {
+        repair_timing -hold -hold_margin $hold_margin
+    }
+    scan_en_free 0
+
+    # Cells that nothing changed are locked, so that legalisation moves
+    # only the resized and new cells.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name]
+            && [dict get $placed $name] eq [placement $inst]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement -max_displacement $legalize_reach
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    # Nets of new, moved and resized cells, and nets that gained or lost
+    # a pin, are routed again; every other net keeps its wires.
+    set reroute [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set moved [expr {![dict exists $placed $name] || [dict get $placed $name] ne [placement $inst]}]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            set key $name/[[$iterm getMTerm] getName]
+            set before [expr {[dict exists $connected $key] ? [dict get $connected $key] : ""}]
+            set now [expr {$net eq "NULL" ? "" : [$net getName]}]
+            foreach net_name [list $now $before] {
+                if {$net_name ne "" && ($moved || $before ne $now) && [$block findNet $net_name] ne "NULL"} {
+                    dict set reroute $net_name 1
+                }
+            }
+        }
+    }
+    set dropped 0
+    dict for {net_name flag} $reroute {
+        set net [$block findNet $net_name]
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr dropped
+        }
+    }
+    if {[catch {global_route -end_incremental} message]} {
+        puts "incremental global route stopped: $message"
+        puts "global route of every net again"
+        global_route -congestion_iterations 30 -allow_congestion
+    }
+    global_connect
+    fail_on_unconnected_supply
+
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+            if {[llength [$net getGuides]] == 0} {
+                error "net [$net getName] has neither wires nor guides"
+            }
+            incr unrouted
+        }
+    }
+    puts "close round $round: hold buffers out $taken, drivers stepped up $stepped, changed nets [dict size $reroute], wires removed here $dropped, nets to route $unrouted"
+
+    set markers [$block findMarkerCategory DRC]
+    set violations_before [expr {$markers eq "NULL" ? 0 : [$markers getMarkerCount]}]
+    set violations $violations_before
+    if {$unrouted > 0} {
+        detailed_route -output_drc $reports/close_drc.rpt -droute_end_iter 64 -verbose 1
+        set violations [detailed_route_num_drvs]
+        puts "close round $round: router violations: $violations_before before, $violations after"
+        check_antennas -report_file $reports/close_antenna.txt
+        read_extraction $spef
+    }
+    return [list $unrouted $violations_before $violations]
+}
+
+# ================================================================
+# Rounds
+# ================================================================
+
+# Setup misses below zero at SS, slew and capacitance misses, and hold
+# misses at FF with scan_en free
+proc open_misses {} {
+    set misses [expr {[llength [setup_misses 0]] / 2 + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    scan_en_free 1
+    if {[sta::worst_slack_cmd min] < 0} {
+        incr misses [sta::endpoint_violation_count min]
+    }
+    scan_en_free 0
+    return $misses
+}
+
+# The scan enable's own paths are left out of repair, as in the ECO stage.
+set_false_path -from [get_ports scan_en]
+
+set close_rounds [expr {[info exists close_rounds] ? $close_rounds : 2}]
+set spef $build/6_close.spef
+file copy -force $build/6_eco.spef $spef
+set misses [open_misses]
+puts "close: $misses setup, slew, capacitance or hold misses on the ECO's wires"
+set round 0
+while {$misses > 0 && $round < $close_rounds} {
+    incr round
+    lassign [close_round $round $spef] unrouted violations_before violations
+    if {$violations > $violations_before} {
+        error "close round $round: the route left $violations violations, the ECO $violations_before"
+    }
+    if {$unrouted == 0} {
+        puts "close round $round changed nothing"
+        break
+    }
+    set misses [open_misses]
+    puts "close round $round: $misses setup, slew, capacitance or hold misses on the extracted wires"
+}
+write_summary $reports/close_timing.txt close
+write_db $build/6_close.odb
