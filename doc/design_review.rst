@@ -14,7 +14,7 @@ against the requirements and worked through concrete cases: packet
 sequences, reset in each phase of a tile, SRAM timing at both corners,
 register placement against the port budgets, the IR split and the
 channel capacity. R11 and R12 came from a second reading of the plan
-while the specification was written; R13 to R24 came from the
+while the specification was written; R13 to R26 came from the
 specification's own definitions and from the runs of the top. Each row
 gives the failing case, its severity, the fix now in the specification,
 and the test or run that covers it. A run marked *open* has not been
@@ -161,4 +161,25 @@ R24    The load bus's spine registers, one set a    serious   Specification sect
                                                               between the west strip and channel 0          before repair, final -91.8 ps on the west
                                                                                                             inputs (design review R20's port budgets,
                                                                                                             open)
+R25    The ECO stage repairs hold with setup        serious   A closing ECO stage on the routed database    Trial on R52's ECO database, before any
+       violations allowed, and its later rounds               (close.tcl) reads the ECO's last extraction   reroute: -92.1 ps to +10.2 ps by 341 cells
+       repair no setup. On R52 the west inputs,               and, in rounds of reroute and extraction,     (273 VT swaps), hold +7.2 ps unchanged.
+       whose port budgets leave a narrow window               sizes cells and swaps threshold voltages for  R53 through make: -7.8 ps on round 1's
+       between hold at FF (the reference                      setup (in R52's reports a BUFx2 takes about   extraction, -3.5 ps on round 2's (one
+       register's clock path derated early, the               13 ps at FF and 34 ps at SS as RVT, about 10  endpoint), hold +7.2 ps, no slew miss,
+       capture register's late, with no common-               and 17 ps as SLVT), takes hold buffers out    SLVT 10.9%
+       path credit) and setup at SS, carried up to            within the hold slack at FF, steps up the
+       eight RVT hold buffers: -91.8 ps; merge                driver of each net over its slew limit, and
+       paths -69.7 ps; four drivers over the slew             repairs hold without breaking setup
+       limit, which the ECO's net splitting, done
+       at load pins only, leaves
+R26    The top's core grid stops its M5 straps at   serious   The grid's halo round the tiles is 0.54 um    The command's ir check on R52 (run R52p):
+       the tiles' 1.08 um halo. In the spine                  north and south (pdn_top.tcl, pdn_halo_y),    12.625% on VSS; every other row at most
+       channel the VSS rail of the first and of               inside the 1.08 um placement halo, so every   1.9 mV. Trial of the grid stage on R52's
+       the last row (y = 237.60 and 247.32 um)                M5 strap of the channel reaches those rails   floorplan: 178 via stacks on each of those
+       lies on the strap ends and gets 90 via                                                               rails. A top rebuilt from its grid
+       stacks of 178, none over the tiles' span,                                                            (*open*)
+       so it is fed along 500 um of M1 from the
+       strips: VSS drops 12.625% (88.4 mV at a
+       buffer on the last row)
 =====  ===========================================  ========  ============================================  ==========================================

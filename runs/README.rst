@@ -63,7 +63,11 @@ r51_rebuild_reset.rst). R52a is a scratch trial with the load bus's
 spine registers fixed by their tiles' pins (one thread, stages run by
 hand on R51's synthesis), and R52 the top rebuilt by make from its
 floorplan with those registers outside the spine, and R52s the command's
-timing checks on it (see r52_load_registers.rst).
+timing checks on it (see r52_load_registers.rst). R52p is the
+command's grid, power and ir checks on R52; R53 the top's closing ECO
+stage on R52's ECO database, through make to GDS, with R53s the
+command's timing part on it and R53t the tile's whole sign-off run
+again on its rewritten GDS (see r53_closing_eco.rst).
 
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 Run    Level       Commit        Stage         WNS (ps)  TNS (ps)  Hold    Overflow  DRC  Cells      Area (cell um2 / util %)
@@ -179,6 +183,11 @@ R52    iskar_pme   aecd406       detail route  -132.2    -2,351    -37.7   --   
 R52    iskar_pme   aecd406       ECO + trims   -92.1     -2,260    +7.2    --        0    11,284     1,880 / 48.8
 R52    iskar_pme   aecd406       final         -91.8     -2,240    +7.2    --        0    11,284     1,880 / 48.8
 R52s   iskar_pme   aecd406       timing chk    -91.8     -2,240    +7.2    --        --   11,284     1,880 / 48.8
+R52p   iskar_pme   aecd406       grid/pwr/ir   --        --        --      --        --   11,284     1,880 / 48.8
+R53    iskar_pme   ec38d06       close rnd 1   -7.8      --        --      --        0    11,284     -- / --
+R53    iskar_pme   ec38d06       close rnd 2   -3.5      -3.5      +7.2    --        0    11,284     1,884 / 48.8
+R53    iskar_pme   ec38d06       final         -3.2      -3.2      +7.2    --        0    11,284     1,884 / 48.8
+R53t   iskar_tile  ec38d06       sign-off      +14.0     0.0       +7.8    --        --   41,024     5,686 / --
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 
 2 Records
@@ -202,3 +211,4 @@ design or the flow.
 - `R49 routed and through the ECO stage, the tile's run R50 and the reset trials <r50_route_eco_reset.rst>`_
 - `R51, both levels rebuilt from an empty build folder, the reset moved <r51_rebuild_reset.rst>`_
 - `R52a and R52, the load bus's spine registers fixed by their tiles' pins <r52_load_registers.rst>`_
+- `R52p and R53, the top's IR drop on R52 and the closing ECO <r53_closing_eco.rst>`_

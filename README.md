@@ -164,7 +164,8 @@ The test command, which CI runs on every landing:
 Other targets: `make model` (model checks, vectors regenerated and
 compared), `make sim` (every bench run on the RTL), the flow stages of
 each level (`synth-`, `floorplan-`, `pdn-`, `place-`, `cts-`, `route-`,
-`final-` and `gds-tile` or `-top`), `make signoff` (both levels to GDS,
+`final-` and `gds-tile` or `-top`; the top also has `eco-top` and
+`close-top`, its closing ECO on the routed database), `make signoff` (both levels to GDS,
 the sign-off command on each, then the project's own checks),
 `make four-state FOUR_STATE_PACKETS=0` (Icarus reset check, about 25 s),
 `make scan-shift LEVEL=iskar_tile` (scan chains of the final netlist),
