@@ -284,29 +284,59 @@ proc slew_violators {} {
     return $pins
 }
 
-# Each output pin over its slew limit takes the next stronger master of
-# its family and threshold voltage until it is within the limit, and
-# then one step more where there is one, as a margin for the wires that
-# the round's reroute changes.
+# The instance pins of a net, named as the timer reports them (the
+# database escapes the brackets in an instance name, the timer does not)
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+    }
+    return $pins
+}
+
+# The database instance of a name as the timer reports it
+proc find_inst {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+        error "no instance $name in the database"
+    }
+    return $inst
+}
+
+# Each net with a pin over its slew limit, the driver's output or a
+# load, has its driver take the next stronger master of its family and
+# threshold voltage until no pin of the net is over the limit, and then
+# one step more where there is one, as a margin for the wires that the
+# round's reroute changes. A net driven from a port, or by a master
+# without a drive strength in its name, is left alone and reported.
 proc step_up_drivers {} {
     global dont_use_cells
     set block [ord::get_db_block]
     set db [ord::get_db]
-    set stepped 0
-    set loads {}
+    set drivers [dict create]
     dict for {pin_name slew} [slew_violators] {
         if {![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name mterm_name]} {
-            puts "slew miss on port $pin_name, left alone"
+            puts "slew miss on port $pin_name ([format %.1f $slew] ps), left alone"
             continue
         }
-        set inst [$block findInst $inst_name]
-        if {![[$inst findITerm $mterm_name] isOutputSignal]} {
-            lappend loads $pin_name
+        set net [[[find_inst $inst_name] findITerm $mterm_name] getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            puts "slew miss on $pin_name ([format %.1f $slew] ps), a net driven from a port, left alone"
             continue
         }
+        dict lappend drivers [string map {\\ ""} [[$driver getInst] getName]] "$pin_name [format %.1f $slew] ps"
+    }
+    set stepped 0
+    dict for {inst_name misses} $drivers {
+        set inst [find_inst $inst_name]
         set own [drive_of [[$inst getMaster] getName]]
         if {$own eq ""} {
-            puts "slew miss on $pin_name of [[$inst getMaster] getName], a master without a drive, left alone"
+            puts "slew miss on the net of $inst_name ([[$inst getMaster] getName], without a drive strength), left alone: [join $misses {, }]"
             continue
         }
         lassign $own family vt drive
@@ -321,13 +351,25 @@ proc step_up_drivers {} {
                 }
             }
         }
-        set steps "[[$inst getMaster] getName] ([format %.1f $slew] ps)"
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set pins [concat $pins [net_pins [$iterm getNet]]]
+            }
+        }
+        set steps [[$inst getMaster] getName]
         set within 0
         foreach step [lsort -real -index 0 $stronger] {
             replace_cell [get_cells $inst_name] [lindex $step 1]
             set violators [slew_violators]
-            if {[dict exists $violators $pin_name]} {
-                append steps " [lindex $step 1] ([format %.1f [dict get $violators $pin_name]] ps)"
+            set worst 0.0
+            foreach pin $pins {
+                if {[dict exists $violators $pin]} {
+                    set worst [expr {max($worst, [dict get $violators $pin])}]
+                }
+            }
+            if {$worst > 0} {
+                append steps " [lindex $step 1] ([format %.1f $worst] ps)"
             } else {
                 append steps " [lindex $step 1] (within)"
                 incr within
@@ -336,16 +378,10 @@ proc step_up_drivers {} {
                 }
             }
         }
-        puts "slew miss on $pin_name: $steps"
+        puts "slew miss on the net of $inst_name ([join $misses {, }]): $steps"
         incr stepped
     }
     puts "drivers stepped up: $stepped"
-    set left [slew_violators]
-    foreach pin_name $loads {
-        if {[dict exists $left $pin_name]} {
-            puts "slew miss on load pin $pin_name, left alone: [format %.1f [dict get $left $pin_name]] ps"
-        }
-    }
     return $stepped
 }
 
