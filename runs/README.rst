@@ -184,9 +184,9 @@ R52    iskar_pme   aecd406       ECO + trims   -92.1     -2,260    +7.2    --   
 R52    iskar_pme   aecd406       final         -91.8     -2,240    +7.2    --        0    11,284     1,880 / 48.8
 R52s   iskar_pme   aecd406       timing chk    -91.8     -2,240    +7.2    --        --   11,284     1,880 / 48.8
 R52p   iskar_pme   aecd406       grid/pwr/ir   --        --        --      --        --   11,284     1,880 / 48.8
-R53    iskar_pme   ec38d06       close rnd 1   -7.8      --        --      --        0    11,284     -- / --
-R53    iskar_pme   ec38d06       close rnd 2   -3.5      -3.5      +7.2    --        0    11,284     1,884 / 48.8
-R53    iskar_pme   ec38d06       final         -3.2      -3.2      +7.2    --        0    11,284     1,884 / 48.8
+R53    iskar_pme   ba1bc21       close rnd 1   -7.8      --        --      --        0    11,284     -- / --
+R53    iskar_pme   ba1bc21       close rnd 2   -3.5      -3.5      +7.2    --        0    11,284     1,884 / 48.8
+R53    iskar_pme   ba1bc21       final         -3.2      -3.2      +7.2    --        0    11,284     1,884 / 48.8
 R53t   iskar_tile  ec38d06       sign-off      +14.0     0.0       +7.8    --        --   41,024     5,686 / --
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 

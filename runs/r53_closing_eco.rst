@@ -43,7 +43,9 @@ its limit, so a driver pin over it was left.
 
 Commit ec38d06 adds a closing ECO stage for the top (``close.tcl``,
 ``make close-top``), from the ECO stage's database and its last
-extraction, and the final stage reads its database (``final_input``).
+extraction, and the final stage reads its database (``final_input``);
+commit ba1bc21 gives it the rule for slew misses at load pins that the
+first attempt of R53 showed to be needed (section 3).
 In rounds of changes, legal placement, incremental route and extraction
 it:
 
@@ -69,9 +71,13 @@ ps.
 =====
 
 make ran the closing ECO, the final stage, the final reports and the
-GDS on R52's ECO database (commit ec38d06, 14 threads). The first
-attempt was stopped by its id in its first round's detailed route (see
-R52p below); the second ran 47 minutes:
+GDS on R52's ECO database (14 threads). The first attempt, with the
+close.tcl of ec38d06, found after its sizing a load pin at 370 ps on a
+BUFx5's net of 29 loads, which its rule, stepping up only drivers whose
+own output pin is over the limit, left alone; it was stopped by its id
+in its first round's detailed route, and the second attempt ran the
+close.tcl of ba1bc21 (the one in its stamp; the commit was made after
+the run), 47 minutes:
 
 - start, on the ECO's extraction: -92.1 ps, 78 misses (74 setup
   endpoints and 4 slew pins);
