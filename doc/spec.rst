@@ -798,6 +798,11 @@ M8     1.920        5.40         horizontal
 M9     1.920        5.40         vertical
 =====  ===========  ===========  ===========
 
+The M5 straps of the channels run to 0.54 um north and south of the
+tiles, inside their 1.08 um placement halo, so that the rails of the
+spine channel's first and last rows are strapped over the tiles' span
+(design review R26).
+
 9 Size and the sizing parameter
 ===============================
 

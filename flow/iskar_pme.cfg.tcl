@@ -98,6 +98,15 @@ set strap_offset   0.300
 # check_power_grid in the grid stage (see pdn_top.tcl)
 set pdn_check_grid 0
 
+# The M5 straps stop this far north and south of a tile. At the
+# placement halo (1.08 um) they ended on the VSS rails of the spine
+# channel's first and last rows, which had no via over the tiles' span
+# and were fed along 500 um of M1 from the strips: 12.6% drop on VSS
+# in the sign-off ir check on R52 (run R52p, design review R26). At
+# 0.54 um, inside the placement halo, every strap of the channel reaches
+# them (178 via stacks on each in a trial of this stage, against 90).
+set pdn_halo_y     0.54
+
 # Straps over the tiles, VDD and VSS as a pair each pitch. The bumps
 # feed M9 every 43.2 um (signoff/iskar_pme.bumps.toml), and M6 to M9
 # have about 0.4 ohm a square in sign-off, so M8 and M9 are dense and
@@ -246,5 +255,7 @@ lappend eco_edit_scripts flow/fixed_release.tcl
 # and four drivers over the slew limit; the closing ECO takes hold
 # buffers out where hold at FF allows, sizes cells and steps up drivers,
 # in rounds of route and extraction.
-set close_rounds 2
+# Two rounds left one west input at -3.5 ps (run R53): the second
+# round's reroute undid part of its own sizing.
+set close_rounds 3
 set final_input  6_close.odb

@@ -47,8 +47,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Tile grid
 # ================================================================
 
+# The tiles' grid halo ends the core grid's straps short of the tiles:
+# in x at the placement halo, in y at pdn_halo_y (see the settings).
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells iskar_tile \
-    -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+    -halo [list $macro_halo_x $pdn_halo_y $macro_halo_x $pdn_halo_y]
 add_pdn_connect -grid tiles -layers {M5 M6}
 
 pdngen
