@@ -75,9 +75,11 @@ GDS on R52's ECO database (14 threads). The first attempt, with the
 close.tcl of ec38d06, found after its sizing a load pin at 370 ps on a
 BUFx5's net of 29 loads, which its rule, stepping up only drivers whose
 own output pin is over the limit, left alone; it was stopped by its id
-in its first round's detailed route, and the second attempt ran the
-close.tcl of ba1bc21 (the one in its stamp; the commit was made after
-the run), 47 minutes:
+at the start of its first round's detailed route. The second, with the
+close.tcl of ba1bc21 (the one in R53's stamp; the commit was made after
+the run), was stopped by its id in its first round's detailed route
+when the machine ran out of memory (see R52p below). The third ran 47
+minutes:
 
 - start, on the ECO's extraction: -92.1 ps, 78 misses (74 setup
   endpoints and 4 slew pins);
