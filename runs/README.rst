@@ -187,6 +187,7 @@ R52p   iskar_pme   aecd406       grid/pwr/ir   --        --        --      --   
 R53    iskar_pme   ba1bc21       close rnd 1   -7.8      --        --      --        0    11,284     -- / --
 R53    iskar_pme   ba1bc21       close rnd 2   -3.5      -3.5      +7.2    --        0    11,284     1,884 / 48.8
 R53    iskar_pme   ba1bc21       final         -3.2      -3.2      +7.2    --        0    11,284     1,884 / 48.8
+R53s   iskar_pme   ba1bc21       timing chk    -3.2      -3.2      +7.2    --        --   11,284     1,884 / 48.8
 R53t   iskar_tile  ec38d06       sign-off      +14.0     0.0       +7.8    --        --   41,024     5,686 / --
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 

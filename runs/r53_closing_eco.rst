@@ -113,6 +113,16 @@ the second round's wires; the setting is 3 from the next build on.
 
 The final layout: ``figures/top_final_r53.png``.
 
+The command's timing part on R53, run alone (R53s, 75 min, excerpt
+``r53_top_timing.txt``): lock, size, structure, crossings, placement,
+parasitics, corners, clocks, exceptions, constrained and sdc pass;
+electrical passes every item (its pending row, written for R52's four
+slew pins, is removed); slack is open on **setup/func/SS -3.2 ps**, the
+same endpoint, 1 of 5,428, with its 29 other items passing, hold +7.2
+ps at FF among them. The command's levels, equiv and rtl checks pass on
+R53 as well (``r53_top_levels_equiv.txt``, ``r53_top_rtl.txt``), with
+the tile's whole run R53t; levels' pending row is removed.
+
 4 R52p: the top's grid, power and IR drop on R52
 ================================================
 
