@@ -161,7 +161,42 @@ the placement halo of 1.08 um), the same query counts 178 via stacks on
 both rails (design review R26). The change to ``pdn_top.tcl`` reruns
 the top from its grid stage.
 
-5 What was not run
+5 Flat timing on R53 (R53f)
+===========================
+
+``make flat-timing TOP_RUN=build/signoff/pme_timing3`` timed the top of
+R53 flat with six tiles of R53t, from the command's own exports and
+extractions of both runs, one session a mode and corner:
+
+=====  ======  ======  ============  =================================
+Mode   Corner  Check   WNS (ps)      Endpoints failing
+=====  ======  ======  ============  =================================
+func   SS      setup   +10.0         0
+func   FF      hold    -19.6         163 (TNS -726.5 ps), west inputs
+shift  SS      setup   +79.5         0
+shift  FF      hold    -7.1          5 (TNS -15.5 ps), west inputs
+=====  ======  ======  ============  =================================
+
+Every failing endpoint shown is a skid register fed from
+``s_axis_tdata``. In the flat session the SDC's mean clock arrival
+(``at_mean_arrival``, read in ``sta`` with no database) counts the
+tiles' registers too, and the reference register it picks at FF is a
+tile register clocked at 484.1 ps (derated early), where the top's own
+session has a mean of 545.3 ps. The west inputs then arrive about 60 ps
+earlier against the same skid clock. The specification (section 6)
+counts each port budget from the mean at the registers of its own
+level, so the flat check departs from it here: a weakness of the check,
+whose figures stay a listed miss until its session takes the reference
+from the top's registers.
+
+The first run of the check also failed each session on two drivers
+without parasitics, ``_5049_/Y`` and ``_5065_/Y``, which drive
+``u_merge.channel_valid[0]`` and ``[1]``: nets that synthesis leaves
+unread, with no load and no wire. The check now leaves out a driver
+whose net has no load pin and no port, and prints each one it leaves
+out.
+
+6 What was not run
 ==================
 
 - The ir check's VDD analysis (killed); the ir check on R53.

@@ -295,13 +295,24 @@ foreach text [split [read $channel] \n] {
 }
 close $channel
 
-# An output that drives no net, as on the clock tree's dummy loads,
-# has no wire to annotate. Ports are kept.
+# An output that drives no net, as on the clock tree's dummy loads, or
+# a net with no load pin and no port, as the two merge outputs that
+# synthesis leaves unread (u_merge.channel_valid[0] and [1], run R53),
+# has no wire to annotate and no path to time. Ports are kept.
 set loaded {}
 foreach driver $unannotated {
     set pin [get_pins -quiet $driver]
-    if {$pin ne "" && [$pin net] eq "NULL"} {
-        continue
+    if {$pin ne ""} {
+        set net [$pin net]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        set ports [get_ports -quiet -of_objects $net]
+        if {[llength $loads] == 0 && [llength $ports] == 0} {
+            puts "annotation: $driver drives no load, left out"
+            continue
+        }
     }
     lappend loaded $driver
 }
