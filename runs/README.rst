@@ -68,6 +68,7 @@ command's grid, power and ir checks on R52; R53 the top's closing ECO
 stage on R52's ECO database, through make to GDS, with R53s the
 command's timing part on it and R53t the tile's whole sign-off run
 again on its rewritten GDS, R53f flat timing on R53 with the tile of
+R53t (see r53_closing_eco.rst). R54 is the top rebuilt by make from its
 grid stage with the grid of design review R26, started at the end of a
 session; its placement and clock tree repeat R52's figures, and its
 ECO stage had not finished when the session ended.
@@ -191,11 +192,10 @@ R53    iskar_pme   ba1bc21       close rnd 1   -7.8      --        --      --   
 R53    iskar_pme   ba1bc21       close rnd 2   -3.5      -3.5      +7.2    --        0    11,284     1,884 / 48.8
 R53    iskar_pme   ba1bc21       final         -3.2      -3.2      +7.2    --        0    11,284     1,884 / 48.8
 R53s   iskar_pme   ba1bc21       timing chk    -3.2      -3.2      +7.2    --        --   11,284     1,884 / 48.8
-R53t (see r53_closing_eco.rst). R54 is the top rebuilt by make from its
+R53t   iskar_tile  ec38d06       sign-off      +14.0     0.0       +7.8    --        --   41,024     5,686 / --
 R53f   both        dc903fa       flat timing   +10.0     0.0       -19.6   --        --   --         -- / --
 R54    iskar_pme   8c41221       global route  -72.4     -2,839    -20.6   0         --   --         -- / --
 R54    iskar_pme   8c41221       detail route  --        --        --      --        0    --         -- / --
-R53t   iskar_tile  ec38d06       sign-off      +14.0     0.0       +7.8    --        --   41,024     5,686 / --
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 
 2 Records
