@@ -61,8 +61,10 @@ Closed:
   10.9% SLVT.
 - The command's checks on R53, run in parts one at a time: lock, size,
   structure, crossings, placement, parasitics, corners, clocks,
-  electrical, exceptions, constrained, sdc, equiv, rtl and levels pass
-  (R53s and the parts after it); on R52, grid and power pass (R52p).
+  electrical, exceptions, constrained, sdc, equiv, rtl, gatesim (the
+  bench's 11 runs on the synthesised and final netlists, from three
+  random starts and all ones) and levels pass (R53s and the parts after
+  it); on R52, grid and power pass (R52p).
 
 Open:
 
@@ -86,8 +88,15 @@ Open:
   again.
 - Not run on R53: routing (102 min on R44, where it passed), drc (a
   **tool:** row: the command's own process passed the machine's 48 GB on
-  R44, R45d), lvs, macros, gatesim, grid, power, ir. The command's parts
-  must run one at a time on the top (a part holds up to 30 GB).
+  R44, R45d), grid, power, ir, and the scan shift simulation; a run of
+  lvs and macros was stopped by its own memory watch beside the top's
+  rebuild before either reported. The command's parts must run one at
+  a time on the top (a part holds up to 30 GB).
+- R54, the top rebuilt by make from its grid stage with the new grid,
+  was started at the end of the session: placement and clock tree as
+  R52's, global route with no overflow (-72.4 ps before repair),
+  detailed route with no marker; its ECO stage was running at landing,
+  and the session's end stops it.
 - `make signoff` has not run whole from an empty build folder: the
   tile (2 h 5 min), its sign-off run (77 min) and the top (about 4 h
   from its floorplan with the closing ECO) fit one session, the top's
