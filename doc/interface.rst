@@ -122,7 +122,11 @@ Tile data, TILE at or above  up to tlast     Consumed up to and including the fi
 Unknown TYPE                 up to tlast     As above
 ===========================  ==============  ================================================
 
-While a header waits for its condition, the stream is held. At most two
+While a header waits for its condition, the stream is held. A held tile
+data or tile configuration header is taken at edge E + 2, where E is the
+edge at which the east port transfers the last result beat of its tile (of
+the last of its masked tiles); a held global configuration header is taken
+at edge E + 3. The next beat can be transferred one edge later. At most two
 beats of the held packet, the header included, are transferred at the port
 before ``s_axis_tready`` falls. Packets are processed strictly in order, so
 a packet for an idle tile never passes a held header.
@@ -305,8 +309,8 @@ SRAM contents                   Kept, but unused until loaded again
 
 The minimum ``rst_n`` pulse is 8 cycles (low at 8 consecutive rising edges).
 It covers the two synchroniser stages, the two distribution stages and one
-cycle for an asynchronous edge, with margin. ``scan_en`` must be low during
-a functional reset.
+cycle for an asynchronous edge, with margin. There is no minimum high time
+between pulses. ``scan_en`` must be low during a functional reset.
 
 The source must abandon its open packet whenever ``rst_n`` is asserted, and
 the first beat it sends after reset must be a header. A source that resumes

@@ -281,8 +281,13 @@ A round of eight tiles takes 8 x 1,283 west beats, each tile data packet
 with its two-beat tile configuration packet, so the design refines
 256 x 8 / (8 x 1,283) = 199.5 pixels per 1,000 cycles, bound by the input.
 A tile is busy for 9,801 cycles of the 10,264 between its packets. With six
-tiles the tile binds instead, at 256 x 6 / 9,804 = 156.7 pixels per 1,000
-cycles.
+tiles the tile binds instead. If a packet's last payload beat crosses the
+west port at edge A, the tile's last result beat leaves the east port at
+edge E = A + 4,096 N + 327. The two beats of the held tile configuration
+are already transferred, so the next data header is transferred at E + 3
+and the next packet's last payload beat crosses at A + 4,096 N + 1,610.
+That is 9,802 cycles for N = 2, and 256 x 6 / 9,802 = 156.7 pixels per
+1,000 cycles.
 
 4.5 Tile control
 ----------------
@@ -415,9 +420,13 @@ A claim is set for tile t when a data header for it is accepted, and is
 cleared once the returned ``busy`` of tile t is high. It covers the cycles
 in which the first beats are still on the load bus and the tile's
 ``busy`` has not yet come back. With 1,280 payload beats a packet is
-longer than the return path, so the claim and the east idle condition are
-never the deciding term in normal operation. They keep the wait
-conditions correct without relying on that margin.
+longer than the return path, so the claim is never the deciding term in
+normal operation. It keeps the wait conditions correct without relying on
+that margin. The east idle condition does decide every held global
+configuration header, by one cycle. A tile's ``busy`` falls at the edge X
+after its last result at the tile port and reaches the decoder after
+X + 3. That beat leaves the east port at X + 2, and the east idle state,
+set at X + 3, reaches the decoder after X + 4 (interface section 4.2).
 
 While a header waits, the skid output register holds it and the skid
 register holds the next beat, and ``s_axis_tready`` is low. No more than

@@ -23,19 +23,19 @@ of the mutant sample as a measure of the bench, not a result of it.
 ===========
 
 The table gives the mutant as the command names it, and the reason that
-its effect stops short of the ports.
+the bench misses it. The effect of every mutant but 21 stops short of the
+ports.
 
 ===  ========================================  ================================================
-No.  Mutant                                    Why no port sees it
+No.  Mutant                                    Why the bench misses it
 ===  ========================================  ================================================
-21   ``iskar_top_merge.sv`` line 91, the       ``east_idle`` stays 1. It only holds back a
-     east reset taken as always active for     global configuration header while a result is
-     ``east_idle``                             still in the merge or east register. A tile's
-                                               ``busy`` falls at the edge after its last result
-                                               beat and reaches the decoder three cycles later,
-                                               by when that beat has left the east port, so the
-                                               header already waits on ``busy`` (specification
-                                               section 5.2: never the deciding term)
+21   ``iskar_top_merge.sv`` line 91, the       ``east_idle`` stays 1, so a held global
+     east reset taken as always active for     configuration header is taken one edge earlier
+     ``east_idle``                             (specification section 5.2) and
+                                               ``s_axis_tready`` rises one edge earlier at the
+                                               port. The bench checks the results and their
+                                               order, not the edge at which a held header is
+                                               taken, so it misses the change
 91   ``iskar_tile_taps.sv`` line 42, the       The tap pipeline registers are also clocked
      pipeline clock gate's enable stuck at 1   while the tile does not run. They hold no state
                                                from one cycle to the next: each takes its value
