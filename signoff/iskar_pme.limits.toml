@@ -4,7 +4,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 24000
+cells = 12000
 
 [limits]
 ir_drop_pct = 2.4

@@ -4,7 +4,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 52000
+cells = 26000
 
 [limits]
 ir_drop_pct = 0.6
