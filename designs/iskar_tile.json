@@ -62,7 +62,8 @@
       "+test=reset_packet",
       "+test=reset_compute",
       "+test=reset_readout",
-      "+test=random_start +verilator+rand+reset+2 +verilator+seed+5"
+      "+test=random_start +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=scan_shift_reset"
     ],
     "instance": "dut.u_tile_0"
   },

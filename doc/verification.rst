@@ -86,3 +86,54 @@ checks (lock, design, bench, coverage and mutants, run R49c) passed
 with 99.5% of lines and branches covered, 30 of 30 mutants and 15 of
 20 control mutants caught, and the same five survivors, 91, 95, 102,
 107 and 110.
+
+3 Bench runs
+============
+
+The bench sends the vectors of ``tests/cases``, written by the reference
+model, and checks every east beat against the model's result at the edge
+given by the result schedule (interface section 6). It also checks
+``s_axis_tready`` against the hold rules of interface section 4.2 and
+both ports during reset, and the design's own assertions are on in every
+run. ``make sim`` runs the list below on the RTL, and the sign-off
+command runs it on the RTL and on the netlists.
+
+====================  ==========================================================
+Run                   Traffic
+====================  ==========================================================
+``workload``          The workload case in three rounds, which gives the
+                      throughput figure
+``config``            Configuration changes between packets, partial masks and
+                      ITER = 0
+``edge``              Offsets, depths and scores at their limits in tiles 0 and 5
+``limits``            The edge data in every tile, then positions and scores on
+                      both sides of zero
+``malformed``         Unknown types, tile indices and mask bits out of range,
+                      early and missing ``s_axis_tlast``
+``round``             ROUND set, with every interpolated fraction at one half
+``gaps``              Random ``s_axis_tvalid`` gaps (seed 1) in the malformed and
+                      config cases, and a pause before every last payload beat
+``reset_packet``      Reset with no packet open, then after 700 payload beats of
+                      a tile data packet
+``reset_compute``     Reset while tiles compute, then a reset after a
+                      configuration with ITER = 3
+``reset_readout``     Reset after 100 result beats, then a second reset as soon
+                      as the first has ended
+``random_start``      Reset from a random power-up state
+``scan_shift_reset``  Scan shift while tiles compute and load, then reset
+====================  ==========================================================
+
+In ``scan_shift_reset`` the global configuration and the packets of tiles
+0, 2 and 4, each behind its own tile configuration, are taken from the
+workload case. Once half of tile 4's payload has been transferred,
+``s_axis_tvalid`` is held low and ``scan_en`` high for 30 to 400 cycles,
+a count drawn from the bench's seed (339 cycles with the default seed),
+with a new random ``scan_in`` on every cycle. ``scan_en`` then falls with
+``rst_n``, which is held low for the minimum of 8 cycles, and the same
+packets are sent again and their results checked. The ports are not
+checked from the first shift edge to the edge at which the reset acts,
+because every flip-flop holds scan data over that span. The assertions
+of the tiles and of the top are disarmed while ``scan_en`` is high and
+until a functional reset has acted. Without that, the winner-order check
+of a computing tile fails within three edges of the shift's start. On a
+netlist ``scan_in`` shifts through the scan chains.

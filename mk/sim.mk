@@ -23,6 +23,7 @@ define SIM_RUNS
 +test=reset_compute
 +test=reset_readout
 +test=random_start +verilator+rand+reset+2 +verilator+seed+5
++test=scan_shift_reset
 endef
 export SIM_RUNS
 

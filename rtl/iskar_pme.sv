@@ -300,16 +300,30 @@ module iskar_pme
   // ----------------------------------------------------------------
 
   // The pin is part of the guard so that a random power-up state, which
-  // the logic leaves only once reset has acted, never trips a check.
+  // the logic leaves only once reset has acted, never trips a check. In
+  // scan shift and capture every flip-flop holds test data: each domain's
+  // flag falls while scan_en is high and rises again only once that
+  // domain's reset has acted. The flags alone have initial values.
+  logic west_armed;
+  logic east_armed;
+
+  initial west_armed = 1'b0;
+  initial east_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    west_armed <= !scan_en & (west_armed | !west_reset_n);
+    east_armed <= !scan_en & (east_armed | !east_reset_n);
+  end
+
   always @(posedge clk) begin
-    if (rst_n && west_reset_n) begin
+    if (west_armed && rst_n && west_reset_n) begin
       for (int t = 0; t < NUM_TILES; t++) begin
         if (load_valid[t] & (load_kind[(t % NUM_COLUMNS) / 2] != KIND_DATA)) begin
           assert (!busy[t]);
         end
       end
     end
-    if (rst_n && east_reset_n) begin
+    if (east_armed && rst_n && east_reset_n) begin
       one_result_per_cycle: assert ((res_valid & (res_valid - 1'b1)) == '0);
       for (int t = 0; t < NUM_TILES; t++) begin
         if (!res_valid[t]) begin

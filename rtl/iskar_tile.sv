@@ -443,6 +443,7 @@ module iskar_tile
   iskar_tile_checks u_checks (
     .clk              (clk),
     .in_reset         (in_reset),
+    .scan_en          (scan_en),
     .load_bank_write  (load_bank_write),
     .bank_read        (bank_read),
     .load_pixel_write (load_pixel_write),

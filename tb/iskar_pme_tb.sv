@@ -130,6 +130,7 @@ module iskar_pme_tb;
   int           reset_count;
   int           first_cycle_offers;
   longint       last_progress_edge;
+  bit           scan_loaded;
 
   // stream parser
   parse_t       parse_state;
@@ -521,6 +522,7 @@ module iskar_pme_tb;
     foreach (windows[i])
       abandoned_beats += RESULT_BEATS - windows[i].next;
     windows.delete();
+    scan_loaded = 1'b0;
     reset_seen = 1'b1;
     reset_count++;
   endtask
@@ -613,7 +615,9 @@ module iskar_pme_tb;
       first_run_edge = edge_count;
     reset_active = in_reset;
 
-    if (reset_seen) begin
+    // Every flip-flop holds scan data from the first shift edge until a
+    // reset acts, so the ports are left unchecked over that span.
+    if (reset_seen && !scan_loaded) begin
       check_west(in_reset);
       check_east(in_reset);
       if (west_transfer && !in_reset) begin
@@ -730,6 +734,24 @@ module iskar_pme_tb;
 
     wait_edges(RESET_CYCLES - RESET_DELAY);
     rst_n = 1'b1;
+  endtask
+
+  // Returns on the falling edge where scan_en falls, with the stream abandoned.
+  task automatic shift_scan(int cycles);
+    west_block = 1'b1;
+    idle_west();
+    abandon_stream();
+    scan_loaded = 1'b1;
+    scan_en = 1'b1;
+    $display("scan shift of %0d cycles from edge %0d", cycles, edge_count + 1);
+
+    repeat (cycles) begin
+      scan_in = SCAN_WIDTH'({next_random(), next_random()});
+      @(negedge clk);
+    end
+
+    scan_en = 1'b0;
+    scan_in = '0;
   endtask
 
   task automatic finish_run();
@@ -879,6 +901,54 @@ module iskar_pme_tb;
     pause_last_beats(config_case, LAST_BEAT_PAUSE);
   endtask
 
+  // global configuration, then tiles 0, 2 and 4 with their own configuration
+  task automatic append_even_tiles(case_t workload);
+    int           index;
+    int           limit;
+    int           length;
+    int           config_first;
+    int           data_packets_seen;
+    logic [255:0] header;
+
+    index = workload.beat_first;
+    limit = workload.beat_first + workload.beat_count;
+    config_first = index;
+    data_packets_seen = 0;
+    while (index < limit) begin
+      header = library_beats[index][255:0];
+      length = packet_length(index, limit);
+      if (header[3:0] == TYPE_GLOBAL)
+        append_segment(index, length, 0, 0);
+      if (header[3:0] == TYPE_CONFIG)
+        config_first = index;
+      if (header[3:0] == TYPE_DATA) begin
+        if (int'(header[11:8]) % 2 == 0)
+          append_segment(config_first, index + length - config_first,
+                         workload.expect_first + RESULT_BEATS * data_packets_seen, RESULT_BEATS);
+        data_packets_seen++;
+      end
+      index += length;
+    end
+  endtask
+
+  // scan shift while tiles 0 and 2 compute and tile 4 loads, then reset
+  task automatic run_scan_shift_reset();
+    case_t workload;
+    int    shift_cycles;
+
+    load_case("workload", "expect", workload);
+    append_even_tiles(workload);
+    release_first_reset(1'b0);
+    while (west_next < west_beats.size() - DATA_BEATS / 2)
+      @(negedge clk);
+
+    shift_cycles = 30 + int'(next_random() % 371);
+    shift_scan(shift_cycles);
+
+    pulse_reset(1'b0);
+    append_even_tiles(workload);
+  endtask
+
   // The second copy of the case waits at its first header until tile 3 is idle.
   task automatic run_random_start();
     case_t noconfig;
@@ -905,6 +975,8 @@ module iskar_pme_tb;
       run_reset_readout();
     else if (test_name == "random_start")
       run_random_start();
+    else if (test_name == "scan_shift_reset")
+      run_scan_shift_reset();
     else begin
       fail($sformatf("unknown test '%s'", test_name));
       end_run();
@@ -961,6 +1033,7 @@ module iskar_pme_tb;
     reset_count = 0;
     first_cycle_offers = 0;
     last_progress_edge = 0;
+    scan_loaded = 1'b0;
     parse_state = PARSE_HEADER;
     packet_type = '0;
     packet_tile = 0;

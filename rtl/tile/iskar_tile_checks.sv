@@ -5,6 +5,7 @@
 module iskar_tile_checks (
   input  logic clk,
   input  logic in_reset,
+  input  logic scan_en,
 
   input  logic [1:0][1:0][1:0] load_bank_write,
   input  logic [1:0][1:0][1:0] bank_read,
@@ -31,11 +32,14 @@ module iskar_tile_checks (
 
   // The checks start with the first reset. This flag alone is given an
   // initial value, because a random power-up state must not trip them and
-  // nothing else in the tile is known before reset has acted.
+  // nothing else in the tile is known before reset has acted. In scan
+  // shift and capture every flip-flop, the checks' own among them, holds
+  // test data: the flag falls while scan_en is high and rises again only
+  // once a functional reset has acted.
   initial armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    armed <= armed | in_reset;
+    armed <= !scan_en & (armed | in_reset);
   end
 
   // Pixels between offset read and winner write, oldest first
