@@ -12,6 +12,9 @@
 # since it splits only at load pins. This stage reads the ECO's own
 # extraction and, in rounds of changes, legal placement, incremental
 # route and extraction:
+#   0. trims each tile's clock lead against the top's registers at FF
+#      and SS (tile_leads.tcl), swapping threshold voltages alone in the
+#      last round, whose change the timer sees exactly;
 #   1. sizes cells for setup at SS (sizing and threshold-voltage swaps
 #      only: no buffer is added or removed, so every net keeps its
 #      extracted wires);
@@ -87,6 +90,8 @@ read_timing $build/6_eco.spef
 
 source [file dirname [info script]]/summary.tcl
 write_summary $reports/close_start_timing.txt close_start
+
+source [file dirname [info script]]/tile_leads.tcl
 
 # ================================================================
 # Path reading
@@ -399,7 +404,7 @@ proc placement {inst} {
     return [list [$inst getLocation] [$inst getOrient] $footprint]
 }
 
-proc close_round {round spef} {
+proc close_round {round spef lead_mode} {
     global setup_margin hold_margin legalize_reach reports
     set block [ord::get_db_block]
 
@@ -415,6 +420,8 @@ proc close_round {round spef} {
         }
     }
     global_route -start_incremental
+
+    set lead_steps [trim_tile_leads $reports/close_lead_trim_$round.txt close$round $lead_mode]
 
     # Sizing first: a hold buffer swapped to SLVT loses about half its
     # delay at SS and a fifth at FF, which keeps more of the hold that
@@ -491,7 +498,7 @@ proc close_round {round spef} {
             incr unrouted
         }
     }
-    puts "close round $round: hold buffers out $taken, drivers stepped up $stepped, changed nets [dict size $reroute], wires removed here $dropped, nets to route $unrouted"
+    puts "close round $round: lead steps $lead_steps, hold buffers out $taken, drivers stepped up $stepped, changed nets [dict size $reroute], wires removed here $dropped, nets to route $unrouted"
 
     set markers [$block findMarkerCategory DRC]
     set violations_before [expr {$markers eq "NULL" ? 0 : [$markers getMarkerCount]}]
@@ -503,7 +510,7 @@ proc close_round {round spef} {
         check_antennas -report_file $reports/close_antenna.txt
         read_extraction $spef
     }
-    return [list $unrouted $violations_before $violations]
+    return [list $unrouted $violations_before $violations $lead_steps]
 }
 
 # ================================================================
@@ -530,10 +537,15 @@ set spef $build/6_close.spef
 file copy -force $build/6_eco.spef $spef
 set misses [open_misses]
 puts "close: $misses setup, slew, capacitance or hold misses on the ECO's wires"
+
+# Every round but the last may put lead buffers in or take them out, so
+# a round follows any round that trimmed.
 set round 0
-while {$misses > 0 && $round < $close_rounds} {
+set lead_steps 1
+while {($misses > 0 || $lead_steps > 0) && $round < $close_rounds} {
     incr round
-    lassign [close_round $round $spef] unrouted violations_before violations
+    set lead_mode [expr {$round < $close_rounds ? "trim" : "swap"}]
+    lassign [close_round $round $spef $lead_mode] unrouted violations_before violations lead_steps
     if {$violations > $violations_before} {
         error "close round $round: the route left $violations violations, the ECO $violations_before"
     }
@@ -544,5 +556,6 @@ while {$misses > 0 && $round < $close_rounds} {
     set misses [open_misses]
     puts "close round $round: $misses setup, slew, capacitance or hold misses on the extracted wires"
 }
+trim_tile_leads $reports/close_tile_leads.txt close measure
 write_summary $reports/close_timing.txt close
 write_db $build/6_close.odb

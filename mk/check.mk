@@ -104,7 +104,7 @@ check-floorplan-selftest:
 # step runs even when another fails, and the target fails at the end if
 # any did. signoff-tile and signoff-top run one level each.
 SIGNOFF_STEPS := signoff-tile signoff-top check-floorplan check-floorplan-top \
-                 flat-timing ir-sum scan-shift-tile scan-shift-top four-state-reset merge-equiv
+                 flat-timing clock-match ir-sum scan-shift-tile scan-shift-top four-state-reset merge-equiv
 
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)

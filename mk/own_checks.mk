@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------
-# own_checks.mk    Flat timing, IR sum and top floorplan self-test
+# own_checks.mk    Flat timing, IR sum, clock match, floorplan test
 # ----------------------------------------------------------------
 
 OWN_CHECKS_BUILD  := build/checks
@@ -11,6 +11,7 @@ TOP_RUN           ?= $(SIGNOFF_OUT)/iskar_pme
 
 .PHONY: flat-timing flat-timing-placed flat-timing-selftest
 .PHONY: ir-sum ir-sum-selftest check-floorplan-top-selftest bump-sources
+.PHONY: clock-match clock-match-selftest
 
 # ================================================================
 # Flat timing
@@ -110,6 +111,49 @@ ir-sum-selftest:
 	 grep -q '^IR-SUM FAIL: a figure is missing' $(IR_SELFTEST)/missing.log || \
 	 { echo "SELFTEST FAIL: a planted fault was not reported"; exit 1; }
 	@echo "SELFTEST PASS: the sum over 3% and the missing report were reported"
+
+# ================================================================
+# Tile register latency against the top's (R7)
+# ================================================================
+
+MATCH_OUT         := $(OWN_CHECKS_BUILD)/clock_match
+MATCH_DB          ?= $(TOP_DIR)/7_final.odb
+MATCH_SPEF        ?= $(TOP_DIR)/7_final.spef
+
+# $(call clock_match,OUT,CORNER,SPEF,TILE LATENCY REPORT): one session
+define clock_match
+mkdir -p $(1) && \
+	FLOW_CFG=flow/iskar_pme.cfg.tcl FLOW_BUILD=$(TOP_DIR) FLOW_THREADS=$(OWN_THREADS) FLOW_CORNER=$(2) \
+	  MATCH_DB=$(MATCH_DB) MATCH_SPEF=$(3) MATCH_TILE_LATENCY=$(4) \
+	  openroad -no_init -no_splash -exit scripts/clock_match.tcl > $(1)/$(2).log 2>&1; \
+	  grep -E '^(PASS|FAIL)' $(1)/$(2).log; \
+	  grep -q '^PASS: every tile' $(1)/$(2).log && ! grep -q '^FAIL' $(1)/$(2).log
+endef
+
+clock-match:
+	@failed=0; \
+	for corner in FF SS; do \
+	  $(call clock_match,$(MATCH_OUT),$$corner,$(MATCH_SPEF),$(TILE_DIR)/reports/final_register_latency_$$corner.txt) || failed=1; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "CLOCK-MATCH FAIL"; exit 1; fi; \
+	echo "CLOCK-MATCH PASS: every tile within 30 ps of the top's registers at FF and SS"
+
+# The check must fail without the extraction, and with a tile latency
+# 100 ps above the tile's report.
+MATCH_SELFTEST    := $(MATCH_OUT)/selftest
+
+clock-match-selftest:
+	@mkdir -p $(MATCH_SELFTEST)
+	@awk '{ printf "%.1f\n", $$1 + 100 }' $(TILE_DIR)/reports/final_register_latency_FF.txt > $(MATCH_SELFTEST)/late.txt
+	@if $(call clock_match,$(MATCH_SELFTEST)/missing,FF,$(MATCH_SELFTEST)/none.spef,$(TILE_DIR)/reports/final_register_latency_FF.txt); then \
+	  echo "SELFTEST FAIL: the check passed without an extraction"; exit 1; fi
+	@grep -q '^FAIL: input file missing: MATCH_SPEF' $(MATCH_SELFTEST)/missing/FF.log || \
+	  { echo "SELFTEST FAIL: the missing extraction was not reported"; exit 1; }
+	@if $(call clock_match,$(MATCH_SELFTEST)/late,FF,$(MATCH_SPEF),$(MATCH_SELFTEST)/late.txt); then \
+	  echo "SELFTEST FAIL: the check passed a tile 100 ps late"; exit 1; fi
+	@grep -q '^FAIL: .* tiles outside' $(MATCH_SELFTEST)/late/FF.log || \
+	  { echo "SELFTEST FAIL: the late tile was not reported"; exit 1; }
+	@echo "SELFTEST PASS: the missing extraction and the late tile were reported"
 
 # ================================================================
 # Top floorplan
