@@ -178,12 +178,13 @@ set tree_window         20
 set tree_balance_rounds 6
 
 # Each tile's clock pin leads the top's registers by the tile's own mean
-# register latency at FF, so that the registers of both levels are
-# clocked together.
+# register latency, so that the registers of both levels are clocked
+# together.
 set tap_corner       FF
 set macro_clock_lead {iskar_tile block}
 
-# The lead is centred between these corners (cts_top.tcl).
+# The lead is centred between these corners (cts_top.tcl) and trimmed at
+# both (tile_leads.tcl).
 set lead_corners     {FF SS}
 
 # The routed branch to the tiles was 25 to 87 ps slower than its estimate
@@ -193,9 +194,10 @@ set macro_clock_route_allowance 55
 
 # On the routed wires the leads then came out 41 to 128 ps long (run
 # R33), so the ECO stage trims each tile's lead by delay buffers of
-# tree_delay_buffer ahead of its clock pin, in steps of about
-# tree_delay_step (lead_trim.tcl). It can only add delay, which is why
-# the allowance above stays on the long side of both runs.
+# tree_delay_buffer ahead of its clock pin (lead_trim.tcl), and the
+# closing ECO trims again on each extraction (tile_leads.tcl). The
+# allowance keeps the built leads long, so that the first trim adds
+# delay.
 set eco_edit_scripts {flow/lead_trim.tcl}
 
 set macro_leaf_buffer  BUFx8_ASAP7_75t_SL
