@@ -182,4 +182,20 @@ R26    The top's core grid stops its M5 straps at   serious   The grid's halo ro
        so it is fed along 500 um of M1 from the
        strips: VSS drops 12.625% (88.4 mV at a
        buffer on the last row)
+R27    The ECO stage trims the tiles' clock leads   serious   Each closing round trims every tile's lead    R53's final reports, read against the
+       once, in its edit round, on the delay                  on the last extraction against the mean       tile's (R53t). A top rebuilt with the trim
+       buffers' unrouted nets, and the reroute and            latency of the top's registers, at FF and SS  (*open*)
+       later rounds put 20 to 45 ps back. On R53              together (tile_leads.tcl), the last round by
+       every tile's registers are clocked 18.6 to             threshold-voltage swaps alone, which keep
+       33.9 ps ahead of the top's at FF and 26.1              every wire. Own check make clock-match
+       to 65.3 ps at SS, against the 30 ps of                 judges the final database at both corners
+       section 8, and the flat timing fails hold
+       at FF on the west inputs
+R28    The tile's and the top's assertions are      minor     The checks are disarmed while scan_en is      scan_shift_reset fails on the RTL before
+       armed at the first reset and then judge                high and until a functional reset has acted   the change and passes after it; 12 of 12
+       every cycle, scan shift and capture                    (iskar_tile_checks.sv, iskar_pme.sv). Bench   bench runs pass
+       included, when every flip-flop holds test              run scan_shift_reset shifts random scan_in
+       data: a shift while a tile computes stops              while tiles compute and load, resets and
+       the simulation on the winner-order check               checks the packets again
+       within three edges
 =====  ===========================================  ========  ============================================  ==========================================
