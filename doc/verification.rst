@@ -23,19 +23,11 @@ of the mutant sample as a measure of the bench, not a result of it.
 ===========
 
 The table gives the mutant as the command names it, and the reason that
-the bench misses it. The effect of every mutant but 21 stops short of the
-ports.
+its effect stops short of the ports.
 
 ===  ========================================  ================================================
-No.  Mutant                                    Why the bench misses it
+No.  Mutant                                    Why no port sees it
 ===  ========================================  ================================================
-21   ``iskar_top_merge.sv`` line 91, the       ``east_idle`` stays 1, so a held global
-     east reset taken as always active for     configuration header is taken one edge earlier
-     ``east_idle``                             (specification section 5.2) and
-                                               ``s_axis_tready`` rises one edge earlier at the
-                                               port. The bench checks the results and their
-                                               order, not the edge at which a held header is
-                                               taken, so it misses the change
 91   ``iskar_tile_taps.sv`` line 42, the       The tap pipeline registers are also clocked
      pipeline clock gate's enable stuck at 1   while the tile does not run. They hold no state
                                                from one cycle to the next: each takes its value
@@ -75,11 +67,23 @@ No.    Mutant                                    Why no port sees it
 The mutant numbers are the command's own for each run; the same number
 in two runs is not the same mutant.
 
+Runs R31 and R34 also named mutant 21, the east reset taken as always
+active for ``east_idle`` at ``iskar_top_merge.sv`` line 91. With
+``east_idle`` stuck at 1, a held global configuration header is taken
+one edge early (specification section 5.2) and ``s_axis_tready`` rises
+one edge early at the port. The bench's check of the edge at which a
+held header is taken (section 3) was added after every run listed in
+this section, and the counts and survivors given here are from before
+it. With mutant 21 planted by hand in a copy of the RTL, that check
+fails the ``config``, ``limits`` and ``gaps`` runs, so it is no longer
+listed as a survivor. The command's mutants check has not been run
+again since.
+
 On the RTL with the tile result registers (commit d7bca3a, specification
 section 10), the top's mutants check in ``make ci`` caught 30 of 30
 mutants and 15 of 20 control mutants, and named 91, 95, 102, 107 and 110
 as survivors, with the same lines and terms as in the first table. It
-did not name mutant 21 of that table.
+did not name mutant 21.
 
 With the OR kept by pin channel (commit b3e7352), the command's top
 checks (lock, design, bench, coverage and mutants, run R49c) passed
@@ -95,8 +99,12 @@ model, and checks every east beat against the model's result at the edge
 given by the result schedule (interface section 6). It also checks
 ``s_axis_tready`` against the hold rules of interface section 4.2 and
 both ports during reset, and the design's own assertions are on in every
-run. ``make sim`` runs the list below on the RTL, and the sign-off
-command runs it on the RTL and on the netlists.
+run. A held header must be taken at the edge that interface section 4.2
+gives, which the port shows as ``s_axis_tready`` rising at that edge
+once the packet's second beat has been transferred, and a header that
+does not wait must not stop the stream. ``make sim`` runs the list below
+on the RTL, and the sign-off command runs it on the RTL and on the
+netlists.
 
 ====================  ==========================================================
 Run                   Traffic

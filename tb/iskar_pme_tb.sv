@@ -26,12 +26,15 @@ module iskar_pme_tb;
   localparam logic [3:0] TYPE_CONFIG      = 4'd2;
   localparam logic [3:0] TYPE_DATA        = 4'd3;
 
-  // A held header may leave a little after its condition holds, because busy
-  // takes a few registers to reach the decoder, so tready may stay low for
-  // RELEASE_SLACK cycles more. Beats count as taken under a hold only up to
-  // EARLY_MARGIN cycles before the condition, which covers the load latency.
+  // The hold window lets tready stay low RELEASE_SLACK cycles past the
+  // condition and counts beats under a hold from EARLY_MARGIN cycles before
+  // it. check_take holds every header to its exact edge besides.
   localparam longint     RELEASE_SLACK    = 16;
   localparam longint     EARLY_MARGIN     = 6;
+
+  // edge of a held header after the last result beat that it waits for
+  localparam longint     TAKE_AFTER_TILE   = 2;
+  localparam longint     TAKE_AFTER_GLOBAL = 3;
 
   // source gap before the last payload beat of a packet in the gaps run
   localparam int         LAST_BEAT_PAUSE  = 3;
@@ -146,6 +149,19 @@ module iskar_pme_tb;
   int           data_packets;
   int           held_headers;
 
+  // header take edges
+  typedef struct {
+    logic [3:0] header_type;
+    int         target;
+    longint     result_edge;
+    longint     due_edge;
+    longint     next_edge;
+  } take_t;
+
+  longint       tile_last_east_edge[NUM_TILES];
+  take_t        takes[$];
+  int           take_checks;
+
   // east schedule
   window_t      windows[$];
   longint       east_count;
@@ -175,8 +191,8 @@ module iskar_pme_tb;
     if (bench_done)
       return;
     bench_done = 1'b1;
-    $display("summary: %0d west beats, %0d east beats, %0d tile data packets, %0d held headers, %0d resets, %0d abandoned result beats, %0d edges",
-             west_count, east_count, data_packets, held_headers, reset_count, abandoned_beats, edge_count);
+    $display("summary: %0d west beats, %0d east beats, %0d tile data packets, %0d held headers, %0d held header edges checked, %0d resets, %0d abandoned result beats, %0d edges",
+             west_count, east_count, data_packets, held_headers, take_checks, reset_count, abandoned_beats, edge_count);
     if (fail_count == 0)
       $display("BENCH PASS");
     else
@@ -446,16 +462,42 @@ module iskar_pme_tb;
 
     last_east_edge = window.start + RESULT_BEATS - 1;
     tile_free_edge[packet_tile] = last_east_edge - EAST_LATENCY + 1;
+    tile_last_east_edge[packet_tile] = last_east_edge;
+  endtask
+
+  // Every header is taken one edge after it arrives, or at its edge after
+  // the results that it waits for if that is later. The port shows a held
+  // header only if the next beat was transferred before then, as
+  // s_axis_tready low up to that edge and high after it.
+  task automatic open_take(longint at_edge, logic [3:0] header_type, int target, longint result_edge, longint after);
+    take_t take;
+
+    take.header_type = header_type;
+    take.target = target;
+    take.result_edge = result_edge;
+    take.due_edge = at_edge + 1;
+    if (result_edge > 0 && result_edge + after > take.due_edge)
+      take.due_edge = result_edge + after;
+    take.next_edge = 0;
+    takes.push_back(take);
+  endtask
+
+  task automatic note_take_beat(longint at_edge);
+    if (takes.size() > 0 && takes[takes.size() - 1].next_edge == 0)
+      takes[takes.size() - 1].next_edge = at_edge;
   endtask
 
   task automatic parse_beat(logic [256:0] beat, int segment, longint at_edge);
     logic [255:0] data;
     logic         last;
     longint       condition_edge;
+    longint       result_edge;
 
     data = beat[255:0];
     last = beat[256];
     count_held(at_edge);
+    note_take_beat(at_edge);
+    result_edge = 0;
 
     case (parse_state)
       PARSE_HEADER: begin
@@ -467,21 +509,31 @@ module iskar_pme_tb;
           payload_left = 1;
           if (last_east_edge > 0)
             condition_edge = last_east_edge + 1;
+          result_edge = last_east_edge;
+          open_take(at_edge, packet_type, 0, result_edge, TAKE_AFTER_GLOBAL);
         end
         else if (packet_type == TYPE_CONFIG) begin
           parse_state = PARSE_PAYLOAD;
           payload_left = 1;
-          for (int t = 0; t < NUM_TILES; t++)
+          for (int t = 0; t < NUM_TILES; t++) begin
             if (data[16 + t] && tile_free_edge[t] > condition_edge)
               condition_edge = tile_free_edge[t];
+            if (data[16 + t] && tile_last_east_edge[t] > result_edge)
+              result_edge = tile_last_east_edge[t];
+          end
+          open_take(at_edge, packet_type, int'(data[23:16]), result_edge, TAKE_AFTER_TILE);
         end
         else if (packet_type == TYPE_DATA && packet_tile < NUM_TILES) begin
           parse_state = PARSE_PAYLOAD;
           payload_left = DATA_BEATS;
           condition_edge = tile_free_edge[packet_tile];
+          result_edge = tile_last_east_edge[packet_tile];
+          open_take(at_edge, packet_type, packet_tile, result_edge, TAKE_AFTER_TILE);
         end
-        else if (!last) begin
-          parse_state = PARSE_CONSUME;
+        else begin
+          if (!last)
+            parse_state = PARSE_CONSUME;
+          open_take(at_edge, packet_type, packet_tile, 0, 0);
         end
         open_header(at_edge, condition_edge);
       end
@@ -517,8 +569,11 @@ module iskar_pme_tb;
     held_until = 0;
     held_beats = 0;
     last_east_edge = 0;
-    for (int t = 0; t < NUM_TILES; t++)
+    for (int t = 0; t < NUM_TILES; t++) begin
       tile_free_edge[t] = 0;
+      tile_last_east_edge[t] = 0;
+    end
+    takes.delete();
     foreach (windows[i])
       abandoned_beats += RESULT_BEATS - windows[i].next;
     windows.delete();
@@ -530,6 +585,48 @@ module iskar_pme_tb;
   // ----------------------------------------------------------------
   // Checks at every rising edge
   // ----------------------------------------------------------------
+
+  function automatic string take_name(take_t take);
+    if (take.header_type == TYPE_GLOBAL)
+      return "global configuration header";
+    if (take.header_type == TYPE_CONFIG)
+      return $sformatf("tile configuration header (mask %02h)", take.target);
+    if (take.header_type == TYPE_DATA && take.target < NUM_TILES)
+      return $sformatf("tile %0d data header", take.target);
+    return $sformatf("discarded header (type %0d)", take.header_type);
+  endfunction
+
+  function automatic string take_due(take_t take);
+    if (take.due_edge > take.next_edge)
+      return $sformatf("held and due at edge %0d (E %0d + %0d)",
+                       take.due_edge, take.result_edge, take.due_edge - take.result_edge);
+    return $sformatf("not held and due by edge %0d", take.next_edge);
+  endfunction
+
+  // The first edge after the next beat at which s_axis_tready is high
+  // follows the edge at which the header left.
+  task automatic check_take();
+    longint expected;
+    longint taken;
+    string  relation;
+
+    while (takes.size() > 0 && takes[0].next_edge != 0 && edge_count > takes[0].next_edge) begin
+      expected = takes[0].due_edge > takes[0].next_edge ? takes[0].due_edge : takes[0].next_edge;
+      if (s_axis_tready !== 1'b1) begin
+        if (edge_count == expected + 1)
+          fail($sformatf("%s not taken at edge %0d, %s", take_name(takes[0]), expected, take_due(takes[0])));
+        return;
+      end
+
+      taken = edge_count - 1;
+      relation = taken == takes[0].next_edge ? "at or before" : "at";
+      if (taken != expected)
+        fail($sformatf("%s taken %s edge %0d, %s", take_name(takes[0]), relation, taken, take_due(takes[0])));
+      if (takes[0].due_edge > takes[0].next_edge)
+        take_checks++;
+      void'(takes.pop_front());
+    end
+  endtask
 
   task automatic check_west(bit in_reset);
     if (in_reset) begin
@@ -546,6 +643,8 @@ module iskar_pme_tb;
     else if (s_axis_tready !== 1'b1 && edge_count > hold_until) begin
       fail($sformatf("s_axis_tready is %b with no header held", s_axis_tready));
     end
+
+    check_take();
   endtask
 
   task automatic check_east(bit in_reset);
@@ -1039,9 +1138,13 @@ module iskar_pme_tb;
     packet_tile = 0;
     payload_left = 0;
     iter_field = ITER_RESET[1:0];
-    for (int t = 0; t < NUM_TILES; t++)
+    for (int t = 0; t < NUM_TILES; t++) begin
       tile_free_edge[t] = 0;
+      tile_last_east_edge[t] = 0;
+    end
     last_east_edge = 0;
+    takes.delete();
+    take_checks = 0;
     hold_until = 0;
     held_until = 0;
     held_beats = 0;
