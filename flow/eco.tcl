@@ -103,7 +103,15 @@ proc split_slew_nets {} {
             puts "slew miss on $pin_name, a port, left alone"
             continue
         }
+        # The database escapes the brackets in an instance name, the
+        # timer's report does not.
         set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            error "slew miss on $pin_name: no instance $inst_name in the database"
+        }
         set load [$inst findITerm $mterm_name]
         set net [$load getNet]
         if {![$load isInputSignal] || [$net getSigType] ne "SIGNAL"} {
