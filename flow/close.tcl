@@ -12,9 +12,10 @@
 # since it splits only at load pins. This stage reads the ECO's own
 # extraction and, in rounds of changes, legal placement, incremental
 # route and extraction:
-#   0. trims each tile's clock lead against the top's registers at FF
-#      and SS (tile_leads.tcl), swapping threshold voltages alone in the
-#      last round, whose change the timer sees exactly;
+#   0. at the top, trims each tile's clock lead against the top's
+#      registers at FF and SS (tile_leads.tcl), swapping threshold
+#      voltages alone in the last round, whose change the timer sees
+#      exactly;
 #   1. sizes cells for setup at SS (sizing and threshold-voltage swaps
 #      only: no buffer is added or removed, so every net keeps its
 #      extracted wires);
@@ -92,6 +93,7 @@ source [file dirname [info script]]/summary.tcl
 write_summary $reports/close_start_timing.txt close_start
 
 source [file dirname [info script]]/tile_leads.tcl
+set lead_trim [expr {[llength [lead_tiles]] > 0}]
 
 # ================================================================
 # Path reading
@@ -421,7 +423,10 @@ proc close_round {round spef lead_mode} {
     }
     global_route -start_incremental
 
-    set lead_steps [trim_tile_leads $reports/close_lead_trim_$round.txt close$round $lead_mode]
+    set lead_steps 0
+    if {$lead_mode ne ""} {
+        set lead_steps [trim_tile_leads $reports/close_lead_trim_$round.txt close$round $lead_mode]
+    }
 
     # Sizing first: a hold buffer swapped to SLVT loses about half its
     # delay at SS and a fifth at FF, which keeps more of the hold that
@@ -541,10 +546,10 @@ puts "close: $misses setup, slew, capacitance or hold misses on the ECO's wires"
 # Every round but the last may put lead buffers in or take them out, so
 # a round follows any round that trimmed.
 set round 0
-set lead_steps 1
+set lead_steps $lead_trim
 while {($misses > 0 || $lead_steps > 0) && $round < $close_rounds} {
     incr round
-    set lead_mode [expr {$round < $close_rounds ? "trim" : "swap"}]
+    set lead_mode [expr {!$lead_trim ? "" : $round < $close_rounds ? "trim" : "swap"}]
     lassign [close_round $round $spef $lead_mode] unrouted violations_before violations lead_steps
     if {$violations > $violations_before} {
         error "close round $round: the route left $violations violations, the ECO $violations_before"
@@ -556,6 +561,8 @@ while {($misses > 0 || $lead_steps > 0) && $round < $close_rounds} {
     set misses [open_misses]
     puts "close round $round: $misses setup, slew, capacitance or hold misses on the extracted wires"
 }
-trim_tile_leads $reports/close_tile_leads.txt close measure
+if {$lead_trim} {
+    trim_tile_leads $reports/close_tile_leads.txt close measure
+}
 write_summary $reports/close_timing.txt close
 write_db $build/6_close.odb

@@ -128,3 +128,13 @@ set slew_margin      10
 
 set route_adjustment 0.15
 set groute_repair    1
+# ================================================================
+# Closing
+# ================================================================
+
+# Read by the closing ECO (close.tcl) and the final stage. The tile of
+# the rebuild left its ECO stage at -10.0 ps setup at SS, on a path into
+# an SRAM's write data through a long wire, and with one split buffer
+# over the slew limit (run R55).
+set close_rounds 3
+set final_input  6_close.odb

@@ -17,6 +17,21 @@
 
 source [file dirname [info script]]/clock_taps.tcl
 
+# Hardened blocks clocked with this level's registers, whose clock lead
+# is their own register latency ("block" in macro_clock_lead)
+proc lead_tiles {} {
+    global macro_clock_lead
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] && [dict exists $macro_clock_lead $master]
+            && [dict get $macro_clock_lead $master] eq "block"} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
 # Mean clock latency of the top's own registers at each of lead_corners,
 # in ps (tiles left out, as the SDC's port budgets count them)
 proc top_register_latency {} {
@@ -156,10 +171,7 @@ proc trim_tile_leads {report_file tag mode} {
     puts $report [format "%-12s %-8s %10s %10s %10s %10s %6s" tile corner before_ps after_ps top_ps buffers steps]
     set kept_steps 0
     set tiles 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![[$inst getMaster] isBlock]} {
-            continue
-        }
+    foreach inst [lead_tiles] {
         incr tiles
         set before [tile_errors $inst $reference]
         set errors $before

@@ -25,7 +25,7 @@ BACKEND_COMMON  := $(OPENROAD_COMMON) flow/clock_taps.tcl flow/summary.tcl
 THREADS_iskar_tile ?= 8
 THREADS_iskar_pme  ?= 14
 
-.PHONY: synth-tile floorplan-tile pdn-tile place-tile abstract-tile cts-tile route-tile final-tile gds-tile
+.PHONY: synth-tile floorplan-tile pdn-tile place-tile abstract-tile cts-tile route-tile eco-tile close-tile final-tile gds-tile
 .PHONY: synth-top floorplan-top pdn-top place-top cts-top route-top eco-top close-top final-top gds-top ci-flow FORCE
 
 synth-tile:     $(TILE_DIR)/1_synth.v
@@ -35,6 +35,8 @@ place-tile:     $(TILE_DIR)/4_place.odb
 abstract-tile:  $(TILE_DIR)/iskar_tile.lef
 cts-tile:       $(TILE_DIR)/5_cts.odb
 route-tile:     $(TILE_DIR)/6_route.odb
+eco-tile:       $(TILE_DIR)/6_eco.odb
+close-tile:     $(TILE_DIR)/6_close.odb
 final-tile:     $(TILE_DIR)/7_final.odb $(TILE_DIR)/reports/final_timing_FF.txt
 gds-tile:       $(TILE_DIR)/7_final.gds
 
@@ -180,8 +182,16 @@ $(TILE_DIR)/6_eco.inputs: $(TILE_DIR)/6_route.odb FORCE
 $(TILE_DIR)/6_eco.odb: $(TILE_DIR)/6_eco.inputs
 	$(call openroad,flow/eco.tcl,iskar_tile,SS FF)
 
-$(TILE_DIR)/7_final.inputs: $(TILE_DIR)/6_eco.odb FORCE
-	$(call stamp,$< $(BACKEND_COMMON) flow/finish.tcl flow/report.tcl constraints/iskar_tile_func.sdc,iskar_tile,Placement Clock tree)
+# The closing ECO (close.tcl) starts from the ECO stage's database and
+# its last extraction.
+$(TILE_DIR)/6_close.inputs: $(TILE_DIR)/6_eco.odb FORCE
+	$(call stamp,$< $(TILE_DIR)/6_eco.spef $(BACKEND_COMMON) flow/close.tcl flow/tile_leads.tcl constraints/iskar_tile_func.sdc,iskar_tile,Placement Clock tree Routing Closing)
+
+$(TILE_DIR)/6_close.odb: $(TILE_DIR)/6_close.inputs
+	$(call openroad,flow/close.tcl,iskar_tile,SS FF)
+
+$(TILE_DIR)/7_final.inputs: $(TILE_DIR)/6_close.odb FORCE
+	$(call stamp,$< $(BACKEND_COMMON) flow/finish.tcl flow/report.tcl constraints/iskar_tile_func.sdc,iskar_tile,Placement Clock tree Closing)
 
 $(TILE_DIR)/7_final.odb: $(TILE_DIR)/7_final.inputs
 	$(call openroad,flow/finish.tcl,iskar_tile)
