@@ -316,9 +316,10 @@ proc find_inst {name} {
 
 # Each net with a pin over its slew limit, the driver's output or a
 # load, has its driver take the next stronger master of its family and
-# threshold voltage until no pin of the net is over the limit, and then
-# one step more where there is one, as a margin for the wires that the
-# round's reroute changes. A net driven from a port, or by a master
+# threshold voltage, and past the strongest the same or a stronger
+# drive at a lower threshold voltage, until no pin of the net is over
+# the limit, and then one step more where there is one, as a margin for
+# the wires that the round's reroute changes. A net driven from a port, or by a master
 # without a drive strength in its name, is left alone and reported.
 proc step_up_drivers {} {
     global dont_use_cells
@@ -347,17 +348,24 @@ proc step_up_drivers {} {
             continue
         }
         lassign $own family vt drive
+        set speed {R 0 L 1 SL 2}
         set stronger {}
         foreach lib [$db getLibs] {
             foreach master [$lib getMasters] {
                 set name [$master getName]
                 set other [drive_of $name]
-                if {$other ne "" && [lindex $other 0] eq $family && [lindex $other 1] eq $vt
-                    && [lindex $other 2] > $drive && [lsearch -exact $dont_use_cells $name] < 0} {
-                    lappend stronger [list [lindex $other 2] $name]
+                if {$other eq "" || [lindex $other 0] ne $family || [lsearch -exact $dont_use_cells $name] >= 0} {
+                    continue
+                }
+                lassign $other ignored other_vt other_drive
+                set faster [expr {[dict get $speed $other_vt] - [dict get $speed $vt]}]
+                if {($faster == 0 && $other_drive > $drive) || ($faster > 0 && $other_drive >= $drive)} {
+                    lappend stronger [list $faster $other_drive $name]
                 }
             }
         }
+        set stronger [lsort -real -index 1 $stronger]
+        set stronger [lsort -integer -index 0 $stronger]
         set pins {}
         foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -366,8 +374,8 @@ proc step_up_drivers {} {
         }
         set steps [[$inst getMaster] getName]
         set within 0
-        foreach step [lsort -real -index 0 $stronger] {
-            replace_cell [get_cells $inst_name] [lindex $step 1]
+        foreach step $stronger {
+            replace_cell [get_cells $inst_name] [lindex $step 2]
             set violators [slew_violators]
             set worst 0.0
             foreach pin $pins {
@@ -376,9 +384,9 @@ proc step_up_drivers {} {
                 }
             }
             if {$worst > 0} {
-                append steps " [lindex $step 1] ([format %.1f $worst] ps)"
+                append steps " [lindex $step 2] ([format %.1f $worst] ps)"
             } else {
-                append steps " [lindex $step 1] (within)"
+                append steps " [lindex $step 2] (within)"
                 incr within
                 if {$within == 2} {
                     break
