@@ -71,7 +71,13 @@ again on its rewritten GDS, R53f flat timing on R53 with the tile of
 R53t (see r53_closing_eco.rst). R54 is the top rebuilt by make from its
 grid stage with the grid of design review R26, started at the end of a
 session; its placement and clock tree repeat R52's figures, and its
-ECO stage had not finished when the session ended.
+ECO stage had not finished when the session ended, and its build
+folder was lost with the machine. R55 is both levels rebuilt by make
+from synthesis in an empty build folder, on the RTL with the scan-safe
+checks and the flow with the lead trim on the final wires and the
+tile's closing ECO; its tile rows follow the ECO stage's stop and rerun,
+and R55e is the command's equivalence check of the tile's earlier
+synthesised netlist against R55's final one (see r55_rebuild.rst).
 
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 Run    Level       Commit        Stage         WNS (ps)  TNS (ps)  Hold    Overflow  DRC  Cells      Area (cell um2 / util %)
@@ -196,6 +202,20 @@ R53t   iskar_tile  ec38d06       sign-off      +14.0     0.0       +7.8    --   
 R53f   both        dc903fa       flat timing   +10.0     0.0       -19.6   --        --   --         -- / --
 R54    iskar_pme   8c41221       global route  -72.4     -2,839    -20.6   0         --   --         -- / --
 R54    iskar_pme   8c41221       detail route  --        --        --      --        0    --         -- / --
+R55    iskar_tile  06179c6       synthesis     --        --        --      --        --   36,197     -- / --
+R55    iskar_tile  a6c3238       placement     +52.4     0.0       --      0         --   37,313     5,173 / 53.4
+R55    iskar_tile  a6c3238       clock tree    +16.5     0.0       +9.2    --        --   40,052     5,462 / 54.2
+R55    iskar_tile  a6c3238       global route  +1.7      0.0       +8.7    0         --   40,855     5,672 / 54.8
+R55    iskar_tile  a6c3238       detail route  -14.4     -47.3     +4.2    --        0    40,855     5,672 / 54.8
+R55    iskar_tile  a6c3238       ECO (make)    -10.0     -10.0     +10.0   --        0    41,028     5,687 / 54.8
+R55    iskar_tile  f9311b7       closing ECO   +10.2     0.0       +10.0   --        0    41,028     5,687 / 54.8
+R55e   iskar_tile  f9311b7       equivalence   --        --        --      --        --   41,028     -- / --
+R55    iskar_tile  f9311b7       sign-off      +10.2     0.0       +10.0   --        0    41,028     5,687 / 54.8
+R55    iskar_pme   f9311b7       synthesis     --        --        --      --        --   4,615      -- / --
+R55    iskar_pme   f9311b7       placement     +7.5      0.0       --      0         --   6,852      1,238 / 48.7
+R55    iskar_pme   f9311b7       clock tree    -66.0     -3,057    +9.9    --        --   10,467     1,716 / 48.8
+R55    iskar_pme   f9311b7       global route  -79.9     -6,210    -2.3    0         --   10,467     1,716 / 48.8
+R55    iskar_pme   f9311b7       detail route  -102.1    -3,236    -55.5   --        0    10,467     1,716 / 48.8
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 
 2 Records
@@ -220,3 +240,4 @@ design or the flow.
 - `R51, both levels rebuilt from an empty build folder, the reset moved <r51_rebuild_reset.rst>`_
 - `R52a and R52, the load bus's spine registers fixed by their tiles' pins <r52_load_registers.rst>`_
 - `R52p and R53, the top's IR drop on R52 and the closing ECO <r53_closing_eco.rst>`_
+- `R55, both levels rebuilt with the scan-safe checks and the lead trim <r55_rebuild.rst>`_
