@@ -183,9 +183,9 @@ R26    The top's core grid stops its M5 straps at   serious   The grid's halo ro
        strips: VSS drops 12.625% (88.4 mV at a
        buffer on the last row)
 R27    The ECO stage trims the tiles' clock leads   serious   Each closing round trims every tile's lead    R53's final reports, read against the
-       once, in its edit round, on the delay                  on the last extraction against the mean       tile's (R53t). A top rebuilt with the trim
-       buffers' unrouted nets, and the reroute and            latency of the top's registers, at FF and SS  (*open*)
-       later rounds put 20 to 45 ps back. On R53              together (tile_leads.tcl), the last round by
+       once, in its edit round, on the delay                  on the last extraction against the mean       tile's (R53t). R55: make clock-match on
+       buffers' unrouted nets, and the reroute and            latency of the top's registers, at FF and SS  the final database passes, every tile
+       later rounds put 20 to 45 ps back. On R53              together (tile_leads.tcl), the last round by  within 7.6 ps at FF and 5.9 ps at SS
        every tile's registers are clocked 18.6 to             threshold-voltage swaps alone, which keep
        33.9 ps ahead of the top's at FF and 26.1              every wire. Own check make clock-match
        to 65.3 ps at SS, against the 30 ps of                 judges the final database at both corners

@@ -756,9 +756,14 @@ the ungated registers. Delay buffers, SLVT like the tree so that its
 latency grows from FF to SS about as the tiles' own does, then go
 ahead of the highest branch whose registers are all early, until every
 leaf lies within 20 ps of the latest at FF. The tiles' clock pins get a
-branch as in the tile, whose lead over the top's registers is the
-tile's own mean register latency at FF (219.6 ps), from the tile's
-final report.
+branch as in the tile, whose lead over the top's registers is to be the
+tile's own mean register latency (229.9 ps at FF and 358.7 ps at SS in
+the tile's final report). The branch is built long, and delay buffers
+ahead of each tile's clock pin are trimmed on the routed wires at FF and
+SS together, in the ECO stage and again on each extraction of the
+closing ECO. On the final database (run R55) every tile's registers are
+clocked within 7.6 ps of the top's mean register latency at FF (523.9
+ps) and within 5.9 ps at SS (792.4 ps).
 
 The table below lists the tile's SRAM clock leads at FF, on the wires of
 the global route (run R09). On the extracted wires of the detailed route

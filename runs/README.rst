@@ -76,8 +76,10 @@ folder was lost with the machine. R55 is both levels rebuilt by make
 from synthesis in an empty build folder, on the RTL with the scan-safe
 checks and the flow with the lead trim on the final wires and the
 tile's closing ECO; its tile rows follow the ECO stage's stop and rerun,
-and R55e is the command's equivalence check of the tile's earlier
-synthesised netlist against R55's final one (see r55_rebuild.rst).
+R55e is the command's equivalence check of the tile's earlier
+synthesised netlist against R55's final one, R55m make clock-match on
+the top's final database and R55c the command's lock, design, bench,
+coverage and mutants checks of the top (see r55_rebuild.rst).
 
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 Run    Level       Commit        Stage         WNS (ps)  TNS (ps)  Hold    Overflow  DRC  Cells      Area (cell um2 / util %)
@@ -216,6 +218,11 @@ R55    iskar_pme   f9311b7       placement     +7.5      0.0       --      0    
 R55    iskar_pme   f9311b7       clock tree    -66.0     -3,057    +9.9    --        --   10,467     1,716 / 48.8
 R55    iskar_pme   f9311b7       global route  -79.9     -6,210    -2.3    0         --   10,467     1,716 / 48.8
 R55    iskar_pme   f9311b7       detail route  -102.1    -3,236    -55.5   --        0    10,467     1,716 / 48.8
+R55    iskar_pme   f9311b7       ECO (make)    -10.9     -15.2     +9.9    --        0    10,984     1,757 / 48.8
+R55    iskar_pme   f9311b7       closing ECO   +10.6     0.0       +8.9    --        0    10,994     1,758 / 48.8
+R55    iskar_pme   f9311b7       final         +11.1     0.0       +8.9    --        0    10,994     1,758 / 48.8
+R55m   iskar_pme   f9311b7       clock match   --        --        --      --        --   10,994     -- / --
+R55c   iskar_pme   f9311b7       RTL checks    --        --        --      --        --   --         -- / --
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 
 2 Records

@@ -72,3 +72,68 @@ Final          +10.2     0.0       +10.0   41,028     5,687.1    8.4%
 Setup is at SS and hold at FF, on extracted wires from the detailed
 route on. The final report has no slew, capacitance or fanout miss, and
 the mean register latency is 229.9 ps at FF and 358.7 ps at SS.
+
+3 Top
+=====
+
+The top was built by make from synthesis on R55's tile views, with the
+RTL of commit 06179c6 and the flow of commit f9311b7. Its synthesised
+netlist has 4,615 cells against 4,601 before the scan-safe checks (1,919
+flip-flops in both).
+
+The ECO stage's edit round trimmed the leads on the route stage's
+extraction, before the new buffers' nets were routed: from 13.0 to
+42.5 ps ahead of the top's registers at FF and 51.5 to 86.6 ps at SS to
+within 11.0 ps at both. Its three rounds then put 8.8 to 31.5 ps back at
+FF and 10.0 to 42.9 ps at SS, as the closing ECO read on the ECO's own
+extraction (R53 had been left so). The closing ECO's first round trimmed
+every tile again (29 steps: buffers in and threshold-voltage swaps),
+stepped up five drivers and repaired the last setup misses; on its
+extraction the tiles lay within 7.7 ps at both corners, and the second
+round's four swaps and the third's none left them within 7.6 ps at FF
+and 5.9 ps at SS.
+
+=============  ========  ========  ======  =========  =========  =====
+Top stage      WNS (ps)  TNS (ps)  Hold    Cells      Area um2   SLVT
+=============  ========  ========  ======  =========  =========  =====
+Placement      +7.5      0.0       --      6,852      1,237.5    1.7%
+Clock tree     -66.0     -3,057    +9.9    10,467     1,715.6    6.5%
+Global route   -79.9     -6,210    -2.3    10,467     1,715.6    6.5%
+Detail route   -102.1    -3,236    -55.5   10,467     1,715.6    6.5%
+ECO stage      -10.9     -15.2     +9.9    10,984     1,757.4    8.0%
+Closing ECO    +10.6     0.0       +8.9    10,994     1,758.4    8.2%
+Final          +11.1     0.0       +8.9    10,994     1,758.4    8.2%
+=============  ========  ========  ======  =========  =========  =====
+
+``make clock-match`` on the final database, one corner a session
+(``r55_clock_match.txt``):
+
+======  ===========  ===========
+Tile    FF (ps)      SS (ps)
+======  ===========  ===========
+0       -2.6         +0.9
+1       -1.9         -0.6
+2       +1.3         -0.7
+3       -3.5         +2.9
+4       -2.8         +3.5
+5       -7.6         +5.9
+======  ===========  ===========
+
+The figures are each tile's register latency less the top's mean
+register latency (523.9 ps at FF, 792.4 ps at SS), against 30 ps. Its
+self-test failed the check without an extraction and with a tile
+latency 100 ps above the tile's report, as it must.
+
+The command's lock, design, bench, coverage and mutants checks on the
+top's RTL with the new bench (R55c) pass: 99.6% of lines and 99.5% of
+branches, every mutant and 15 of 20 control mutants caught, with the
+survivors 91, 95, 102, 107 and 110 of the verification document.
+
+4 Not run
+=========
+
+The command's checks of the top's layout (timing, grid, power, ir,
+routing, drc, lvs, macros, levels, equiv, rtl, gatesim), the flat
+timing, the IR sum, the top's scan shift simulation and the equivalence
+of the top's earlier synthesised netlist with the new final one have
+not run on R55.

@@ -22,10 +22,10 @@ runs named. The newest, R55, rebuilds both levels by make from synthesis
 in an empty build folder, on the RTL of commit 06179c6 (the assertions
 disarmed in scan shift) and the flow of commit f9311b7 (the tiles' lead
 trimmed against the top's registers at FF and SS, and a closing ECO
-stage at both levels). The tile is built and signed off (R55); the
-top's run of R55 was in its ECO stage when this commit was made, and
-the top's figures below that name R53 or earlier come from the RTL and
-flow before those changes. The runs are in [runs/](runs/README.rst).
+stage at both levels). The tile is built and signed off (R55); the top
+is built to GDS (R55), but the sign-off command has not yet judged it,
+and the top's figures below that name R53 or earlier come from the RTL
+and flow before those changes. The runs are in [runs/](runs/README.rst).
 
 Closed:
 
@@ -54,40 +54,46 @@ Closed:
   run says **SIGNOFF PASS** (28 checks, 74 min at two jobs): the bench's
   12 runs on the RTL and on the synthesised and final netlists, 100% of
   lines and branches, every mutant caught, IR drop 0.439%.
+- Top (R55), to GDS: placed at +7.5 ps, clock tree -66.0 ps, global
+  route -79.9 ps with no overflow, detailed route with no router marker,
+  ECO stage -10.9 ps, and after the closing ECO **+11.1 ps setup at SS and
+  +8.9 ps hold at FF** in the final reports, 10,994 cells, 8.2% SLVT.
+  The lead trim of the ECO stage was undone by its own rounds (tiles
+  8.8 to 31.5 ps ahead at FF and 10.0 to 42.9 ps at SS on its
+  extraction, as on R53); the closing ECO trimmed again, and `make
+  clock-match` on the final database passes: every tile's registers
+  within 7.6 ps of the top's at FF and 5.9 ps at SS (design review R7,
+  30 ps). The command's lock, design, bench, coverage and mutants checks
+  pass on the new RTL and bench (R55c: 99.6% of lines, 99.5% of
+  branches, every mutant and 15 of 20 control mutants caught).
 - Locked cell counts: 26,000 for the tile and 12,000 for the top, the
   requirements' estimates; the synthesised counts (36,197 and 4,615)
   lie within the size check's 1.5 times.
 
 Open:
 
-- Top (R55): placed at +7.5 ps, clock tree -66.0 ps, global route -79.9
-  ps with no overflow, detailed route with no router marker (-102.1 ps
-  setup, -55.5 ps hold on the routed wires before repair). In the ECO
-  stage's edit round the lead trim took every tile from 13.0 to 42.5 ps
-  ahead of the top's registers at FF and 51.5 to 86.6 ps at SS to within
-  11.0 ps at both, as timed before the new buffers' nets were routed;
-  the closing ECO trims again on each extraction. The ECO stage, the
-  closing ECO, the final stage and every sign-off check of the top are
-  still to run on it, and `make clock-match` (the 30 ps match of design
-  review R7, at FF and SS) has not yet judged a database.
-- The delivered top R53 misses R7: its tiles' registers are clocked
-  18.6 to 33.9 ps ahead of the top's at FF and 26.1 to 65.3 ps at SS
-  (design review R27), and its flat timing fails hold at FF on the west
-  inputs (R53f: func -19.6 ps at 163 endpoints, shift -7.1 ps at 5).
+- The sign-off command's layout checks of the top have not run on R55
+  (timing, grid, power, ir, routing, drc, lvs, macros, levels, equiv,
+  rtl, gatesim), nor the flat timing, the IR sum, the top's scan shift
+  simulation, or the equivalence of the top's earlier synthesised
+  netlist (4,601 cells) with R55's final one (its synthesis gave 4,615;
+  1,919 flip-flops in both). The pending rows keep R53's figures until
+  then.
+- R53, the top before the rebuild, misses R7: its tiles' registers are
+  clocked 18.6 to 33.9 ps ahead of the top's at FF and 26.1 to 65.3 ps
+  at SS (design review R27), and its flat timing fails hold at FF on the
+  west inputs (R53f: func -19.6 ps at 163 endpoints, shift -7.1 ps at
+  5); the flat timing has not run on R55.
 - On R53 (before the rebuild): top setup at SS -3.2 ps at one of 5,428
   endpoints (R53s); IR drop of the top not judged since R52 (VSS
   12.625% on the spine channel's edge rows, fixed in the grid by design
   review R26, not yet measured); routing, drc (a **tool:** row), lvs,
   macros and the scan shift simulation not run on it.
-- The top's synthesised netlist came out with 4,615 cells against 4,601
-  before the scan-safe checks (1,919 flip-flops in both); its
-  equivalence to the earlier netlist is to be shown on the top's final
-  netlist, as for the tile.
-- `make signoff` has not run whole from an empty build folder: the
-  tile (about 3 h with its stops), its sign-off run and the top (about
-  4 h 30 min from synthesis with both ECO stages) fill a session, and
-  the top's whole sign-off run (several hours, one tool at a time for
-  memory) does not fit with them.
+- `make signoff` has not run whole from an empty build folder. In R55
+  the tile took about 2 h 50 min with its two stops, its sign-off run
+  74 min and the top 2 h 20 min from its floorplan to its final
+  reports; the top's whole sign-off run (several hours, one tool at a
+  time for memory) did not fit with them.
 - Weakness: the closing ECO repeats about 80 lines of the ECO stage's
   extraction and reroute procedures.
 
@@ -102,17 +108,17 @@ figures until a newer run measures them.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock, tile | 888 ps at SS with 5% OCV, 27 ps setup uncertainty | placed +51.2 ps; clock tree +26.6 ps; routed +4.7 ps (R22); after the ECO stage's three rounds +14.0 ps, extracted (R37); sign-off slack passes (R41); rebuilt on the RTL with the scan-safe checks, after the closing ECO +10.2 ps, extracted (R55) | runs R22, R37, R41, R55 |
-| Core clock, top | 888 ps, placed within 44 ps | placed, ideal clock, after the repair stage: +1.1 ps WNS, 0 TNS (R42e; -138.0 ps before it); routed by make from it, with the tiles' lead trim: final, extracted, -51.8 ps WNS, TNS -175.2 ps (R43); with the register trim as well, -89.8 ps, TNS -2,673.8 ps in the flow's report, -62.8 ps in the command's slack check (R44, R44s). Earlier routed top R33: -31.1 ps, sign-off slack the same (R38). Rebuild R49 (new grid, fixed result registers, kept OR): -137.4 ps after the placement repair stage, -153.1 ps after the clock tree (reset synchroniser to the far distribution registers), -381.3 ps on global-route parasitics before any repair there, -381.1 ps on the routed wires, extracted; its ECO stage stopped twice (R49, R49e). Rebuild R51 (reset under the first pin channel): -100.7 ps after the placement repair stage, -171.3 ps after the clock tree, -341.6 ps on global-route parasitics before any repair (west reset stage to the load bus's west clock gate). Rebuild R52 (load registers fixed by their tiles' pins): +1.8 ps after the placement repair stage, -71.7 ps on the global route before repair, final, extracted, **-91.8 ps**, TNS -2,240 ps (west inputs to the skid registers). With the closing ECO on R52's ECO database (R53): final, extracted, **-3.2 ps**, one endpoint (a west input to the skid); the command's slack check the same (R53s) | runs R42e, R43, R44, R33, R38, R49, R51, R52, R53, R53s |
+| Core clock, top | 888 ps, placed within 44 ps | placed, ideal clock, after the repair stage: +1.1 ps WNS, 0 TNS (R42e; -138.0 ps before it); routed by make from it, with the tiles' lead trim: final, extracted, -51.8 ps WNS, TNS -175.2 ps (R43); with the register trim as well, -89.8 ps, TNS -2,673.8 ps in the flow's report, -62.8 ps in the command's slack check (R44, R44s). Earlier routed top R33: -31.1 ps, sign-off slack the same (R38). Rebuild R49 (new grid, fixed result registers, kept OR): -137.4 ps after the placement repair stage, -153.1 ps after the clock tree (reset synchroniser to the far distribution registers), -381.3 ps on global-route parasitics before any repair there, -381.1 ps on the routed wires, extracted; its ECO stage stopped twice (R49, R49e). Rebuild R51 (reset under the first pin channel): -100.7 ps after the placement repair stage, -171.3 ps after the clock tree, -341.6 ps on global-route parasitics before any repair (west reset stage to the load bus's west clock gate). Rebuild R52 (load registers fixed by their tiles' pins): +1.8 ps after the placement repair stage, -71.7 ps on the global route before repair, final, extracted, **-91.8 ps**, TNS -2,240 ps (west inputs to the skid registers). With the closing ECO on R52's ECO database (R53): final, extracted, **-3.2 ps**, one endpoint (a west input to the skid); the command's slack check the same (R53s). Rebuild R55 (scan-safe checks, lead trim in the closing ECO): -79.9 ps on the global route, -10.9 ps after the ECO stage, final, extracted, **+11.1 ps**; the command's slack check not yet run | runs R42e, R43, R44, R33, R38, R49, R51, R52, R53, R53s, R55 |
 | Hold at FF, tile | 8 ps uncertainty | clock tree +9.1 ps (R22); after the ECO stage +7.8 ps extracted (1,709 hold buffers); +10.0 ps after the closing ECO (1,817 hold buffers, R55) | runs R22, R37, R55 |
-| Hold at FF, top | 8 ps uncertainty | final, extracted, one corner a session: -33.1 ps, TNS -961.1 ps (2,690 hold buffers), west inputs to the skid registers, against a reference register picked before the extraction (R43); -9.6 ps at two endpoints (3,123 hold buffers, R44); +7.2 ps (2,705 hold buffers, R52); +7.2 ps after the closing ECO, every hold item of the command passing (2,705 hold buffers, R53, R53s) | runs R43, R44, R52, R53s |
+| Hold at FF, top | 8 ps uncertainty | final, extracted, one corner a session: -33.1 ps, TNS -961.1 ps (2,690 hold buffers), west inputs to the skid registers, against a reference register picked before the extraction (R43); -9.6 ps at two endpoints (3,123 hold buffers, R44); +7.2 ps (2,705 hold buffers, R52); +7.2 ps after the closing ECO, every hold item of the command passing (2,705 hold buffers, R53, R53s); +8.9 ps final (2,601 hold buffers, R55) | runs R43, R44, R52, R53s, R55 |
 | SRAM clock lead at FF (design review R6) | at least 45 ps | 60.1 to 76.2 ps on the final extracted wires | run R32, final report |
-| Top register latency against the tiles' (R7) | within 30 ps | final routed tree of R29: tiles clocked 25 to 87 ps after the top's registers at FF; R33, with a 55 ps allowance: tiles 41 to 82 ps before them at FF, 76 to 128 ps at SS; the ECO stage's lead trim on a copy of R33 took every tile to within 5.3 ps, centred over FF and SS, as measured before the reroute (R39), and through make on R43 every tile to within 3.7 ps. Port registers: up to 92.6 ps from their mean at SS, against 44.4 ps (R38); on R43 the skid registers 73.9 ps after the mean reference at FF; the register trim of the ECO stage: within 27.2 ps at FF and 26.7 ps at SS on a copy of R33, before the reroute (R43t); on R44 the command's clocks check passes, port registers within 22.2 ps of the mean at SS, TT and FF (R44s); on R53 the command's clocks check passes, port registers within 24.4 ps of the mean at SS, TT and FF (R53s), but R7 is missed: the tiles' registers are clocked 18.6 to 33.9 ps ahead of the top's at FF and 26.1 to 65.3 ps at SS (R53's final reports against R53t's); R55's ECO edit round trimmed every tile to within 11.0 ps at both corners before its reroute, and its final database is not yet judged (`make clock-match`) | runs R29, R33, R38, R39, R43, R43t, R44s, R53s, R55 |
+| Top register latency against the tiles' (R7) | within 30 ps | final routed tree of R29: tiles clocked 25 to 87 ps after the top's registers at FF; R33, with a 55 ps allowance: tiles 41 to 82 ps before them at FF, 76 to 128 ps at SS; the ECO stage's lead trim on a copy of R33 took every tile to within 5.3 ps, centred over FF and SS, as measured before the reroute (R39), and through make on R43 every tile to within 3.7 ps. Port registers: up to 92.6 ps from their mean at SS, against 44.4 ps (R38); on R43 the skid registers 73.9 ps after the mean reference at FF; the register trim of the ECO stage: within 27.2 ps at FF and 26.7 ps at SS on a copy of R33, before the reroute (R43t); on R44 the command's clocks check passes, port registers within 22.2 ps of the mean at SS, TT and FF (R44s); on R53 the command's clocks check passes, port registers within 24.4 ps of the mean at SS, TT and FF (R53s), but R7 is missed: the tiles' registers are clocked 18.6 to 33.9 ps ahead of the top's at FF and 26.1 to 65.3 ps at SS (R53's final reports against R53t's); on R55's final database every tile within 7.6 ps at FF and 5.9 ps at SS (`make clock-match`, after the closing ECO's trim) | runs R29, R33, R38, R39, R43, R43t, R44s, R53s, R55 |
 | Scan shift clock | 5.0 ns | tile in shift mode: setup +2.25 ns at SS, hold +7.8 ps at FF (R35); top in shift mode, the command's slack check on R44: setup +228.9 ps at SS (`rst_n` to the synchroniser), hold -9.6 ps at FF on one scan input (R44s); on R53 every shift item passes: setup +79.5 ps at SS (`rst_n` to the synchroniser), hold +7.2 ps at FF (R53s) | runs R35, R44s, R53s |
 | Throughput | at least 155 pixels per 1,000 cycles, 24 per tile | 156.7, 26.1 per tile (6 tiles) | `make sim`, workload run |
 | Latency, offset read to winner write | at most 44 cycles | 36 cycles, held by an RTL assertion in every bench run | spec section 4.1 |
 | Bench | every run passes | 12 of 12 runs pass on the RTL | `make sim` |
 | Coverage | 90% of lines and branches | tile 100% and 100%; top 99.5% and 99.5%, also on the RTL with the tile result registers (make ci at 1ca5320) | signoff coverage, both levels |
-| SLVT share | at most 32% of cells | tile 9.4% routed, 8.4% final (R55); top 10.9% final (R43), 1.8% placed (R42e); 8.3% placed, 13.3% after the clock tree (R49); 8.7% final (R52); 10.9% after the closing ECO (R53) | runs R37, R43, R42e, R49, R52, R53 |
+| SLVT share | at most 32% of cells | tile 9.4% routed, 8.4% final (R55); top 10.9% final (R43), 1.8% placed (R42e); 8.3% placed, 13.3% after the clock tree (R49); 8.7% final (R52); 10.9% after the closing ECO (R53); 8.2% final (R55) | runs R37, R43, R42e, R49, R52, R53, R55 |
 | Tile outline | about 3:2, 52% utilization | 156.06 x 232.20 um core (1.49:1), 54.8% with taps routed | run R22 |
 | Top outline | about 2:1, channels at most 12 um | 964.3 x 484.9 um die (1.99:1), channels 11.99, 11.88 and 2.97 um | runs R07, R15 |
 | Routing layers | tile M1 to M5, top M1 to M7 | tile routed on M2 to M5 with no router marker, sign-off routing and DRC pass; top routed on M2 to M7 with no router marker, sign-off routing passes on R29; R43 routed by make with no router marker, sign-off routing not yet reported on it; R44's passes the command's routing check (R47); R49 routed on M2 to M7 with one router marker; R52 routed and through its ECO rounds with no router marker, sign-off routing not yet run on it; R53's closing ECO rounds left no router marker, sign-off routing not run on it | runs R32, R35, R33, R31b, R43, R47, R49, R52, R53 |
@@ -176,9 +182,8 @@ each level is part of that content.
 ## Own checks
 
 The sign-off command judges each level alone. The checks below cover what
-it does not measure; each fails when it cannot run, and each but the
-clock match has been seen to fail on a broken input (its self-test
-target).
+it does not measure; each fails when it cannot run, and each has been
+seen to fail on a broken input (its self-test target).
 
 | Check | Target | Result |
 |---|---|---|
@@ -186,7 +191,7 @@ target).
 | Four-state reset simulation (R2) | no control output unknown after reset | pass in make signoff (R45), two resets and no packets, 73 cycles checked; a run with packets takes hours in Icarus |
 | Floorplan check | outlines, channels, pin sides, layers, SLVT, chains | tile pass (placed tile, in CI); top pass, every item, on the repaired placement of R42e and of the rebuild R49 |
 | Flat timing | both levels' netlists and SPEFs, both modes | R53 with six tiles of R53t, on the command's own exports and extractions (R53f): func setup +10.0 ps at SS and shift setup +79.5 ps pass; func hold -19.6 ps at FF (163 endpoints) and shift hold -7.1 ps (5 endpoints) fail, all on west inputs to the skid registers, since the flat session counts the port budgets from a mean over the tiles' registers too (reference 484.1 ps at FF against the top's own 545.3 ps) where the specification counts from the top's own registers: a weakness of the check, listed. Earlier: make signoff R45 on R44, func setup -39.6 ps at SS |
-| Clock match (R7) | every tile's register latency within 30 ps of the top's, at FF and SS | not yet run, nor its self-test (a missing extraction and a tile latency 100 ps high), since both need the top's final database and R55's top was in its ECO stage; on R53 the figures read from its final reports miss it by up to 35.3 ps at SS |
+| Clock match (R7) | every tile's register latency within 30 ps of the top's, at FF and SS | pass on R55's final database: within 7.6 ps at FF and 5.9 ps at SS; on R53 the figures read from its final reports miss it by up to 35.3 ps at SS |
 | IR sum | tile plus top at most 3% | fail: the top's ir check has given no figure (R52p: VSS 12.625% in its item's text, VDD not analysed); the tile alone drops 0.447% (R45, R51, R53t) |
 | Merge proof | the tile result merge gives the frozen merge's east port | pass by k-induction (SymbiYosys, Yices), in make ci and make signoff; its self-test sees it fail with tiles 2 and 5 on channel 0's reset |
 
