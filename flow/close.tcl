@@ -12,10 +12,11 @@
 # since it splits only at load pins. This stage reads the ECO's own
 # extraction and, in rounds of changes, legal placement, incremental
 # route and extraction:
-#   0. at the top, trims each tile's clock lead against the top's
-#      registers at FF and SS (tile_leads.tcl), swapping threshold
-#      voltages alone in the last round, whose change the timer sees
-#      exactly;
+#   0. at the top, balances the register tree where close_register_trim
+#      is set (register_tree.tcl), and trims each tile's clock lead
+#      against the top's registers at FF and SS (tile_leads.tcl); the
+#      last round leaves the register tree alone and swaps the leads'
+#      threshold voltages only, whose change the timer sees exactly;
 #   1. sizes cells for setup at SS (sizing and threshold-voltage swaps
 #      only: no buffer is added or removed, so every net keeps its
 #      extracted wires);
@@ -94,6 +95,10 @@ write_summary $reports/close_start_timing.txt close_start
 
 source [file dirname [info script]]/tile_leads.tcl
 set lead_trim [expr {[llength [lead_tiles]] > 0}]
+set register_trim [expr {[info exists close_register_trim] && $close_register_trim}]
+if {$register_trim} {
+    source [file dirname [info script]]/register_tree.tcl
+}
 
 # ================================================================
 # Path reading
@@ -414,8 +419,8 @@ proc placement {inst} {
     return [list [$inst getLocation] [$inst getOrient] $footprint]
 }
 
-proc close_round {round spef lead_mode} {
-    global setup_margin hold_margin legalize_reach reports
+proc close_round {round spef trim_mode} {
+    global setup_margin hold_margin legalize_reach reports lead_trim register_trim close_register_band
     set block [ord::get_db_block]
 
     set placed [dict create]
@@ -431,9 +436,14 @@ proc close_round {round spef lead_mode} {
     }
     global_route -start_incremental
 
-    set lead_steps 0
-    if {$lead_mode ne ""} {
-        set lead_steps [trim_tile_leads $reports/close_lead_trim_$round.txt close$round $lead_mode]
+    # The register tree first, so that the tiles' leads are set against
+    # the registers as trimmed.
+    set trim_steps 0
+    if {$register_trim && $trim_mode eq "trim"} {
+        incr trim_steps [trim_registers $reports/close_register_trim_$round.txt close$round trim $close_register_band]
+    }
+    if {$lead_trim} {
+        incr trim_steps [trim_tile_leads $reports/close_lead_trim_$round.txt close$round $trim_mode]
     }
 
     # Sizing first: a hold buffer swapped to SLVT loses about half its
@@ -511,7 +521,7 @@ proc close_round {round spef lead_mode} {
             incr unrouted
         }
     }
-    puts "close round $round: lead steps $lead_steps, hold buffers out $taken, drivers stepped up $stepped, changed nets [dict size $reroute], wires removed here $dropped, nets to route $unrouted"
+    puts "close round $round: clock trim steps $trim_steps, hold buffers out $taken, drivers stepped up $stepped, changed nets [dict size $reroute], wires removed here $dropped, nets to route $unrouted"
 
     set markers [$block findMarkerCategory DRC]
     set violations_before [expr {$markers eq "NULL" ? 0 : [$markers getMarkerCount]}]
@@ -523,7 +533,7 @@ proc close_round {round spef lead_mode} {
         check_antennas -report_file $reports/close_antenna.txt
         read_extraction $spef
     }
-    return [list $unrouted $violations_before $violations $lead_steps]
+    return [list $unrouted $violations_before $violations $trim_steps]
 }
 
 # ================================================================
@@ -551,14 +561,14 @@ file copy -force $build/6_eco.spef $spef
 set misses [open_misses]
 puts "close: $misses setup, slew, capacitance or hold misses on the ECO's wires"
 
-# Every round but the last may put lead buffers in or take them out, so
-# a round follows any round that trimmed.
+# Every round but the last may put clock delay buffers in or take them
+# out, so a round follows any round that trimmed.
 set round 0
-set lead_steps $lead_trim
-while {($misses > 0 || $lead_steps > 0) && $round < $close_rounds} {
+set trim_steps [expr {$lead_trim || $register_trim}]
+while {($misses > 0 || $trim_steps > 0) && $round < $close_rounds} {
     incr round
-    set lead_mode [expr {!$lead_trim ? "" : $round < $close_rounds ? "trim" : "swap"}]
-    lassign [close_round $round $spef $lead_mode] unrouted violations_before violations lead_steps
+    set trim_mode [expr {$round < $close_rounds ? "trim" : "swap"}]
+    lassign [close_round $round $spef $trim_mode] unrouted violations_before violations trim_steps
     if {$violations > $violations_before} {
         error "close round $round: the route left $violations violations, the ECO $violations_before"
     }
@@ -568,6 +578,9 @@ while {($misses > 0 || $lead_steps > 0) && $round < $close_rounds} {
     }
     set misses [open_misses]
     puts "close round $round: $misses setup, slew, capacitance or hold misses on the extracted wires"
+}
+if {$register_trim} {
+    trim_registers $reports/close_register_trim.txt close measure
 }
 if {$lead_trim} {
     trim_tile_leads $reports/close_tile_leads.txt close measure
