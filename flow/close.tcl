@@ -12,11 +12,11 @@
 # since it splits only at load pins. This stage reads the ECO's own
 # extraction and, in rounds of changes, legal placement, incremental
 # route and extraction:
-#   0. at the top, balances the register tree where close_register_trim
-#      is set (register_tree.tcl), and trims each tile's clock lead
-#      against the top's registers at FF and SS (tile_leads.tcl); the
-#      last round leaves the register tree alone and swaps the leads'
-#      threshold voltages only, whose change the timer sees exactly;
+#   0. at the top, balances the register tree in the first round where
+#      close_register_trim is set (register_tree.tcl), and trims each
+#      tile's clock lead against the top's registers at FF and SS
+#      (tile_leads.tcl), the last round by threshold-voltage swaps
+#      alone, whose change the timer sees exactly;
 #   1. sizes cells for setup at SS (sizing and threshold-voltage swaps
 #      only: no buffer is added or removed, so every net keeps its
 #      extracted wires);
@@ -436,10 +436,14 @@ proc close_round {round spef trim_mode} {
     }
     global_route -start_incremental
 
-    # The register tree first, so that the tiles' leads are set against
-    # the registers as trimmed.
+    # The register tree first, and in round 1 alone, so that the tiles'
+    # leads are set against the registers as trimmed. The trim takes
+    # delay buffers out, and on run R56 the detailed router stopped with
+    # a segmentation fault in its pin access in round 2, after the trim
+    # had destroyed cells that round 1's route had routed; ahead of the
+    # session's first route the same edits route cleanly.
     set trim_steps 0
-    if {$register_trim && $trim_mode eq "trim"} {
+    if {$register_trim && $round == 1} {
         incr trim_steps [trim_registers $reports/close_register_trim_$round.txt close$round trim $close_register_band]
     }
     if {$lead_trim} {

@@ -264,8 +264,8 @@ set final_input  6_close.odb
 
 # The ECO stage's rounds move the register tree after its trim: on run
 # R55 the east port registers came out 79.9 ps ahead of the registers'
-# mean at SS, against the 44.4 ps allowed. Every round of the closing
-# ECO but the last trims the register tree again (register_tree.tcl),
+# mean at SS, against the 44.4 ps allowed. The closing ECO's first
+# round trims the register tree again (register_tree.tcl),
 # where a branch's registers lie more than close_register_band ps from
 # the mean: the trim within half a step alone put in or took out 130
 # delay buffers on R55's final wires for a spread of 84.3 ps at SS, most
