@@ -755,15 +755,23 @@ gate moves to the top of its own tree, and the gates join the tree of
 the ungated registers. Delay buffers, SLVT like the tree so that its
 latency grows from FF to SS about as the tiles' own does, then go
 ahead of the highest branch whose registers are all early, until every
-leaf lies within 20 ps of the latest at FF. The tiles' clock pins get a
+leaf lies within 20 ps of the latest at FF. On the routed wires the
+register tree is trimmed again, in the ECO stage and in the closing
+ECO's first round, by delay buffers put in ahead of early branches and
+taken out of late ones, wherever a branch's registers lie more than
+15 ps from the mean at FF and SS together (more than half a buffer's
+delay in the ECO stage). On the closing ECO's last extraction (run
+R56) the top's registers lie from 31.1 ps before to 28.6 ps after their mean at FF and
+from 42.9 ps before to 49.8 ps after it at SS, the extremes being tile
+result registers, which are fixed by their tiles' pins. The tiles' clock pins get a
 branch as in the tile, whose lead over the top's registers is to be the
 tile's own mean register latency (229.9 ps at FF and 358.7 ps at SS in
 the tile's final report). The branch is built long, and delay buffers
 ahead of each tile's clock pin are trimmed on the routed wires at FF and
 SS together, in the ECO stage and again on each extraction of the
-closing ECO. On the final database (run R55) every tile's registers are
-clocked within 7.6 ps of the top's mean register latency at FF (523.9
-ps) and within 5.9 ps at SS (792.4 ps).
+closing ECO. On the final database (run R56) every tile's registers are
+clocked within 12.6 ps of the top's mean register latency at FF (543.3
+ps) and within 11.7 ps at SS (817.1 ps).
 
 The table below lists the tile's SRAM clock leads at FF, on the wires of
 the global route (run R09). On the extracted wires of the detailed route

@@ -79,7 +79,17 @@ tile's closing ECO; its tile rows follow the ECO stage's stop and rerun,
 R55e is the command's equivalence check of the tile's earlier
 synthesised netlist against R55's final one, R55m make clock-match on
 the top's final database and R55c the command's lock, design, bench,
-coverage and mutants checks of the top (see r55_rebuild.rst).
+coverage and mutants checks of the top (see r55_rebuild.rst). R55s,
+R55q, R55o, R55g, R55p and R55r are the command's checks of R55's top
+run in parts (timing; levels, equiv and rtl; equiv against the netlist
+synthesised before the scan-safe checks; gatesim; grid, power and ir,
+whose ir session was ended by the project's memory watch; routing,
+ended by the out-of-memory killer), and R55f flat timing on R55. R56 is
+the top rebuilt by make from R55's routed database with the register
+tree trimmed in the closing ECO: its first closing run stopped in round
+2 with a segmentation fault in the detailed router, and the second ran
+through; R56m is make clock-match on its final database, R56q, R56g and
+R56s the command's checks of it in parts (see r56_register_trim.rst).
 
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 Run    Level       Commit        Stage         WNS (ps)  TNS (ps)  Hold    Overflow  DRC  Cells      Area (cell um2 / util %)
@@ -223,6 +233,19 @@ R55    iskar_pme   f9311b7       closing ECO   +10.6     0.0       +8.9    --   
 R55    iskar_pme   f9311b7       final         +11.1     0.0       +8.9    --        0    10,994     1,758 / 48.8
 R55m   iskar_pme   f9311b7       clock match   --        --        --      --        --   10,994     -- / --
 R55c   iskar_pme   f9311b7       RTL checks    --        --        --      --        --   --         -- / --
+R55s   iskar_pme   f9311b7       timing chk    +11.1     0.0       +8.9    --        --   10,994     1,758 / 48.8
+R55q   iskar_pme   f9311b7       levels/equiv  --        --        --      --        --   10,994     -- / --
+R55o   iskar_pme   f9311b7       equivalence   --        --        --      --        --   10,994     -- / --
+R55g   iskar_pme   f9311b7       gatesim       --        --        --      --        --   10,994     -- / --
+R55p   iskar_pme   f9311b7       grid/pwr/ir   --        --        --      --        --   10,994     -- / --
+R55r   iskar_pme   f9311b7       routing chk   --        --        --      --        --   10,994     -- / --
+R55f   both        f9311b7       flat timing   +10.3     0.0       +5.1    --        --   --         -- / --
+R56    iskar_pme   25a57d1       ECO (make)    -10.9     -15.2     +9.9    --        0    10,984     1,757 / 48.8
+R56    iskar_pme   25a57d1       close (stop)  --        --        --      --        --   --         -- / --
+R56    iskar_pme   82e1c19       closing ECO   +10.0     0.0       +9.9    --        0    11,069     1,764 / 48.8
+R56    iskar_pme   82e1c19       final         +9.4      0.0       +9.6    --        0    11,069     1,764 / 48.8
+R56m   iskar_pme   82e1c19       clock match   --        --        --      --        --   11,069     -- / --
+R56q   iskar_pme   82e1c19       levels/equiv  --        --        --      --        --   11,069     -- / --
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 
 2 Records
@@ -248,3 +271,4 @@ design or the flow.
 - `R52a and R52, the load bus's spine registers fixed by their tiles' pins <r52_load_registers.rst>`_
 - `R52p and R53, the top's IR drop on R52 and the closing ECO <r53_closing_eco.rst>`_
 - `R55, both levels rebuilt with the scan-safe checks and the lead trim <r55_rebuild.rst>`_
+- `R55s to R55f, the command on R55's top in parts, and R56, the register tree trimmed in the closing ECO <r56_register_trim.rst>`_
