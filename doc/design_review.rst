@@ -14,7 +14,7 @@ against the requirements and worked through concrete cases: packet
 sequences, reset in each phase of a tile, SRAM timing at both corners,
 register placement against the port budgets, the IR split and the
 channel capacity. R11 and R12 came from a second reading of the plan
-while the specification was written; R13 to R26 came from the
+while the specification was written; R13 to R29 came from the
 specification's own definitions and from the runs of the top. Each row
 gives the failing case, its severity, the fix now in the specification,
 and the test or run that covers it. A run marked *open* has not been
@@ -198,4 +198,15 @@ R28    The tile's and the top's assertions are      minor     The checks are dis
        data: a shift while a tile computes stops              while tiles compute and load, resets and
        the simulation on the winner-order check               checks the packets again
        within three edges
+R29    The ECO stage trims the top's register tree  serious   The register trim is a set of procedures      R55s (the failing items). R56s, the
+       once, in its edit round, with no wire on               (register_tree.tcl) that the closing ECO's    command's clocks check on R56: every port
+       the new connections, and its later rounds              first round calls again on the ECO stage's    register within 19.1 ps of the mean at SS,
+       move the tree again. On R55 the command's              last extraction, editing the branches that    13.7 ps at TT and 13.0 ps at FF; on the
+       clocks check found 45 east port registers              lie more than 15 ps from the mean; later      closing ECO's last extraction all
+       clocked 79.9 ps ahead of the registers'                rounds leave the register tree alone, since   registers within 42.9 ps before and 49.8
+       mean at SS (53.4 ps at TT), against the                the detailed router stopped with a            ps after the mean at SS, the extremes on
+       44.4 ps (5% of the period) that the                    segmentation fault on R56 after a             tile result registers
+       sign-off command allows a port register;               second-round trim had destroyed routed delay
+       the registers spread from 79.9 ps before to            buffers
+       84.2 ps after the mean
 =====  ===========================================  ========  ============================================  ==========================================

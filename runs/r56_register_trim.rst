@@ -107,3 +107,34 @@ the closing ECO's last extraction the registers lie 31.1 ps before to
 28.6 ps after the mean at FF (543.3 ps) and 42.9 ps before to 49.8 ps
 after it at SS (817.1 ps): the extremes are the tile result registers of
 tile 1 (earliest) and tile 0 (latest), fixed by their tiles' pins.
+
+3 The sign-off command and the own checks on R56
+================================================
+
+==========  ====================================  =======  ==========================================
+Run         Checks                                Time     Result
+==========  ====================================  =======  ==========================================
+R56s        lock, size, structure, crossings,     70 min   every check passes but slack, whose only
+            placement, corners, parasitics,                failing item is its stale pending row
+            slack, clocks, electrical, sdc,                (removed): setup +9.4 ps at SS, hold
+            constrained, exceptions                        +9.6 ps at FF, 30 of 30 timing items;
+                                                           clocks passes, every port register within
+                                                           19.1 ps of the mean at SS, 13.7 ps at TT
+                                                           and 13.0 ps at FF
+R56q        levels, equiv, rtl                    4 min    pass
+R56g        gatesim                               6 min    pass: 24 of 24 items
+R56m        make clock-match                      --       pass: every tile within 12.6 ps of the
+                                                           top's registers at FF (543.3 ps) and
+                                                           11.7 ps at SS (817.1 ps)
+==========  ====================================  =======  ==========================================
+
+Excerpts: ``r56_top_timing.txt``, ``r56_top_levels_equiv.txt``,
+``r56_top_gatesim.txt`` and ``r56_clock_match.txt``. The final picture
+of R56 is byte-identical to R55's (``figures/top_final_r55.png``): the
+edits are clock buffers, smaller than a pixel of it.
+
+Flat timing on R55 (R55f, ``r55_flat_timing.txt``), the top of R55 with
+six tiles of R55 from the command's own exports and extractions, passes
+in every mode and corner with the flat session's reference clock
+unchanged: func setup +10.3 ps at SS, func hold +5.1 ps at FF (R53:
+-19.6 ps at 163 endpoints), shift setup +76.0 ps, shift hold +7.3 ps.
