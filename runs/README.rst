@@ -89,7 +89,9 @@ the top rebuilt by make from R55's routed database with the register
 tree trimmed in the closing ECO: its first closing run stopped in round
 2 with a segmentation fault in the detailed router, and the second ran
 through; R56m is make clock-match on its final database, R56q, R56g and
-R56s the command's checks of it in parts (see r56_register_trim.rst).
+R56s the command's checks of it in parts, R56f flat timing and R56x the
+scan shift simulation on it with the tile of R55 (see
+r56_register_trim.rst).
 
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 Run    Level       Commit        Stage         WNS (ps)  TNS (ps)  Hold    Overflow  DRC  Cells      Area (cell um2 / util %)
@@ -246,6 +248,10 @@ R56    iskar_pme   82e1c19       closing ECO   +10.0     0.0       +9.9    --   
 R56    iskar_pme   82e1c19       final         +9.4      0.0       +9.6    --        0    11,069     1,764 / 48.8
 R56m   iskar_pme   82e1c19       clock match   --        --        --      --        --   11,069     -- / --
 R56q   iskar_pme   82e1c19       levels/equiv  --        --        --      --        --   11,069     -- / --
+R56g   iskar_pme   82e1c19       gatesim       --        --        --      --        --   11,069     -- / --
+R56s   iskar_pme   82e1c19       timing chk    +9.4      0.0       +9.6    --        --   11,069     1,764 / 48.8
+R56f   both        82e1c19       flat timing   +5.8      0.0       -0.7    --        --   --         -- / --
+R56x   both        82e1c19       scan shift    --        --        --      --        --   --         -- / --
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 
 2 Records

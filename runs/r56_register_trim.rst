@@ -138,3 +138,42 @@ six tiles of R55 from the command's own exports and extractions, passes
 in every mode and corner with the flat session's reference clock
 unchanged: func setup +10.3 ps at SS, func hold +5.1 ps at FF (R53:
 -19.6 ps at 163 endpoints), shift setup +76.0 ps, shift hold +7.3 ps.
+
+Flat timing on R56 (R56f, ``r56_flat_timing.txt``), the top of R56 with
+six tiles of R55, fails hold at FF in func mode:
+
+======  ======  ===============  ====================  ======
+Mode    Corner  Check            WNS (ps)              Result
+======  ======  ===============  ====================  ======
+func    SS      setup            +5.8                  pass
+func    FF      hold             -0.7 (3 endpoints)    fail
+shift   SS      setup            +76.0                 pass
+shift   FF      hold             +2.9                  pass        
+======  ======  ===============  ====================  ======
+
+The three endpoints are west inputs (``s_axis_tdata[8]``, ``[221]`` and
+``[224]``) to their skid registers, which read +9.6 ps in the top alone
+(R56s). There the port budgets count from the top's own mean register
+latency; the flat session counts them from the mean over all registers,
+most of them the tiles'. The worst path's input reference lies at
+500.8 ps and its capture register's clock at 579.4 ps (R55: 487.3 ps
+and, at its worst endpoint, 551.8 ps). At FF every tile's registers are
+clocked 3.9 to 12.6 ps ahead of the top's (R56m; on R55 from 7.6 ps
+ahead to 1.3 ps behind): the lead trim centres each tile's error
+between FF and SS, within the 30 ps of design review R7, and the
+tiles' lead at FF moves the flat reference earlier by about as much as
+the 10.3 ps between the two hold readings. The west inputs' hold margin
+at FF in the top does not cover the tiles' allowed offset. No fix is
+made in R56; the miss is listed.
+
+The scan shift simulation on R56's final netlists with the tile's
+(R56x, ``r56_scan_shift.txt``) passes: 26 chains, 23,387 scan flops,
+the top's two chains (960 and 959) matching the placement stage's chain
+report.
+
+4 Not run
+=========
+
+The command's routing, drc, lvs, macros, grid, power and ir checks have
+not run on R56, nor the top's whole sign-off run; the IR sum has no top
+figure.
