@@ -72,12 +72,11 @@ active for ``east_idle`` at ``iskar_top_merge.sv`` line 91. With
 ``east_idle`` stuck at 1, a held global configuration header is taken
 one edge early (specification section 5.2) and ``s_axis_tready`` rises
 one edge early at the port. The bench's check of the edge at which a
-held header is taken (section 3) was added after every run listed in
-this section, and the counts and survivors given here are from before
+held header is taken (section 3) was added after every other run
+listed in this section, and their counts and survivors are from before
 it. With mutant 21 planted by hand in a copy of the RTL, that check
 fails the ``config``, ``limits`` and ``gaps`` runs, so it is no longer
-listed as a survivor. The command's mutants check has not been run
-again since.
+listed as a survivor.
 
 On the RTL with the tile result registers (commit d7bca3a, specification
 section 10), the top's mutants check in ``make ci`` caught 30 of 30
@@ -90,6 +89,12 @@ checks (lock, design, bench, coverage and mutants, run R49c) passed
 with 99.5% of lines and branches covered, 30 of 30 mutants and 15 of
 20 control mutants caught, and the same five survivors, 91, 95, 102,
 107 and 110.
+
+With that check in the bench, the command's top checks (lock, design,
+bench, coverage and mutants, run R55c) passed with 99.6% of lines and
+99.5% of branches covered, every mutant and 15 of 20 control mutants
+caught, and the survivors 91, 95, 102, 107 and 110; mutant 21 is not
+among them.
 
 3 Bench runs
 ============
