@@ -24,7 +24,11 @@
 #      as the hold slack at FF of every path through them allows after
 #      the hold margin, and no more than the miss needs;
 #   3. steps up the drive of each driver over its slew limit;
-#   4. repairs hold at FF where a miss is left, without breaking setup.
+#   4. repairs hold at FF where a miss is left, without breaking setup;
+#   5. where close_input_hold_allowance is set (the top), repairs hold at
+#      FF on the paths from close_input_hold_ports once more, against a
+#      minimum input delay that many ps below the budget's, where setup
+#      at SS keeps the setup margin.
 #
 # The procedures that copy wires around an extraction and reroute the
 # changed nets follow those of eco.tcl, which the ECO stages of both
@@ -42,6 +46,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 
 set ::clock_tree_built 1
+set input_allowance [expr {[info exists close_input_hold_allowance] ? $close_input_hold_allowance : 0}]
 
 # ================================================================
 # Extracted parasitics (as in eco.tcl)
@@ -75,13 +80,20 @@ proc read_extraction {spef} {
 
 # The SDC takes the mean clock arrival for the port budgets when it is
 # read, so it is read on the extracted wires, and the SPEF again after
-# it, since a load that the SDC sets is timed wrongly until then.
+# it, since a load that the SDC sets is timed wrongly until then. The
+# reference that the SDC's budgets take is noted for the input hold
+# allowance: nothing after the budgets in the SDC changes a clock
+# latency, so the mean arrival taken again at once names the same
+# register.
 proc read_timing {spef} {
-    global corners sdc_file
+    global corners sdc_file clock_port input_allowance
     foreach view_corner $corners {
         read_spef -corner $view_corner $spef
     }
     read_constraints $sdc_file
+    if {$input_allowance > 0} {
+        set ::input_reference [at_mean_arrival $clock_port]
+    }
     foreach view_corner $corners {
         read_spef -corner $view_corner $spef
     }
@@ -406,6 +418,56 @@ proc step_up_drivers {} {
 }
 
 # ================================================================
+# 5. Input hold allowance
+# ================================================================
+
+# The flat timing of both levels takes the port budgets against the mean
+# arrival over every register, the tiles' among them, and the tiles'
+# registers may be clocked up to 30 ps ahead of the top's at FF
+# (specification section 8). An input path's hold at the top alone is
+# then that much less in the flat session. The allowance lowers the
+# minimum input delay of the listed ports by its ps, with the budget's
+# own reference (-add_delay keeps the lesser minimum on the same input
+# delay), repairs hold at FF with scan_en free where setup keeps its
+# margin, and sets the budget's minimum back. Returns the buffers put in.
+proc input_hold_allowance {allowance ports} {
+    global hold_margin setup_margin
+    set ports [get_ports $ports]
+    set before [llength [[ord::get_db_block] getInsts]]
+    set_input_delay {*}$::input_reference -min -add_delay [expr {-$allowance}] $ports
+    scan_en_free 1
+    puts [format "input hold allowance %.0f ps: worst hold %.1f ps" $allowance \
+        [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    if {[sta::worst_slack_cmd min] < 0} {
+        repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+    }
+    puts [format "input hold allowance %.0f ps: worst hold %.1f ps after repair" $allowance \
+        [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    scan_en_free 0
+    set_input_delay {*}$::input_reference -min 0 $ports
+    return [expr {[llength [[ord::get_db_block] getInsts]] - $before}]
+}
+
+# Hold at FF with scan_en free of the paths from the allowance's ports,
+# worst first, with the budget as the SDC sets it and with the allowance
+proc report_input_hold {path allowance ports} {
+    set ports [get_ports $ports]
+    scan_en_free 1
+    set file [open $path w]
+    puts $file "# Hold at FF (scan_en free) of the paths from: [join [lsort [lmap port $ports {get_full_name $port}]] { }]"
+    puts $file [format "# with the budget's minimum input delay, then %.0f ps below it (the closing ECO's input hold allowance)" $allowance]
+    foreach delay [list 0 [expr {-$allowance}]] {
+        set_input_delay {*}$::input_reference -min -add_delay $delay $ports
+        puts $file [format "minimum input delay %+.0f ps:" $delay]
+        puts $file [report_of {report_checks -path_delay min -corner FF -from $ports \
+            -group_path_count 10 -endpoint_path_count 1 -format end -digits 1}]
+    }
+    set_input_delay {*}$::input_reference -min 0 $ports
+    scan_en_free 0
+    close $file
+}
+
+# ================================================================
 # One round: changes, legal placement, reroute, extraction
 # ================================================================
 
@@ -421,6 +483,7 @@ proc placement {inst} {
 
 proc close_round {round spef trim_mode} {
     global setup_margin hold_margin legalize_reach reports lead_trim register_trim close_register_band
+    global input_allowance close_input_hold_ports
     set block [ord::get_db_block]
 
     set placed [dict create]
@@ -464,6 +527,10 @@ proc close_round {round spef trim_mode} {
         repair_timing -hold -hold_margin $hold_margin
     }
     scan_en_free 0
+    set allowance_buffers 0
+    if {$input_allowance > 0} {
+        set allowance_buffers [input_hold_allowance $input_allowance $close_input_hold_ports]
+    }
 
     # Cells that nothing changed are locked, so that legalisation moves
     # only the resized and new cells.
@@ -525,7 +592,7 @@ proc close_round {round spef trim_mode} {
             incr unrouted
         }
     }
-    puts "close round $round: clock trim steps $trim_steps, hold buffers out $taken, drivers stepped up $stepped, changed nets [dict size $reroute], wires removed here $dropped, nets to route $unrouted"
+    puts "close round $round: clock trim steps $trim_steps, hold buffers out $taken, drivers stepped up $stepped, input hold buffers $allowance_buffers, changed nets [dict size $reroute], wires removed here $dropped, nets to route $unrouted"
 
     set markers [$block findMarkerCategory DRC]
     set violations_before [expr {$markers eq "NULL" ? 0 : [$markers getMarkerCount]}]
@@ -588,6 +655,9 @@ if {$register_trim} {
 }
 if {$lead_trim} {
     trim_tile_leads $reports/close_tile_leads.txt close measure
+}
+if {$input_allowance > 0} {
+    report_input_hold $reports/close_input_hold.txt $input_allowance $close_input_hold_ports
 }
 write_summary $reports/close_timing.txt close
 write_db $build/6_close.odb

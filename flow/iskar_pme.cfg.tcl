@@ -272,3 +272,18 @@ set final_input  6_close.odb
 # of them for offsets of 5 to 10 ps that the reroute moves as much.
 set close_register_trim 1
 set close_register_band 15
+
+# The flat timing of both levels takes the port budgets against the mean
+# clock arrival over every register, the tiles' among them, and at FF
+# the tiles' registers may be clocked up to 30 ps ahead of the top's
+# (specification section 8). On R56, with the tiles 3.9 to 12.6 ps
+# ahead, three west inputs to the skid registers held +9.6 ps at the top
+# alone and -0.7 ps flat. The closing ECO therefore repairs hold on the
+# paths from the input ports against a minimum input delay 20 ps below
+# the budget's, so that with the hold margin they hold 30 ps at the top
+# alone, where setup at SS keeps the setup margin (close.tcl, step 5).
+# The skid registers' inputs had over 70 ps of setup slack at SS on
+# R56; the main registers' (u_skid.beat_data), the top's worst setup
+# paths, keep what they have.
+set close_input_hold_allowance 20
+set close_input_hold_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast scan_in*}
