@@ -209,4 +209,15 @@ R29    The ECO stage trims the top's register tree  serious   The register trim 
        sign-off command allows a port register;               second-round trim had destroyed routed delay
        the registers spread from 79.9 ps before to            buffers
        84.2 ps after the mean
+R30    Flat timing of both levels counts the top's  serious   Each closing round repairs hold at FF on the  R56f (the failing items). R57: 281 hold
+       input budgets from the mean clock arrival              paths from the input ports once more against  buffers in the closing ECO's first round;
+       over every register, most of them the                  a minimum input delay 20 ps below the         every input path holds at least 25.6 ps at
+       tiles', while the top's flow repairs input             budget's, with the budget's own reference     FF at the top alone and setup stays +9.4
+       hold against the mean over its own                     register, where setup at SS keeps its 10 ps   ps at SS (R57s); flat timing R57f passes,
+       registers. At FF the tiles' registers may              margin (close.tcl,                            func hold +8.1 ps at FF
+       lie up to 30 ps ahead of the top's (R7); on            close_input_hold_allowance); section 6.2
+       R56 they lay 3.9 to 12.6 ps ahead, and
+       three west inputs to the skid registers
+       held +9.6 ps at the top alone and -0.7 ps
+       flat
 =====  ===========================================  ========  ============================================  ==========================================

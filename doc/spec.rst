@@ -589,6 +589,18 @@ meaning for an edge with no phase relation to ``clk``. From the
 synchroniser on, the reset is an ordinary synchronous signal and is timed
 like data.
 
+The input budgets count from the mean clock arrival at the top's own
+registers, but flat timing of both levels counts them from the mean
+over every register, most of them the tiles', and at FF the tiles'
+registers may be clocked up to 30 ps ahead of the top's (section 8).
+The closing ECO therefore repairs hold at FF on the paths from the
+input ports against a minimum input delay 20 ps below the budget's, so
+that with the flow's hold margin of 10 ps they hold 30 ps at the top
+alone, wherever setup at SS keeps its own margin of 10 ps. On the
+final database (run R57) every input path holds at least 25.6 ps at FF
+at the top alone, and the main registers' inputs remain the top's worst
+setup paths, at +9.4 ps at SS.
+
 6.3 Tile ports
 --------------
 
@@ -761,17 +773,17 @@ ECO's first round, by delay buffers put in ahead of early branches and
 taken out of late ones, wherever a branch's registers lie more than
 15 ps from the mean at FF and SS together (more than half a buffer's
 delay in the ECO stage). On the closing ECO's last extraction (run
-R56) the top's registers lie from 31.1 ps before to 28.6 ps after their mean at FF and
-from 42.9 ps before to 49.8 ps after it at SS, the extremes being tile
+R57) the top's registers lie from 28.8 ps before to 30.9 ps after their mean at FF and
+from 40.3 ps before to 52.4 ps after it at SS, the extremes being tile
 result registers, which are fixed by their tiles' pins. The tiles' clock pins get a
 branch as in the tile, whose lead over the top's registers is to be the
 tile's own mean register latency (229.9 ps at FF and 358.7 ps at SS in
 the tile's final report). The branch is built long, and delay buffers
 ahead of each tile's clock pin are trimmed on the routed wires at FF and
 SS together, in the ECO stage and again on each extraction of the
-closing ECO. On the final database (run R56) every tile's registers are
-clocked within 12.6 ps of the top's mean register latency at FF (543.3
-ps) and within 11.7 ps at SS (817.1 ps).
+closing ECO. On the final database (run R57) every tile's registers are
+clocked within 12.4 ps of the top's mean register latency at FF (541.0
+ps) and within 8.3 ps at SS (814.5 ps).
 
 The table below lists the tile's SRAM clock leads at FF, on the wires of
 the global route (run R09). On the extracted wires of the detailed route

@@ -91,7 +91,11 @@ tree trimmed in the closing ECO: its first closing run stopped in round
 through; R56m is make clock-match on its final database, R56q, R56g and
 R56s the command's checks of it in parts, R56f flat timing and R56x the
 scan shift simulation on it with the tile of R55 (see
-r56_register_trim.rst).
+r56_register_trim.rst). R57 is the top's closing ECO rerun by make from
+R56's ECO database with the input hold allowance (the tile's closing
+stage reran with it and wrote the same database); R57m, R57q, R57g,
+R57s, R57f and R57x are the checks of R56 repeated on it (see
+r57_input_hold.rst).
 
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 Run    Level       Commit        Stage         WNS (ps)  TNS (ps)  Hold    Overflow  DRC  Cells      Area (cell um2 / util %)
@@ -252,6 +256,14 @@ R56g   iskar_pme   82e1c19       gatesim       --        --        --      --   
 R56s   iskar_pme   82e1c19       timing chk    +9.4      0.0       +9.6    --        --   11,069     1,764 / 48.8
 R56f   both        82e1c19       flat timing   +5.8      0.0       -0.7    --        --   --         -- / --
 R56x   both        82e1c19       scan shift    --        --        --      --        --   --         -- / --
+R57    iskar_pme   4231d33       closing ECO   +10.1     0.0       +9.9    --        0    11,348     1,784 / 48.8
+R57    iskar_pme   4231d33       final         +9.4      0.0       +9.9    --        0    11,348     1,784 / 48.8
+R57m   iskar_pme   4231d33       clock match   --        --        --      --        --   11,348     -- / --
+R57q   iskar_pme   4231d33       levels/equiv  --        --        --      --        --   11,348     -- / --
+R57g   iskar_pme   4231d33       gatesim       --        --        --      --        --   11,348     -- / --
+R57s   iskar_pme   4231d33       timing chk    +9.4      0.0       +9.9    --        --   11,348     1,784 / 48.8
+R57f   both        4231d33       flat timing   +8.0      0.0       +8.1    --        --   --         -- / --
+R57x   both        4231d33       scan shift    --        --        --      --        --   --         -- / --
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 
 2 Records
@@ -278,3 +290,4 @@ design or the flow.
 - `R52p and R53, the top's IR drop on R52 and the closing ECO <r53_closing_eco.rst>`_
 - `R55, both levels rebuilt with the scan-safe checks and the lead trim <r55_rebuild.rst>`_
 - `R55s to R55f, the command on R55's top in parts, and R56, the register tree trimmed in the closing ECO <r56_register_trim.rst>`_
+- `R57, the closing ECO with the input hold allowance, and its checks <r57_input_hold.rst>`_
