@@ -43,7 +43,7 @@ Closed:
   compute and load, then the minimum reset and the packets again), and
   it holds every header to the edge at which interface section 4.2
   takes it, which catches mutant 21 when planted by hand. `make ci`
-  passed in CI at the last landing (commit 1254398): the command's
+  passed in CI at the last landing (commit 14b7bd4): the command's
   lock, design, bench, coverage and mutants checks on both levels (top:
   99.6% of lines and 99.5% of branches, every mutant and 15 of 20
   control mutants caught), the early constraint checks, the floorplan
