@@ -101,8 +101,22 @@ Excerpts: ``r57_top_timing.txt``, ``r57_top_levels_equiv.txt``,
 ``r57_top_gatesim.txt``, ``r57_clock_match.txt``,
 ``r57_flat_timing.txt`` and ``r57_scan_shift.txt``.
 
-5 Not run
+5 The drc check
+===============
+
+The command's drc check alone on R57 (R57d, ``r57_top_drc.txt``), with
+nothing else running, took 115 minutes, and the machine kept at least
+23 GB free throughout. It passes: the GDS holds every cell, wire, via
+and pin of the database, and the deck's 258 rules, run on 951 of the
+die's 4,753 windows of 10 um, left no judged marker; 1,545,264 markers
+lie in 19 rules that the command lists as broken by stock blocks too
+(most of them via arrays under the grid's straps, V7.M8.AUX.2 among
+them) and are not judged. Every earlier drc run on the top had ended
+for memory or been stopped beside other runs, and the pending row that
+kept the check open for the tool is removed.
+
+6 Not run
 =========
 
-The command's routing, drc, grid, power, ir, lvs and macros checks have
-not run on R57, nor the IR sum.
+The command's routing, grid, power, ir, lvs and macros checks have not
+run on R57, nor the IR sum.

@@ -84,6 +84,13 @@ Closed:
   input hold allowance mends (design review R30).
 - The top's scan shift simulation on R57's final netlists with six tiles
   of R55 passes (R57x: 26 chains, 23,387 scan flops).
+- The command's drc check on R57, run alone (R57d, 115 min): **passes**,
+  the GDS holding every cell, wire, via and pin of the database, the
+  deck's 258 rules run on 951 of the die's 4,753 windows, no judged
+  marker; 1,545,264 markers lie in the 19 rules that the command lists
+  as broken by stock blocks too and does not judge. Its earlier runs on
+  the top had all ended for memory beside other runs; the pending row
+  that kept it open is removed.
 - The top's earlier synthesised netlist (4,601 cells, before the
   scan-safe checks) is proved equal to R55's final netlist by the
   command's equivalence check (R55o); R57's final netlist is proved
@@ -95,15 +102,14 @@ Closed:
 Open:
 
 - The command's routing, lvs, macros, grid, power and ir checks have
-  not run on R57 (nor on R56). On R55 grid and power passed (R55p), and its ir
+  not run on R57 (nor on R56): they run one at a time for memory, and
+  the session's time went to the checks above. On R55 grid and power passed (R55p), and its ir
   session and its routing check were ended for memory (by a memory
   watch at 1 GB left beside a flow stage, and by the out-of-memory
   killer at 24.9 GB),
   so the top's IR drop is last known from R52 (VSS 12.625%, the fault of
   design review R26, whose fix R55, R56 and R57 carry) and the IR sum across
-  the levels has no figure. drc stays a **tool:** row: it has not
-  finished on the flat top on this machine, and was not tried again on
-  R55 or R56, whose parts above took the memory.
+  the levels has no figure.
 - The top's design, bench, coverage and mutants checks ran on R55's RTL
   and bench (R55c), which R57 shares; the top's whole sign-off run, in
   which every check judges one database, has not run.
@@ -145,7 +151,7 @@ figures until a newer run measures them.
 | SLVT share | at most 32% of cells | tile 9.4% routed, 8.4% final (R55); top 10.9% final (R43), 1.8% placed (R42e); 8.3% placed, 13.3% after the clock tree (R49); 8.7% final (R52); 10.9% after the closing ECO (R53); 8.2% final (R55); 8.3% final (R56); 8.0% final (R57) | runs R37, R43, R42e, R49, R52, R53, R55, R56, R57 |
 | Tile outline | about 3:2, 52% utilization | 156.06 x 232.20 um core (1.49:1), 54.8% with taps routed | run R22 |
 | Top outline | about 2:1, channels at most 12 um | 964.3 x 484.9 um die (1.99:1), channels 11.99, 11.88 and 2.97 um | runs R07, R15 |
-| Routing layers | tile M1 to M5, top M1 to M7 | tile routed on M2 to M5 with no router marker, sign-off routing and DRC pass; top routed on M2 to M7 with no router marker, sign-off routing passes on R29; R43 routed by make with no router marker, sign-off routing not yet reported on it; R44's passes the command's routing check (R47); R49 routed on M2 to M7 with one router marker; R52 routed and through its ECO rounds with no router marker, sign-off routing not yet run on it; R53's closing ECO rounds left no router marker, sign-off routing not run on it; R55's and R56's routes and ECO rounds and R57's closing rounds left no router marker, the command's routing check on R55 ended by the out-of-memory killer at 24.9 GB (R55r), not run on R56 or R57 | runs R32, R35, R33, R31b, R43, R47, R49, R52, R53, R55r, R56, R57 |
+| Routing layers | tile M1 to M5, top M1 to M7 | tile routed on M2 to M5 with no router marker, sign-off routing and DRC pass; top routed on M2 to M7 with no router marker, sign-off routing passes on R29; R43 routed by make with no router marker, sign-off routing not yet reported on it; R44's passes the command's routing check (R47); R49 routed on M2 to M7 with one router marker; R52 routed and through its ECO rounds with no router marker, sign-off routing not yet run on it; R53's closing ECO rounds left no router marker, sign-off routing not run on it; R55's and R56's routes and ECO rounds and R57's closing rounds left no router marker, the command's routing check on R55 ended by the out-of-memory killer at 24.9 GB (R55r), not run on R56 or R57; the command's drc check passes on R57 (R57d) | runs R32, R35, R33, R31b, R43, R47, R49, R52, R53, R55r, R56, R57, R57d |
 | Static IR drop | 3% per rail: 0.6% tile, 2.4% top | tile 0.447% (R45); top, VDD only, the ir check's analysis before its verdict: 22.19% worst, 3.4% on average (R45p); new grid, estimate with the tiles' power alone (not the command's check): 1.77% (R47i); top on R52 (R52p), the command's ir check: VSS 12.625%, all on the two spine-channel rails that the grid did not strap over the tiles (design review R26), VDD not analysed; on R55 (grid of R26) the command's grid and power checks pass and its ir session was ended for memory before its verdict (R55p); tile 0.439% (R55) | runs R45, R45p, R47i, R52p, R55p, R55 |
 | Cells | about 26,000 a tile, 12,000 of the top's own | tile 36,422 synthesised, 41,024 routed; on the RTL with the scan-safe checks 36,197 synthesised, 41,028 final (R55), top 4,615 synthesised (R55); top 4,209 synthesised, 8,740 placed (R42e), 12,673 final (R44); with the tile result registers 4,589 synthesised (R46); with the kept OR 4,607 synthesised, 10,302 placed, 13,753 after the clock tree (R49); 4,601 synthesised, 12,002 after the placement repair stage, 15,575 after the clock tree (R51); 7,903 after the placement repair stage, 11,284 final (R52); 10,994 final (R55); 11,069 final (R56); 11,348 final (R57) | runs R37, R42e, R44, R46, R49, R51, R52, R55, R56, R57 |
 | West stream budget | input 400 ps, tready output 400 ps | +6.4 ps at placement without repair, ideal clock | run R14 |
