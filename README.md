@@ -64,7 +64,7 @@ Closed:
 - Top (R57), to GDS: the closing ECO from R56's ECO database (-10.9 ps)
   gives **+9.4 ps setup at SS and +9.9 ps hold at FF** in the final
   reports, 11,348 cells, 8.0% SLVT; every input path holds at least
-  25.6 ps at FF. `make clock-match` on the final database passes: every
+  25.6 ps at FF at the top alone. `make clock-match` on the final database passes: every
   tile's registers within 12.4 ps of the top's at FF and 8.3 ps at SS
   (design review R7, 30 ps). The command's levels, equiv, rtl and
   gatesim checks pass on R57 (R57q, R57g: the bench's 12 runs on the
@@ -102,8 +102,7 @@ Closed:
 Open:
 
 - The command's routing, lvs, macros, grid, power and ir checks have
-  not run on R57 (nor on R56): they run one at a time for memory, and
-  the session's time went to the checks above. On R55 grid and power passed (R55p), and its ir
+  not run on R57 (nor on R56); each runs alone for memory. On R55 grid and power passed (R55p), and its ir
   session and its routing check were ended for memory (by a memory
   watch at 1 GB left beside a flow stage, and by the out-of-memory
   killer at 24.9 GB),
