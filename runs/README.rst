@@ -94,8 +94,9 @@ scan shift simulation on it with the tile of R55 (see
 r56_register_trim.rst). R57 is the top's closing ECO rerun by make from
 R56's ECO database with the input hold allowance (the tile's closing
 stage reran with it and wrote the same database); R57m, R57q, R57g,
-R57s, R57f and R57x are the checks of R56 repeated on it, and R57d the
-command's drc check alone (see r57_input_hold.rst).
+R57s, R57f and R57x are the checks of R56 repeated on it, R57d the
+command's drc check alone and R57v its lvs and macros checks alone,
+ended by the memory watch (see r57_input_hold.rst).
 
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 Run    Level       Commit        Stage         WNS (ps)  TNS (ps)  Hold    Overflow  DRC  Cells      Area (cell um2 / util %)
@@ -265,6 +266,7 @@ R57s   iskar_pme   4231d33       timing chk    +9.4      0.0       +9.9    --   
 R57f   both        4231d33       flat timing   +8.0      0.0       +8.1    --        --   --         -- / --
 R57x   both        4231d33       scan shift    --        --        --      --        --   --         -- / --
 R57d   iskar_pme   4231d33       drc check     --        --        --      --        0    11,348     -- / --
+R57v   iskar_pme   4231d33       lvs (ended)   --        --        --      --        --   11,348     -- / --
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 
 2 Records

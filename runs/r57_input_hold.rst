@@ -115,8 +115,12 @@ them) and are not judged. Every earlier drc run on the top had ended
 for memory or been stopped beside other runs, and the pending row that
 kept the check open for the tool is removed.
 
-6 Not run
-=========
+6 lvs and macros, and what did not run
+======================================
 
-The command's routing, grid, power, ir, lvs and macros checks have not
-run on R57, nor the IR sum.
+A run of the command's lvs and macros checks alone on R57 (R57v,
+``-j 8``, nothing else running) was ended by the project's memory watch
+20 minutes in, when the machine had under 2.5 GB free, while the
+command's own process (about 7 GB) and its VSS grid session (over 15
+GB) were running; neither check reported. The command's routing, grid,
+power and ir checks have not run on R57, nor the IR sum.

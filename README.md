@@ -102,7 +102,10 @@ Closed:
 Open:
 
 - The command's routing, lvs, macros, grid, power and ir checks have
-  not run on R57 (nor on R56); each runs alone for memory. On R55 grid and power passed (R55p), and its ir
+  not run on R57 (nor on R56); each runs alone for memory. A run of
+  lvs and macros alone on R57 at eight jobs (R57v) was ended by the
+  project's memory watch 20 minutes in, at under 2.5 GB free, before
+  either check reported. On R55 grid and power passed (R55p), and its ir
   session and its routing check were ended for memory (by a memory
   watch at 1 GB left beside a flow stage, and by the out-of-memory
   killer at 24.9 GB),
