@@ -287,3 +287,18 @@ set close_register_band 15
 # paths, keep what they have.
 set close_input_hold_allowance 20
 set close_input_hold_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast scan_in*}
+# ================================================================
+# Fill
+# ================================================================
+
+# Settings read by the final stage alone. The top's west and east strips
+# hold few cells, and the kit's plain fillers are one and two sites
+# wide, so run R57 filled them with 7.9 million fillers of its 8.0
+# million instances; the layout checks that hold every instance ran out
+# of the machine's 47 GB there. The kit's widest spacer, its ten-fin
+# decap (22 sites, no Liberty view, so no timing or power of its own),
+# fills every free stretch of a row at least a margin from each cell
+# first (finish.tcl). A trial on R57's closing database put 675,403 of
+# them in, and left 1,237,914 instances in all.
+set fill_wide_spacer DECAPx10_ASAP7_75t_L
+set fill_wide_margin 1.08

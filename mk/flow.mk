@@ -191,7 +191,7 @@ $(TILE_DIR)/6_close.odb: $(TILE_DIR)/6_close.inputs
 	$(call openroad,flow/close.tcl,iskar_tile,SS FF)
 
 $(TILE_DIR)/7_final.inputs: $(TILE_DIR)/6_close.odb FORCE
-	$(call stamp,$< $(BACKEND_COMMON) flow/finish.tcl flow/report.tcl constraints/iskar_tile_func.sdc,iskar_tile,Placement Clock tree Closing)
+	$(call stamp,$< $(BACKEND_COMMON) flow/finish.tcl flow/report.tcl constraints/iskar_tile_func.sdc,iskar_tile,Placement Clock tree Closing Fill)
 
 $(TILE_DIR)/7_final.odb: $(TILE_DIR)/7_final.inputs
 	$(call openroad,flow/finish.tcl,iskar_tile)
@@ -316,7 +316,7 @@ $(TOP_DIR)/6_close.odb: $(TOP_DIR)/6_close.inputs
 	$(call openroad,flow/close.tcl,iskar_pme,SS FF)
 
 $(TOP_DIR)/7_final.inputs: $(TOP_DIR)/6_close.odb FORCE
-	$(call stamp,$< $(TILE_VIEWS) $(BACKEND_COMMON) flow/finish.tcl flow/report.tcl constraints/iskar_pme_func.sdc,iskar_pme,Placement Clock tree Closing)
+	$(call stamp,$< $(TILE_VIEWS) $(BACKEND_COMMON) flow/finish.tcl flow/report.tcl constraints/iskar_pme_func.sdc,iskar_pme,Placement Clock tree Closing Fill)
 
 $(TOP_DIR)/7_final.odb: $(TOP_DIR)/7_final.inputs
 	$(call openroad,flow/finish.tcl,iskar_pme)
