@@ -220,4 +220,14 @@ R30    Flat timing of both levels counts the top's  serious   Each closing round
        three west inputs to the skid registers
        held +9.6 ps at the top alone and -0.7 ps
        flat
+R31    The top's west and east strips hold few      serious   The final stage places the kit's 22-site      R57w (the run ended for memory). R58:
+       cells, and the kit's plain fillers are one             spacer DECAPx10, which has no Liberty view,   675,403 spacers and 525,058 fillers,
+       and two sites wide: R57's final stage                  first in every free row stretch at least      1,237,914 instances, timing unchanged; the
+       filled its rows with 7,953,068 fillers,                1.08 um from each cell, clear of hard         command's lvs and macros checks pass on it
+       7,990,521 instances in all, and the                    placement blockages and regions, then the     in 22 minutes with 11 GB or more of the
+       command's lvs and macros checks alone, at              plain fillers (finish.tcl; fill_wide_spacer   machine free (R58v), grid, power and ir
+       one job with nothing else running, ran out             in the top's Fill settings); section 7.2      pass (R58l)
+       of the machine's 47 GB on that layout
+       (R57w: its own process at 46 GB after its
+       two grid sessions)
 =====  ===========================================  ========  ============================================  ==========================================

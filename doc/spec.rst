@@ -733,6 +733,16 @@ east strip, up to 550 um from its tiles (design review R24). The top
 routes on M1 to M7. Channel rows are under
 14 um, so their taps are placed by script.
 
+Every row is filled, and the taps are kept. The strips' rows are nearly
+empty, and the kit's plain fillers are one and two sites wide, so the
+final stage first places the kit's widest spacer, DECAPx10 (22 sites,
+with no Liberty view), in every free stretch of a row at least 1.08 um
+from each cell, and fills the rest with plain fillers. On run R58 that
+gave 675,403 spacers and 525,058 fillers, 1,237,914 instances in all,
+where plain fillers alone had given 7,990,521 (run R57), a layout on
+which the sign-off command's lvs and macros checks ran out of memory
+(design review R31).
+
 8 Clock, reset, scan and power
 ==============================
 
@@ -835,7 +845,10 @@ M9     1.920        5.40         vertical
 The M5 straps of the channels run to 0.54 um north and south of the
 tiles, inside their 1.08 um placement halo, so that the rails of the
 spine channel's first and last rows are strapped over the tiles' span
-(design review R26).
+(design review R26). On the layout of run R58 the sign-off command's ir
+check passes with a static drop of 0.48% on VDD and 0.44% on VSS at the
+top, fed at the bumps (run R58l, whose report was not written), and
+0.439% in the tile (its whole run R58t).
 
 9 Size and the sizing parameter
 ===============================

@@ -96,7 +96,16 @@ R56's ECO database with the input hold allowance (the tile's closing
 stage reran with it and wrote the same database); R57m, R57q, R57g,
 R57s, R57f and R57x are the checks of R56 repeated on it, R57d the
 command's drc check alone and R57v its lvs and macros checks alone,
-ended by the memory watch (see r57_input_hold.rst).
+ended by the memory watch (see r57_input_hold.rst). R57w is a second
+run of R57's lvs and macros checks alone, at one job, ended by the
+memory watch when the command's own process held 46 GB. R58 is the
+top's final stage rerun by make from R57's closing database with wide
+spacers in the empty rows (the tile's final stage reran and wrote the
+same database); R58t is the tile's whole sign-off run on its GDS
+streamed again, R58l the command's routing, grid, power and ir checks on
+R58's top (stopped in its routing check, before its report), R58v its
+lvs and macros checks, and R58w the top's whole run (see
+r58_wide_spacers.rst).
 
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 Run    Level       Commit        Stage         WNS (ps)  TNS (ps)  Hold    Overflow  DRC  Cells      Area (cell um2 / util %)
@@ -267,6 +276,11 @@ R57f   both        4231d33       flat timing   +8.0      0.0       +8.1    --   
 R57x   both        4231d33       scan shift    --        --        --      --        --   --         -- / --
 R57d   iskar_pme   4231d33       drc check     --        --        --      --        0    11,348     -- / --
 R57v   iskar_pme   4231d33       lvs (ended)   --        --        --      --        --   11,348     -- / --
+R57w   iskar_pme   4231d33       lvs (ended)   --        --        --      --        --   11,348     -- / --
+R58    iskar_pme   aed0593       final         +9.4      0.0       +9.9    --        0    11,348     1,784 / 48.8
+R58t   iskar_tile  aed0593       sign-off      +10.2     0.0       +10.0   --        0    41,028     5,687 / 54.8
+R58l   iskar_pme   aed0593       grid/pwr/ir   --        --        --      --        --   11,348     -- / --
+R58v   iskar_pme   aed0593       lvs/macros    --        --        --      --        --   11,348     -- / --
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 
 2 Records
@@ -294,3 +308,4 @@ design or the flow.
 - `R55, both levels rebuilt with the scan-safe checks and the lead trim <r55_rebuild.rst>`_
 - `R55s to R55f, the command on R55's top in parts, and R56, the register tree trimmed in the closing ECO <r56_register_trim.rst>`_
 - `R57, the closing ECO with the input hold allowance, and its checks <r57_input_hold.rst>`_
+- `R58, wide spacers in the top's empty rows, and its layout checks <r58_wide_spacers.rst>`_
