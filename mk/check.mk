@@ -9,6 +9,9 @@ SIGNOFF_JOBS ?= $(THREADS)
 # of its timing sessions takes 17 to 20 GB, so it runs one tool at a time.
 TOP_SIGNOFF_JOBS ?= 1
 DESIGN_JOBS  ?= 2
+# Extra arguments of the two levels' sign-off runs: SIGNOFF_ARGS=--record
+# writes a run's figures to runs/signoff.csv, to be committed.
+SIGNOFF_ARGS ?=
 
 TILE_PLACED  ?= build/iskar_tile/4_place.odb
 TILE_FINAL   ?= build/iskar_tile/7_final.odb
@@ -117,10 +120,10 @@ signoff:
 	echo "SIGNOFF STEPS PASSED"
 
 signoff-tile: gds-tile final-tile abstract-tile
-	signoff run signoff/iskar_tile.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/iskar_tile
+	signoff run signoff/iskar_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/iskar_tile
 
 signoff-top: gds-top final-top
-	signoff run signoff/iskar_pme.toml -j $(TOP_SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/iskar_pme
+	signoff run signoff/iskar_pme.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/iskar_pme
 
 scan-shift-tile: final-tile
 	$(MAKE) --no-print-directory scan-shift LEVEL=iskar_tile

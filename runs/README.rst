@@ -104,7 +104,8 @@ spacers in the empty rows (the tile's final stage reran and wrote the
 same database); R58t is the tile's whole sign-off run on its GDS
 streamed again, R58l the command's routing, grid, power and ir checks on
 R58's top (stopped in its routing check, before its report), R58v its
-lvs and macros checks, and R58w the top's whole run (see
+lvs and macros checks, R58m make clock-match and R58x the top's scan
+shift simulation on R58, and R58w the top's whole run (see
 r58_wide_spacers.rst).
 
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
@@ -281,6 +282,8 @@ R58    iskar_pme   aed0593       final         +9.4      0.0       +9.9    --   
 R58t   iskar_tile  aed0593       sign-off      +10.2     0.0       +10.0   --        0    41,028     5,687 / 54.8
 R58l   iskar_pme   aed0593       grid/pwr/ir   --        --        --      --        --   11,348     -- / --
 R58v   iskar_pme   aed0593       lvs/macros    --        --        --      --        --   11,348     -- / --
+R58m   iskar_pme   aed0593       clock match   --        --        --      --        --   11,348     -- / --
+R58x   both        aed0593       scan shift    --        --        --      --        --   --         -- / --
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 
 2 Records

@@ -107,6 +107,13 @@ no spacer.
   layout was made with. Its memory: at least 11 GB of the machine free
   throughout, with R58l beside it.
 
+Two of the project's own checks on R58 ran beside the whole run:
+``make clock-match`` (R58m, ``r58_clock_match.txt``) passes with R57m's
+figures, every tile within 12.4 ps of the top's registers at FF and
+8.3 ps at SS; ``make scan-shift-top`` (R58x, ``r58_scan_shift.txt``)
+passes, 26 chains and 23,387 scan flops, built and run in 50 s and 278 s
+(R57x: 163 s and 526 s, with the fillers in the netlist).
+
 The pending rows for the top's lvs, macros, ir and routing were
 removed (the last on the strength of R44's pass and of R58l's partial
 run; the whole run judges it).
@@ -114,5 +121,9 @@ run; the whole run judges it).
 5 The top's whole run
 =====================
 
-``make signoff-top TOP_SIGNOFF_JOBS=3`` from 18:43. Its result is
-given in the next section once it has ended.
+A first start, ``make signoff-top TOP_SIGNOFF_JOBS=3`` at 18:43, was
+stopped eight minutes in, since it did not record its figures; R58w is
+``signoff run signoff/iskar_pme.toml -j 3 --record --out
+build/signoff/iskar_pme`` from 18:51, which ``make signoff-top
+TOP_SIGNOFF_JOBS=3 SIGNOFF_ARGS=--record`` now runs, with the top's
+record row taken off the pending list.
