@@ -846,9 +846,9 @@ The M5 straps of the channels run to 0.54 um north and south of the
 tiles, inside their 1.08 um placement halo, so that the rails of the
 spine channel's first and last rows are strapped over the tiles' span
 (design review R26). On the layout of run R58 the sign-off command's ir
-check passes with a static drop of 0.48% on VDD and 0.44% on VSS at the
-top, fed at the bumps (run R58l, whose report was not written), and
-0.439% in the tile (its whole run R58t).
+check passes with a static drop of 1.78% on VDD and 1.77% on VSS at the
+top, fed at the bumps, with the six tiles' power (709 mW in all, run
+R58r), and 0.439% in the tile (its whole run R58t), 2.22% in sum.
 
 9 Size and the sizing parameter
 ===============================

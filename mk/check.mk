@@ -6,7 +6,11 @@ SIGNOFF_OUT  := build/signoff
 SIGNOFF_JOBS ?= $(THREADS)
 # The top's whole run is flat (six tiles with their SRAMs): the
 # command's own process has passed 23 GB there (runs R31, R43s) and each
-# of its timing sessions takes 17 to 20 GB, so it runs one tool at a time.
+# of its timing sessions takes 17 to 20 GB, so it runs one tool at a time
+# by default. Since the top's empty rows take wide spacers (R58), a run
+# at three jobs kept 16.5 GB of the machine free (R58w) and one of the
+# routing, drc and ir checks at twelve jobs 17.6 GB (R58r); the drc
+# check's windows then set the time, about an hour at twelve jobs.
 TOP_SIGNOFF_JOBS ?= 1
 DESIGN_JOBS  ?= 2
 # Extra arguments of the two levels' sign-off runs: SIGNOFF_ARGS=--record

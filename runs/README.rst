@@ -105,8 +105,10 @@ same database); R58t is the tile's whole sign-off run on its GDS
 streamed again, R58l the command's routing, grid, power and ir checks on
 R58's top (stopped in its routing check, before its report), R58v its
 lvs and macros checks, R58m make clock-match and R58x the top's scan
-shift simulation on R58, and R58w the top's whole run (see
-r58_wide_spacers.rst).
+shift simulation on R58, R58w the top's whole run (stopped in its
+routing and drc checks), R58f flat timing from its exports, and R58r
+the command's routing, drc and ir checks on R58 in a run of their own
+(see r58_wide_spacers.rst).
 
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 Run    Level       Commit        Stage         WNS (ps)  TNS (ps)  Hold    Overflow  DRC  Cells      Area (cell um2 / util %)
@@ -284,6 +286,9 @@ R58l   iskar_pme   aed0593       grid/pwr/ir   --        --        --      --   
 R58v   iskar_pme   aed0593       lvs/macros    --        --        --      --        --   11,348     -- / --
 R58m   iskar_pme   aed0593       clock match   --        --        --      --        --   11,348     -- / --
 R58x   both        aed0593       scan shift    --        --        --      --        --   --         -- / --
+R58w   iskar_pme   aed0593       sign-off      --        --        --      --        --   11,348     -- / --
+R58f   both        aed0593       flat timing   +8.0      0.0       +8.1    --        --   --         -- / --
+R58r   iskar_pme   aed0593       routing/drc   --        --        --      --        --   11,348     -- / --
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 
 2 Records

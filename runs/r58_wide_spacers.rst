@@ -90,9 +90,10 @@ no spacer.
   R58t and then R58v): grid passes (7 items), power passes (3 items),
   and every ir item passes but the pending row's, which the command
   asks to remove: static drop 3.33 mV (0.48%) on VDD and 3.08 mV
-  (0.44%) on VSS, at the 1,815 feed points of the bumps, against 5% by
-  the command and 2.4% by the specification; on R52 (R52p) VSS had
-  dropped 12.625% before the grid's fix (design review R26). The
+  (0.44%) on VSS, at the 1,815 feed points of the bumps. These figures
+  leave the tiles out: R58l ran while R58t was rewriting the tile's
+  run folder, and its ir sessions counted 11.5 mW, the top's own cells
+  alone; R58r, with R58t's run in place, counts 709 mW (section 6). The
   routing check had run 70 minutes in its router checker, with no
   marker in the parts that had reported, when the run was stopped at
   18:43 to leave the machine to the top's whole run, which repeats it;
@@ -127,3 +128,50 @@ stopped eight minutes in, since it did not record its figures; R58w is
 build/signoff/iskar_pme`` from 18:51, which ``make signoff-top
 TOP_SIGNOFF_JOBS=3 SIGNOFF_ARGS=--record`` now runs, with the top's
 record row taken off the pending list.
+
+R58w passed 25 checks in 79 minutes (excerpt
+``r58_top_signoff_partial.txt``): lock, size, structure, design, equiv,
+bench, rtl, coverage, gatesim, placement, crossings, grid, macros, lvs,
+mutants, parasitics, electrical, slack (30 items, both modes at the
+three corners), corners, power, constrained, clocks, exceptions, sdc
+and ir; frozen, rebuilt and antenna do not apply. Its routing check was
+then in its router checker's first tiling, and its drc check had run
+220 of its 951 windows in an hour, since at three jobs only a few
+windows ran at a time; at that pace the drc check alone would have
+needed about three hours more, past the session's end. It was stopped at 20:10, before it
+wrote its report or recorded its figures, and routing, drc and ir ran
+again in a run of their own at twelve jobs (R58r, section 6). The least
+memory free in R58w was 16.5 GB.
+
+Flat timing from R58w's exports and extractions, with the tile's of
+R58t (R58f, ``r58_flat_timing.txt``, beside R58r): every mode and
+corner passes with R57f's figures, func setup +8.0 ps at SS and hold
++8.1 ps at FF, shift setup +76.0 ps and hold +8.1 ps; the same 20 worst
+hold paths, none from an input port.
+
+6 Routing, drc and ir alone
+===========================
+
+R58r, ``signoff run signoff/iskar_pme.toml -j 12 --only
+routing,drc,ir --out build/signoff/pme_layout_r58r`` from 20:10 to
+21:38, with at least 17.6 GB of the machine free (excerpt
+``r58_top_routing_drc_ir.txt``): all three pass.
+
+- drc, 59 minutes: the GDS holds every wire, via, pin and cell of the
+  database; the deck's 258 rules on 951 of the die's 4,753 windows
+  leave no judged marker; 1,545,264 markers lie in the 19 rules that
+  stock blocks break too, as on R57 (R57d), and are not judged. The
+  windows ran about twenty a minute at twelve jobs.
+- ir, 58 minutes: 1.777% (12.4 mV) on VDD at ``u_tile_1`` and 1.769% on
+  VSS at ``u_tile_0``, against the top's 2.4%, with 709 mW in all (the
+  six tiles at R58t's figure and the top's own cells). ``make ir-sum``
+  with this report and R58t's: 0.439% + 1.777% = 2.216%, at most 3%:
+  pass.
+- routing, 88 minutes, its router checker's pieces waiting while the
+  drc windows held the jobs: 0 of 11,912 signal nets open, 0 shorts, 0
+  violations, no net above M7, no signal wire on M1 (wire length on M1
+  0.0 um), so no signal wire lies near a spacer's own M1.
+
+So every check of the command has passed on R58's top, in R58v, R58w
+and R58r, but not in one whole run, and the top's figures are not yet
+recorded in ``runs/signoff.csv``.
