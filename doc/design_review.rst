@@ -225,9 +225,9 @@ R31    The top's west and east strips hold few      serious   The final stage pl
        and two sites wide: R57's final stage                  first in every free row stretch at least      1,237,914 instances, timing unchanged; the
        filled its rows with 7,953,068 fillers,                1.08 um from each cell, clear of hard         command's lvs and macros checks pass on it
        7,990,521 instances in all, and the                    placement blockages and regions, then the     in 22 minutes with 11 GB or more of the
-       command's lvs and macros checks alone, at              plain fillers (finish.tcl; fill_wide_spacer   machine free (R58v), grid, power and ir
-       one job with nothing else running, ran out             in the top's Fill settings); section 7.2      pass (R58l)
-       of the machine's 47 GB on that layout
+       command's lvs and macros checks alone, at              plain fillers (finish.tcl; fill_wide_spacer   machine free (R58v), and its whole run at
+       one job with nothing else running, ran out             in the top's Fill settings); section 7.2      eight jobs passes every check (R59, 115
+       of the machine's 47 GB on that layout                                                                minutes)
        (R57w: its own process at 46 GB after its
        two grid sessions)
 =====  ===========================================  ========  ============================================  ==========================================

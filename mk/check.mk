@@ -6,12 +6,14 @@ SIGNOFF_OUT  := build/signoff
 SIGNOFF_JOBS ?= $(THREADS)
 # The top's whole run is flat (six tiles with their SRAMs): the
 # command's own process has passed 23 GB there (runs R31, R43s) and each
-# of its timing sessions takes 17 to 20 GB, so it runs one tool at a time
-# by default. Since the top's empty rows take wide spacers (R58), a run
-# at three jobs kept 16.5 GB of the machine free (R58w) and one of the
-# routing, drc and ir checks at twelve jobs 17.6 GB (R58r); the drc
-# check's windows then set the time, about an hour at twelve jobs.
-TOP_SIGNOFF_JOBS ?= 1
+# of its timing sessions takes 17 to 20 GB. Since the top's empty rows
+# take wide spacers (R58), its own process peaks at about 29 GB while it
+# cuts the drc windows, and the whole run at eight jobs took 115 minutes
+# (R59), 94 minutes of it to the end of the drc check; the machine kept
+# 4.6 GB free at that peak with an 11.6 GB flow session of the tile
+# beside it. The top's run therefore takes eight jobs, with the machine
+# to itself.
+TOP_SIGNOFF_JOBS ?= 8
 DESIGN_JOBS  ?= 2
 # Extra arguments of the two levels' sign-off runs: SIGNOFF_ARGS=--record
 # writes a run's figures to runs/signoff.csv, to be committed.

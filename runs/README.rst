@@ -108,7 +108,10 @@ lvs and macros checks, R58m make clock-match and R58x the top's scan
 shift simulation on R58, R58w the top's whole run (stopped in its
 routing and drc checks), R58f flat timing from its exports, and R58r
 the command's routing, drc and ir checks on R58 in a run of their own
-(see r58_wide_spacers.rst).
+(see r58_wide_spacers.rst). R59 is the top's whole sign-off run on R58
+with six tiles of R58t, R59c the own steps of make signoff on the same
+databases, R59t the tile's whole run at the release bars and R59u the
+tile's whole run that recorded its figures (see r59_signoff.rst).
 
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 Run    Level       Commit        Stage         WNS (ps)  TNS (ps)  Hold    Overflow  DRC  Cells      Area (cell um2 / util %)
@@ -289,6 +292,10 @@ R58x   both        aed0593       scan shift    --        --        --      --   
 R58w   iskar_pme   aed0593       sign-off      --        --        --      --        --   11,348     -- / --
 R58f   both        aed0593       flat timing   +8.0      0.0       +8.1    --        --   --         -- / --
 R58r   iskar_pme   aed0593       routing/drc   --        --        --      --        --   11,348     -- / --
+R59    iskar_pme   aed0593       sign-off      +9.4      0.0       +9.9    --        0    11,348     1,784 / 48.8
+R59c   both        aed0593       own checks    +8.0      0.0       +8.1    --        --   --         -- / --
+R59t   iskar_tile  aed0593       release       +10.2     0.0       +10.0   --        0    41,028     5,687 / 54.8
+R59u   iskar_tile  aed0593       sign-off      +10.2     0.0       +10.0   --        0    41,028     5,687 / 54.8
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 
 2 Records
@@ -317,3 +324,4 @@ design or the flow.
 - `R55s to R55f, the command on R55's top in parts, and R56, the register tree trimmed in the closing ECO <r56_register_trim.rst>`_
 - `R57, the closing ECO with the input hold allowance, and its checks <r57_input_hold.rst>`_
 - `R58, wide spacers in the top's empty rows, and its layout checks <r58_wide_spacers.rst>`_
+- `R59, the top's whole sign-off run and the own steps of make signoff <r59_signoff.rst>`_

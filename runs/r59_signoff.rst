@@ -1,0 +1,114 @@
+.. ----------------------------------------------------------------
+.. r59_signoff.rst    R59: the top's whole sign-off run, the own
+..                    steps of make signoff, and the tile at the
+..                    release bars
+.. ----------------------------------------------------------------
+
+=====================================================================
+R59: the top's whole sign-off run and the own steps of make signoff
+=====================================================================
+
+1 What was judged
+=================
+
+Nothing was built for these runs: both levels are R58's (the top) and
+R58t's (the tile), built by make with the flow of commit aed0593, and
+every stage of both levels was found up to date by make at the start
+(``make gds-top final-top abstract-tile gds-tile final-tile``: nothing
+to be done). Every check of the sign-off command had passed on R58's
+top, but in three runs (R58v, R58w and R58r, see
+``r58_wide_spacers.rst``), so the top was not signed off and
+``runs/signoff.csv`` held none of its figures.
+
+2 The top's whole run
+=====================
+
+R59 is ``make signoff-top TOP_SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record``,
+that is ``signoff run signoff/iskar_pme.toml -j 8 --record --out
+build/signoff/iskar_pme``, from 22:23 to 00:17 (115 minutes), with the
+tile's whole run R58t in its folder (excerpt ``r59_top_signoff.txt``,
+the whole output). It says **SIGNOFF PASS**: 29 checks pass, and frozen,
+antenna, rebuilt, faults and record do not apply (record: the 17 figures
+were written to ``runs/signoff.csv``, not compared, since the file held
+none of the top's).
+
+- Slack: 30 of 30 items, setup +9.4 ps at SS (``s_axis_tdata[107]`` to
+  the skid register) and hold +9.9 ps at FF (the load bus's valid
+  register to the tile reset register's scan input), in both modes; the
+  same figures as the final reports of R57 and R58.
+- Clocks: every port register within 16.6 ps of the registers' mean at
+  SS, 14.9 ps at TT and 15.3 ps at FF (44.4 ps allowed).
+- ir: 1.777% on VDD and 1.769% on VSS (2.4% allowed), with 708.5 mW in
+  all, the figures of R58r.
+- drc (94 minutes to its end): the GDS holds every wire, via, pin and
+  cell of the database; the deck's 258 rules on 951 of the die's 4,753
+  windows leave no judged marker; 1,545,264 markers lie in the 19 rules
+  that stock blocks break too, and are not judged, as in R57d and R58r.
+- routing (114 minutes to its end): 0 of 11,912 signal nets open, 0
+  shorts, 0 violations, no net above M7.
+- lvs and macros: 0 of 11,914 nets open, 0 shorts, every one of the 381
+  ports labelled, no n-well without a tap, the GDS holding the
+  database.
+- bench, gatesim, coverage and mutants as in R58w: the bench's runs on
+  the RTL and 24 of 24 gatesim items on the synthesised and final
+  netlists; the mutants check's survivors are control mutants 91, 95,
+  102, 107 and 110, listed in the verification document.
+
+Memory: the project's memory watch logged the available memory every
+20 s. The command's own process peaked at 29.2 GB while it cut the drc
+windows (22:41), and the least free was 4.6 GB at that moment, with an
+11.6 GB OpenROAD session of the tile's ECO stage running beside it
+(section 5); the command's own ir session held 11.2 GB (23:04).
+Without that tile session about 16 GB (4.6 + 11.6) would have been free
+at the peak, so ``TOP_SIGNOFF_JOBS`` now defaults to eight (it was one),
+with the machine left to the top's run.
+
+3 The own steps of make signoff (R59c)
+======================================
+
+``make signoff`` runs the two levels' whole runs and then its own steps.
+Each own step was run by make with the final databases, as ``make
+signoff`` passes them (excerpt ``r59_own_checks.txt``); all pass:
+
+=====================  =================================================  ========
+Step                   Result                                             Time
+=====================  =================================================  ========
+check-floorplan        tile: every item, 4 chains of 895, 895, 895, 893   17 s
+check-floorplan-top    top: every item, 2 chains of 960 and 959           13 s
+four-state-reset       2 resets, 73 cycles checked for X                  54 s
+merge-equiv            proof by k-induction                               1 s
+scan-shift-tile        4 chains, lengths 895 895 895 893                  43 s
+clock-match            every tile within 12.4 ps at FF, 8.3 ps at SS      54 s
+flat-timing            R59's and R58t's exports: func +8.0 / +8.1 ps,     22 min
+                       shift +76.0 / +8.1 ps (setup SS / hold FF)
+ir-sum                 0.439% + 1.777% = 2.216%, at most 3%               1 s
+scan-shift-top         R58x on the same final netlists: 26 chains, pass   --
+=====================  =================================================  ========
+
+The first seven ran beside R59 (22:25 to 22:28); flat-timing and ir-sum
+ran after it, from its report and exports. ``make ir-sum`` with its
+default, the top's whole run, passes, so the ir_sum pending row is
+removed, and the pending list holds no row at either level.
+
+The steps ran one by one, not in one ``make signoff``, which has still
+not run whole: its tile and top runs alone take about 40 and 115
+minutes.
+
+4 The tile at the release bars (R59t)
+=====================================
+
+Neither whole run of this project had used ``--release``, the release
+bars, under which nothing may be open. R59t is ``signoff run
+signoff/iskar_tile.toml --release -j 4 --out build/signoff/tile_release``
+on the tile of R58t, 00:19 to 00:50 (excerpt ``r59_tile_release.txt``):
+**SIGNOFF PASS**, 28 checks, the same checks and item counts as R58t.
+Its record check compares the run's 15 figures with the tile's rows of
+``runs/signoff.csv``, which were then those of run R22, and finds each
+within its tolerance (synthesised cells 36,197 against 36,422 recorded,
+within 728; setup slack 10.2 ps against 12.1 ps, within 17.8 ps).
+``--record`` is refused at the release bars, so R59u, ``signoff run
+signoff/iskar_tile.toml --record -j 4 --out build/signoff/tile_record``
+on the same tile (01:03 to 01:26, excerpt ``r59_tile_record.txt``),
+wrote the tile's current figures in their place: **SIGNOFF PASS**, 27
+checks, record not compared. The top has not been run at the release
+bars.

@@ -17,8 +17,13 @@ The specification is in [doc/spec.rst](doc/spec.rst) and
 
 ## Status
 
-The design is **not signed off**. This README's figures come from the
-runs named. R55 rebuilt both levels by make from synthesis in an empty
+Both levels pass a whole run of the sign-off command: **SIGNOFF PASS**
+for the tile (R58t, 28 checks, and R59t at the release bars) and for
+the top (R59, 29 checks, with six tiles of R58t), on the databases of
+R58 and R58t; every own step of `make signoff` passes on the same
+databases (R59c), though each was run by make on its own and `make
+signoff` has not run whole in one call, and the top has not been run at
+the release bars. This README's figures come from the runs named. R55 rebuilt both levels by make from synthesis in an empty
 build folder, on the RTL of commit 06179c6 (the assertions disarmed in
 scan shift) and the flow of commit f9311b7 (the tiles' lead trimmed
 against the top's registers at FF and SS, and a closing ECO stage at
@@ -33,14 +38,11 @@ the flow of commit aed0593, which fills the top's empty rows with a
 22-site spacer ahead of the plain fillers (design review R31), so that
 the layout holds 1.24 million instances rather than 8.0 million; the
 tile's final stage reran with it and wrote the same database, and the
-tile's whole run passes again on its GDS streamed anew (R58t). The tile
-is built and signed off (R58t); the top is built to GDS (R58) and every
-check of the sign-off command has passed on it, but not yet in one
-whole run: the whole run R58w passed 25 checks and was stopped in its
-routing and drc checks, which at three jobs would have outrun the
-session, and those two ran in a run of their own (R58r, below). The
-top's figures below that name R53 or earlier come from the RTL and flow
-before those changes. The runs are in [runs/](runs/README.rst).
+tile's whole run passes again on its GDS streamed anew (R58t). R59 is
+the top's whole run on R58, at eight jobs with `--record` (115
+minutes), which wrote the top's figures to `runs/signoff.csv`; nothing
+was rebuilt for it. The top's figures below that name R53 or earlier
+come from the RTL and flow before those changes. The runs are in [runs/](runs/README.rst).
 
 Closed:
 
@@ -51,7 +53,7 @@ Closed:
   compute and load, then the minimum reset and the packets again), and
   it holds every header to the edge at which interface section 4.2
   takes it, which catches mutant 21 when planted by hand. `make ci`
-  passed in CI at the last landing (commit 02a8a95): the command's
+  passed in CI at the last landing (commit 28a60d5): the command's
   lock, design, bench, coverage and mutants checks on both levels (top:
   99.6% of lines and 99.5% of branches, every mutant and 15 of 20
   control mutants caught), the early constraint checks, the floorplan
@@ -70,7 +72,28 @@ Closed:
   netlists, 100% of lines and branches, every mutant caught, IR drop
   0.439%. Its final stage reran for R58 and wrote the same database; on
   its GDS streamed anew the whole run says **SIGNOFF PASS** again (R58t,
-  28 checks, 39 min at two jobs).
+  28 checks, 39 min at two jobs), and so does a run at the release bars,
+  with nothing open (R59t, `--release`, 31 min at four jobs), whose
+  record check finds each of the run's figures within its tolerance of
+  the tile's rows of `runs/signoff.csv`, then those of run R22; a run
+  with `--record` (R59u, SIGNOFF PASS, 27 checks) has since written the
+  tile's current figures there.
+- Top, the command's whole run on R58 with six tiles of R58t (R59,
+  `make signoff-top TOP_SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`, 115 min):
+  **SIGNOFF PASS**, 29 checks: setup +9.4 ps at SS and hold +9.9 ps at
+  FF in both modes (slack, 30 items), every port register within 16.6 ps
+  of the mean (clocks), IR drop 1.777% on VDD and 1.769% on VSS, drc on
+  951 windows with no judged marker, routing and lvs with no open net
+  and no short, and the bench, gatesim, coverage and mutants checks;
+  its 17 figures are in `runs/signoff.csv`. The pending list holds no
+  row at either level.
+- The own steps of `make signoff` on R58 and R58t (R59c), each run by
+  make as `make signoff` runs it: both floorplan checks, the four-state
+  reset, the merge proof, the tile's scan shift, the clock match (every
+  tile within 12.4 ps at FF and 8.3 ps at SS), flat timing from R59's
+  exports (every mode and corner, with R58f's figures) and the IR sum
+  (2.216% of 3%) pass; the top's scan shift passed on the same final
+  netlists in R58x.
 - Top (R57), to GDS: the closing ECO from R56's ECO database (-10.9 ps)
   gives **+9.4 ps setup at SS and +9.9 ps hold at FF** in the final
   reports, 11,348 cells, 8.0% SLVT; every input path holds at least
@@ -86,9 +109,9 @@ Closed:
   and +9.9 ps). make clock-match (R58m) and the top's scan shift
   simulation (R58x, 26 chains, 23,387 scan flops) pass with R57's
   figures.
-- The command's whole run on R58 (R58w, three jobs, with the tile of
+- The command's whole run on R58 at three jobs (R58w, with the tile of
   R58t), stopped after 79 minutes in its routing and drc checks: the
-  other **25 checks pass**: lock, size, structure, design, equiv,
+  other **25 checks passed**: lock, size, structure, design, equiv,
   bench, rtl, coverage, gatesim, placement, crossings, grid, macros,
   lvs, mutants, parasitics, electrical, slack (30 items), corners,
   power, constrained, clocks, exceptions, sdc and ir. lvs and macros
@@ -137,20 +160,14 @@ Closed:
 
 Open:
 
-- The top's whole sign-off run has not ended on one database: R58w
-  (three jobs) passed 25 checks and was stopped after 79 minutes, with
-  its drc check at 220 of 951 windows, since at that pace it would have
-  outrun the session; its routing and drc checks ran in a run of their
-  own with ir (R58r, twelve jobs, 88 minutes): all three pass. So every
-  check of the command has passed on R58, but in four runs (R58v, R58w,
-  R58r and, for the tile, R58t) and not in one; runs/signoff.csv holds
-  no figures of the top yet, and the top is not signed off.
-- `make signoff` has not run whole from an empty build folder; at the
-  top the command's drc check alone needs about an hour at twelve jobs
-  (R58r), and at R58w's pace the top's whole run at three jobs would
-  have taken about four and a half hours, most of it in drc; a whole run
-  at about eight jobs, alone and started early in a session, is the next
-  step.
+- `make signoff` has not run whole in one call, nor from an empty build
+  folder: its steps have each passed on R58 and R58t (R58t, R59, R59c,
+  R58x),
+  run one by one. The top's whole run takes about two hours at eight
+  jobs (R59), now the default of `TOP_SIGNOFF_JOBS`, and wants the
+  machine to itself; the tile's about 40 minutes.
+- The top has not been run at the release bars (`--release`); the tile
+  has (R59t).
 - Weaknesses: the closing ECO repeats about 80 lines of the ECO stage's
   extraction and reroute procedures; the closing ECO trims the register
   tree in its first round only, since the detailed router crashed after
@@ -180,12 +197,12 @@ figures until a newer run measures them.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock, tile | 888 ps at SS with 5% OCV, 27 ps setup uncertainty | placed +51.2 ps; clock tree +26.6 ps; routed +4.7 ps (R22); after the ECO stage's three rounds +14.0 ps, extracted (R37); sign-off slack passes (R41); rebuilt on the RTL with the scan-safe checks, after the closing ECO +10.2 ps, extracted (R55) | runs R22, R37, R41, R55 |
-| Core clock, top | 888 ps, placed within 44 ps | placed, ideal clock, after the repair stage: +1.1 ps WNS, 0 TNS (R42e; -138.0 ps before it); routed by make from it, with the tiles' lead trim: final, extracted, -51.8 ps WNS, TNS -175.2 ps (R43); with the register trim as well, -89.8 ps, TNS -2,673.8 ps in the flow's report, -62.8 ps in the command's slack check (R44, R44s). Earlier routed top R33: -31.1 ps, sign-off slack the same (R38). Rebuild R49 (new grid, fixed result registers, kept OR): -137.4 ps after the placement repair stage, -153.1 ps after the clock tree (reset synchroniser to the far distribution registers), -381.3 ps on global-route parasitics before any repair there, -381.1 ps on the routed wires, extracted; its ECO stage stopped twice (R49, R49e). Rebuild R51 (reset under the first pin channel): -100.7 ps after the placement repair stage, -171.3 ps after the clock tree, -341.6 ps on global-route parasitics before any repair (west reset stage to the load bus's west clock gate). Rebuild R52 (load registers fixed by their tiles' pins): +1.8 ps after the placement repair stage, -71.7 ps on the global route before repair, final, extracted, **-91.8 ps**, TNS -2,240 ps (west inputs to the skid registers). With the closing ECO on R52's ECO database (R53): final, extracted, **-3.2 ps**, one endpoint (a west input to the skid); the command's slack check the same (R53s). Rebuild R55 (scan-safe checks, lead trim in the closing ECO): -79.9 ps on the global route, -10.9 ps after the ECO stage, final, extracted, **+11.1 ps**, the command's slack check the same (R55s). R56 (register tree trimmed in the closing ECO, from R55's route): final **+9.4 ps**, the command's slack check the same (R56s). R57 (input hold allowance in the closing ECO, from R56's ECO database): final **+9.4 ps**, the command's slack check the same (R57s). R58 (R57's closing database with the new fill): final **+9.4 ps**, the command's slack check passes (R58w) | runs R42e, R43, R44, R33, R38, R49, R51, R52, R53, R53s, R55, R55s, R56, R56s, R57, R57s, R58, R58w |
+| Core clock, top | 888 ps, placed within 44 ps | placed, ideal clock, after the repair stage: +1.1 ps WNS, 0 TNS (R42e; -138.0 ps before it); routed by make from it, with the tiles' lead trim: final, extracted, -51.8 ps WNS, TNS -175.2 ps (R43); with the register trim as well, -89.8 ps, TNS -2,673.8 ps in the flow's report, -62.8 ps in the command's slack check (R44, R44s). Earlier routed top R33: -31.1 ps, sign-off slack the same (R38). Rebuild R49 (new grid, fixed result registers, kept OR): -137.4 ps after the placement repair stage, -153.1 ps after the clock tree (reset synchroniser to the far distribution registers), -381.3 ps on global-route parasitics before any repair there, -381.1 ps on the routed wires, extracted; its ECO stage stopped twice (R49, R49e). Rebuild R51 (reset under the first pin channel): -100.7 ps after the placement repair stage, -171.3 ps after the clock tree, -341.6 ps on global-route parasitics before any repair (west reset stage to the load bus's west clock gate). Rebuild R52 (load registers fixed by their tiles' pins): +1.8 ps after the placement repair stage, -71.7 ps on the global route before repair, final, extracted, **-91.8 ps**, TNS -2,240 ps (west inputs to the skid registers). With the closing ECO on R52's ECO database (R53): final, extracted, **-3.2 ps**, one endpoint (a west input to the skid); the command's slack check the same (R53s). Rebuild R55 (scan-safe checks, lead trim in the closing ECO): -79.9 ps on the global route, -10.9 ps after the ECO stage, final, extracted, **+11.1 ps**, the command's slack check the same (R55s). R56 (register tree trimmed in the closing ECO, from R55's route): final **+9.4 ps**, the command's slack check the same (R56s). R57 (input hold allowance in the closing ECO, from R56's ECO database): final **+9.4 ps**, the command's slack check the same (R57s). R58 (R57's closing database with the new fill): final **+9.4 ps**, the command's slack check passes (R58w), and in the top's whole run, which passes (R59), +9.4 ps | runs R42e, R43, R44, R33, R38, R49, R51, R52, R53, R53s, R55, R55s, R56, R56s, R57, R57s, R58, R58w, R59 |
 | Hold at FF, tile | 8 ps uncertainty | clock tree +9.1 ps (R22); after the ECO stage +7.8 ps extracted (1,709 hold buffers); +10.0 ps after the closing ECO (1,817 hold buffers, R55) | runs R22, R37, R55 |
-| Hold at FF, top | 8 ps uncertainty | final, extracted, one corner a session: -33.1 ps, TNS -961.1 ps (2,690 hold buffers), west inputs to the skid registers, against a reference register picked before the extraction (R43); -9.6 ps at two endpoints (3,123 hold buffers, R44); +7.2 ps (2,705 hold buffers, R52); +7.2 ps after the closing ECO, every hold item of the command passing (2,705 hold buffers, R53, R53s); +8.9 ps final (2,601 hold buffers, R55, the command's the same, R55s); +9.6 ps final (2,654 hold buffers, R56, the command's the same, R56s); +9.9 ps final, every input path at least 25.6 ps (2,934 hold buffers, R57, the command's the same, R57s); +9.9 ps final on R58, the command's slack check passing (R58w) | runs R43, R44, R52, R53s, R55, R55s, R56, R56s, R57, R57s, R58, R58w |
+| Hold at FF, top | 8 ps uncertainty | final, extracted, one corner a session: -33.1 ps, TNS -961.1 ps (2,690 hold buffers), west inputs to the skid registers, against a reference register picked before the extraction (R43); -9.6 ps at two endpoints (3,123 hold buffers, R44); +7.2 ps (2,705 hold buffers, R52); +7.2 ps after the closing ECO, every hold item of the command passing (2,705 hold buffers, R53, R53s); +8.9 ps final (2,601 hold buffers, R55, the command's the same, R55s); +9.6 ps final (2,654 hold buffers, R56, the command's the same, R56s); +9.9 ps final, every input path at least 25.6 ps (2,934 hold buffers, R57, the command's the same, R57s); +9.9 ps final on R58, the command's slack check passing (R58w), +9.9 ps in the top's whole run (R59) | runs R43, R44, R52, R53s, R55, R55s, R56, R56s, R57, R57s, R58, R58w, R59 |
 | SRAM clock lead at FF (design review R6) | at least 45 ps | 60.1 to 76.2 ps on the final extracted wires | run R32, final report |
-| Top register latency against the tiles' (R7) | within 30 ps | final routed tree of R29: tiles clocked 25 to 87 ps after the top's registers at FF; R33, with a 55 ps allowance: tiles 41 to 82 ps before them at FF, 76 to 128 ps at SS; the ECO stage's lead trim on a copy of R33 took every tile to within 5.3 ps, centred over FF and SS, as measured before the reroute (R39), and through make on R43 every tile to within 3.7 ps. Port registers: up to 92.6 ps from their mean at SS, against 44.4 ps (R38); on R43 the skid registers 73.9 ps after the mean reference at FF; the register trim of the ECO stage: within 27.2 ps at FF and 26.7 ps at SS on a copy of R33, before the reroute (R43t); on R44 the command's clocks check passes, port registers within 22.2 ps of the mean at SS, TT and FF (R44s); on R53 the command's clocks check passes, port registers within 24.4 ps of the mean at SS, TT and FF (R53s), but R7 is missed: the tiles' registers are clocked 18.6 to 33.9 ps ahead of the top's at FF and 26.1 to 65.3 ps at SS (R53's final reports against R53t's); on R55's final database every tile within 7.6 ps at FF and 5.9 ps at SS (`make clock-match`, after the closing ECO's trim), but the command's clocks check fails: 45 east port registers 79.9 ps ahead of the mean at SS, against 44.4 ps (R55s); on R56, with the register tree trimmed in the closing ECO, every tile within 12.6 ps at FF and 11.7 ps at SS (R56m) and every port register within 19.1 ps of the mean at SS, 13.7 ps at TT and 13.0 ps at FF (R56s, clocks passes); on R57 every tile within 12.4 ps at FF and 8.3 ps at SS (R57m) and every port register within 16.6 ps of the mean at SS, 14.9 ps at TT and 15.3 ps at FF (R57s, clocks passes); on R58 the same tile figures (R58m) and the command's clocks check passes (R58w) | runs R29, R33, R38, R39, R43, R43t, R44s, R53s, R55, R55s, R56m, R56s, R57m, R57s, R58m, R58w |
-| Scan shift clock | 5.0 ns | tile in shift mode: setup +2.25 ns at SS, hold +7.8 ps at FF (R35); top in shift mode, the command's slack check on R44: setup +228.9 ps at SS (`rst_n` to the synchroniser), hold -9.6 ps at FF on one scan input (R44s); on R53 every shift item passes: setup +79.5 ps at SS (`rst_n` to the synchroniser), hold +7.2 ps at FF (R53s); on R56 every shift item passes: setup +76.0 ps at SS (`rst_n` to the synchroniser), hold +9.6 ps at FF (R56s); on R57 every shift item passes (R57s); on R58 every shift item passes (R58w) | runs R35, R44s, R53s, R56s, R57s, R58w |
+| Top register latency against the tiles' (R7) | within 30 ps | final routed tree of R29: tiles clocked 25 to 87 ps after the top's registers at FF; R33, with a 55 ps allowance: tiles 41 to 82 ps before them at FF, 76 to 128 ps at SS; the ECO stage's lead trim on a copy of R33 took every tile to within 5.3 ps, centred over FF and SS, as measured before the reroute (R39), and through make on R43 every tile to within 3.7 ps. Port registers: up to 92.6 ps from their mean at SS, against 44.4 ps (R38); on R43 the skid registers 73.9 ps after the mean reference at FF; the register trim of the ECO stage: within 27.2 ps at FF and 26.7 ps at SS on a copy of R33, before the reroute (R43t); on R44 the command's clocks check passes, port registers within 22.2 ps of the mean at SS, TT and FF (R44s); on R53 the command's clocks check passes, port registers within 24.4 ps of the mean at SS, TT and FF (R53s), but R7 is missed: the tiles' registers are clocked 18.6 to 33.9 ps ahead of the top's at FF and 26.1 to 65.3 ps at SS (R53's final reports against R53t's); on R55's final database every tile within 7.6 ps at FF and 5.9 ps at SS (`make clock-match`, after the closing ECO's trim), but the command's clocks check fails: 45 east port registers 79.9 ps ahead of the mean at SS, against 44.4 ps (R55s); on R56, with the register tree trimmed in the closing ECO, every tile within 12.6 ps at FF and 11.7 ps at SS (R56m) and every port register within 19.1 ps of the mean at SS, 13.7 ps at TT and 13.0 ps at FF (R56s, clocks passes); on R57 every tile within 12.4 ps at FF and 8.3 ps at SS (R57m) and every port register within 16.6 ps of the mean at SS, 14.9 ps at TT and 15.3 ps at FF (R57s, clocks passes); on R58 the same tile figures (R58m, R59c) and the command's clocks check passes (R58w; R59: every port register within 16.6 ps of the mean at SS, 14.9 ps at TT and 15.3 ps at FF) | runs R29, R33, R38, R39, R43, R43t, R44s, R53s, R55, R55s, R56m, R56s, R57m, R57s, R58m, R58w, R59, R59c |
+| Scan shift clock | 5.0 ns | tile in shift mode: setup +2.25 ns at SS, hold +7.8 ps at FF (R35); top in shift mode, the command's slack check on R44: setup +228.9 ps at SS (`rst_n` to the synchroniser), hold -9.6 ps at FF on one scan input (R44s); on R53 every shift item passes: setup +79.5 ps at SS (`rst_n` to the synchroniser), hold +7.2 ps at FF (R53s); on R56 every shift item passes: setup +76.0 ps at SS (`rst_n` to the synchroniser), hold +9.6 ps at FF (R56s); on R57 every shift item passes (R57s); on R58 every shift item passes (R58w, R59: setup +76.0 ps at SS, hold +9.9 ps at FF) | runs R35, R44s, R53s, R56s, R57s, R58w, R59 |
 | Throughput | at least 155 pixels per 1,000 cycles, 24 per tile | 156.7, 26.1 per tile (6 tiles) | `make sim`, workload run |
 | Latency, offset read to winner write | at most 44 cycles | 36 cycles, held by an RTL assertion in every bench run | spec section 4.1 |
 | Bench | every run passes | 12 of 12 runs pass on the RTL | `make sim` |
@@ -193,8 +210,8 @@ figures until a newer run measures them.
 | SLVT share | at most 32% of cells | tile 9.4% routed, 8.4% final (R55); top 10.9% final (R43), 1.8% placed (R42e); 8.3% placed, 13.3% after the clock tree (R49); 8.7% final (R52); 10.9% after the closing ECO (R53); 8.2% final (R55); 8.3% final (R56); 8.0% final (R57, R58) | runs R37, R43, R42e, R49, R52, R53, R55, R56, R57, R58 |
 | Tile outline | about 3:2, 52% utilization | 156.06 x 232.20 um core (1.49:1), 54.8% with taps routed | run R22 |
 | Top outline | about 2:1, channels at most 12 um | 964.3 x 484.9 um die (1.99:1), channels 11.99, 11.88 and 2.97 um | runs R07, R15 |
-| Routing layers | tile M1 to M5, top M1 to M7 | tile routed on M2 to M5 with no router marker, sign-off routing and DRC pass; top routed on M2 to M7 with no router marker, sign-off routing passes on R29; R43 routed by make with no router marker, sign-off routing not yet reported on it; R44's passes the command's routing check (R47); R49 routed on M2 to M7 with one router marker; R52 routed and through its ECO rounds with no router marker, sign-off routing not yet run on it; R53's closing ECO rounds left no router marker, sign-off routing not run on it; R55's and R56's routes and ECO rounds and R57's closing rounds left no router marker, the command's routing check on R55 ended by the out-of-memory killer at 24.9 GB (R55r), not run on R56 or R57; the command's drc check passes on R57 (R57d); on R58 the command's routing check passes (0 of 11,912 signal nets open, 0 shorts, 0 router violations, no signal wire on M1 or above M7) and so does its drc check (951 windows, no judged marker, 1,545,264 stock markers not judged), in R58r | runs R32, R35, R33, R31b, R43, R47, R49, R52, R53, R55r, R56, R57, R57d, R58r |
-| Static IR drop | 3% per rail: 0.6% tile, 2.4% top | tile 0.447% (R45); top, VDD only, the ir check's analysis before its verdict: 22.19% worst, 3.4% on average (R45p); new grid, estimate with the tiles' power alone (not the command's check): 1.77% (R47i); top on R52 (R52p), the command's ir check: VSS 12.625%, all on the two spine-channel rails that the grid did not strap over the tiles (design review R26), VDD not analysed; on R55 (grid of R26) the command's grid and power checks pass and its ir session was ended for memory before its verdict (R55p); tile 0.439% (R55, R58t); top on R58, the command's ir check passes (R58w, R58r): **1.78% on VDD and 1.77% on VSS** at the bumps with the tiles' power (R58r; R58l's 0.48% and 0.44% left the tiles' power out, since it ran while the tile's run folder was being rewritten) | runs R45, R45p, R47i, R52p, R55p, R55, R58t, R58l, R58w, R58r |
+| Routing layers | tile M1 to M5, top M1 to M7 | tile routed on M2 to M5 with no router marker, sign-off routing and DRC pass; top routed on M2 to M7 with no router marker, sign-off routing passes on R29; R43 routed by make with no router marker, sign-off routing not yet reported on it; R44's passes the command's routing check (R47); R49 routed on M2 to M7 with one router marker; R52 routed and through its ECO rounds with no router marker, sign-off routing not yet run on it; R53's closing ECO rounds left no router marker, sign-off routing not run on it; R55's and R56's routes and ECO rounds and R57's closing rounds left no router marker, the command's routing check on R55 ended by the out-of-memory killer at 24.9 GB (R55r), not run on R56 or R57; the command's drc check passes on R57 (R57d); on R58 the command's routing check passes (0 of 11,912 signal nets open, 0 shorts, 0 router violations, no signal wire on M1 or above M7) and so does its drc check (951 windows, no judged marker, 1,545,264 stock markers not judged), in R58r, and both again in the top's whole run R59 | runs R32, R35, R33, R31b, R43, R47, R49, R52, R53, R55r, R56, R57, R57d, R58r, R59 |
+| Static IR drop | 3% per rail: 0.6% tile, 2.4% top | tile 0.447% (R45); top, VDD only, the ir check's analysis before its verdict: 22.19% worst, 3.4% on average (R45p); new grid, estimate with the tiles' power alone (not the command's check): 1.77% (R47i); top on R52 (R52p), the command's ir check: VSS 12.625%, all on the two spine-channel rails that the grid did not strap over the tiles (design review R26), VDD not analysed; on R55 (grid of R26) the command's grid and power checks pass and its ir session was ended for memory before its verdict (R55p); tile 0.439% (R55, R58t); top on R58, the command's ir check passes (R58w, R58r): **1.78% on VDD and 1.77% on VSS** at the bumps with the tiles' power (R58r; R58l's 0.48% and 0.44% left the tiles' power out, since it ran while the tile's run folder was being rewritten); the same in the top's whole run R59 | runs R45, R45p, R47i, R52p, R55p, R55, R58t, R58l, R58w, R58r, R59 |
 | Cells | about 26,000 a tile, 12,000 of the top's own | tile 36,422 synthesised, 41,024 routed; on the RTL with the scan-safe checks 36,197 synthesised, 41,028 final (R55), top 4,615 synthesised (R55); top 4,209 synthesised, 8,740 placed (R42e), 12,673 final (R44); with the tile result registers 4,589 synthesised (R46); with the kept OR 4,607 synthesised, 10,302 placed, 13,753 after the clock tree (R49); 4,601 synthesised, 12,002 after the placement repair stage, 15,575 after the clock tree (R51); 7,903 after the placement repair stage, 11,284 final (R52); 10,994 final (R55); 11,069 final (R56); 11,348 final (R57, R58; on R58 1,237,914 instances with taps, spacers and fillers, against R57's 7,990,521) | runs R37, R42e, R44, R46, R49, R51, R52, R55, R56, R57, R58 |
 | West stream budget | input 400 ps, tready output 400 ps | +6.4 ps at placement without repair, ideal clock | run R14 |
 | East stream budget | output 355 ps | +197.4 ps at placement without repair, ideal clock | run R14 |
@@ -259,13 +276,13 @@ seen to fail on a broken input (its self-test target).
 
 | Check | Target | Result |
 |---|---|---|
-| Scan shift simulation | every chain shifts a pattern end to end | top of R58 with six tiles of R58t (R58x, 5.5 min): 26 chains, 23,387 scan flops, pass, the same chains as R57's; top of R57 with six tiles of R55 (`make scan-shift-top`, R57x, 1,024 cycles, 9 min to run): 26 chains, 23,387 scan flops, pass, the same chains as R56's; top of R56 with six tiles of R55 (R56x): 26 chains, 23,387 scan flops, pass, the top's two chains (960 and 959) matching the placement stage's chain report; top of R52 with six tiles of R51 (`make scan-shift LEVEL=iskar_pme`, run alone, 18 min): 26 chains, 23,387 scan flops, pass, the top's two chains (959 and 960) matching the placement stage's chain report; in make signoff (R45): tile 4 chains of 895, 895, 895 and 893, pass; top of R44 with six tiles of R37, 26 chains, 23,228 scan flops, pass (the cross-check against the flow's chain report did not run: the top's place-stage log of R42 no longer holds it) |
-| Four-state reset simulation (R2) | no control output unknown after reset | pass in make signoff (R45), two resets and no packets, 73 cycles checked; a run with packets takes hours in Icarus |
-| Floorplan check | outlines, channels, pin sides, layers, SLVT, chains | tile pass (placed tile, in CI); top pass, every item, on the repaired placement of R42e and of the rebuild R49 |
-| Flat timing | both levels' netlists and SPEFs, both modes | R58 with six tiles of R58t (R58f, from the stopped whole run R58w's exports): **every mode and corner passes** with R57f's figures; R57 with six tiles of R55, on the command's own exports and extractions (R57f): **every mode and corner passes**, func hold +8.1 ps at FF and setup +8.0 ps at SS, shift hold +8.1 ps and setup +76.0 ps, no input port among the 20 worst hold paths; R56 (R56f): func hold at FF failed, -0.7 ps at three west inputs to the skid registers (+9.6 ps in the top alone), mended by the closing ECO's input hold allowance (design review R30); R55 (R55f): every mode and corner passes, func hold +5.1 ps at FF; R53 (R53f): func hold -19.6 ps at FF (163 endpoints), when the tiles led the top's registers by up to 33.9 ps at FF. The flat session counts the port budgets from the mean over all registers, the tiles' among them, where the specification counts from the top's own registers |
-| Clock match (R7) | every tile's register latency within 30 ps of the top's, at FF and SS | pass on R58's final database: within 12.4 ps at FF and 8.3 ps at SS (R58m), as on R57's (R57m); on R56's, within 12.6 ps and 11.7 ps (R56m); on R55's, within 7.6 ps and 5.9 ps; on R53 the figures read from its final reports miss it by up to 35.3 ps at SS |
-| IR sum | tile plus top at most 3% | pass with the report of R58r (the command's routing, drc and ir checks on R58): 0.439% (tile, R58t) + 1.777% (top) = **2.216%**; `make ir-sum` with its default, the top's whole run, still fails for want of that run's report, since R58w was stopped before it wrote one (listed in signoff/pending) |
-| Merge proof | the tile result merge gives the frozen merge's east port | pass by k-induction (SymbiYosys, Yices), in make ci and make signoff; its self-test sees it fail with tiles 2 and 5 on channel 0's reset |
+| Scan shift simulation | every chain shifts a pattern end to end | tile of R58t (R59c, 43 s): 4 chains of 895, 895, 895 and 893, pass; top of R58 with six tiles of R58t (R58x, 5.5 min): 26 chains, 23,387 scan flops, pass, the same chains as R57's; top of R57 with six tiles of R55 (`make scan-shift-top`, R57x, 1,024 cycles, 9 min to run): 26 chains, 23,387 scan flops, pass, the same chains as R56's; top of R56 with six tiles of R55 (R56x): 26 chains, 23,387 scan flops, pass, the top's two chains (960 and 959) matching the placement stage's chain report; top of R52 with six tiles of R51 (`make scan-shift LEVEL=iskar_pme`, run alone, 18 min): 26 chains, 23,387 scan flops, pass, the top's two chains (959 and 960) matching the placement stage's chain report; in make signoff (R45): tile 4 chains of 895, 895, 895 and 893, pass; top of R44 with six tiles of R37, 26 chains, 23,228 scan flops, pass (the cross-check against the flow's chain report did not run: the top's place-stage log of R42 no longer holds it) |
+| Four-state reset simulation (R2) | no control output unknown after reset | pass on the RTL (R59c, 54 s); pass in make signoff (R45), two resets and no packets, 73 cycles checked; a run with packets takes hours in Icarus |
+| Floorplan check | outlines, channels, pin sides, layers, SLVT, chains | on the final databases of R58t and R58 (R59c), both pass every item; tile pass (placed tile, in CI); top pass, every item, on the repaired placement of R42e and of the rebuild R49 |
+| Flat timing | both levels' netlists and SPEFs, both modes | from the exports of the whole runs R59 and R58t (R59c): **every mode and corner passes** with R58f's figures; R58 with six tiles of R58t (R58f, from the stopped whole run R58w's exports): **every mode and corner passes** with R57f's figures; R57 with six tiles of R55, on the command's own exports and extractions (R57f): **every mode and corner passes**, func hold +8.1 ps at FF and setup +8.0 ps at SS, shift hold +8.1 ps and setup +76.0 ps, no input port among the 20 worst hold paths; R56 (R56f): func hold at FF failed, -0.7 ps at three west inputs to the skid registers (+9.6 ps in the top alone), mended by the closing ECO's input hold allowance (design review R30); R55 (R55f): every mode and corner passes, func hold +5.1 ps at FF; R53 (R53f): func hold -19.6 ps at FF (163 endpoints), when the tiles led the top's registers by up to 33.9 ps at FF. The flat session counts the port budgets from the mean over all registers, the tiles' among them, where the specification counts from the top's own registers |
+| Clock match (R7) | every tile's register latency within 30 ps of the top's, at FF and SS | pass on R58's final database: within 12.4 ps at FF and 8.3 ps at SS (R58m, and again in R59c), as on R57's (R57m); on R56's, within 12.6 ps and 11.7 ps (R56m); on R55's, within 7.6 ps and 5.9 ps; on R53 the figures read from its final reports miss it by up to 35.3 ps at SS |
+| IR sum | tile plus top at most 3% | pass with its default, the two levels' whole runs (R59c): 0.439% (tile, R58t) + 1.777% (top, R59) = **2.216%**; the same with the report of R58r |
+| Merge proof | the tile result merge gives the frozen merge's east port | pass by k-induction (SymbiYosys, Yices), in make ci and make signoff, and in R59c; its self-test sees it fail with tiles 2 and 5 on channel 0's reset |
 
 ## RTL freeze
 
