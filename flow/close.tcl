@@ -31,8 +31,8 @@
 #      at SS keeps the setup margin.
 #
 # The procedures that copy wires around an extraction and reroute the
-# changed nets follow those of eco.tcl, which the ECO stages of both
-# levels stamp: a change there reruns both.
+# changed nets are the ECO stage's (reroute.tcl), which the ECO and
+# closing stages of both levels stamp.
 
 source [file dirname [info script]]/load.tcl
 load_design $build/6_eco.odb
@@ -49,34 +49,12 @@ set ::clock_tree_built 1
 set input_allowance [expr {[info exists close_input_hold_allowance] ? $close_input_hold_allowance : 0}]
 
 # ================================================================
-# Extracted parasitics (as in eco.tcl)
+# Extracted parasitics
 # ================================================================
 
-define_process_corner -ext_model_index 0 X
-
-# Extraction rewrites every wire and drops the router's patches, so the
-# wires are copied aside and put back once the parasitics are written.
-proc read_extraction {spef} {
-    global platform_dir
-    set block [ord::get_db_block]
-    set kept {}
-    foreach net [$block getNets] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            set copy [odb::dbWire_create $block]
-            $copy append $wire
-            lappend kept $net $copy
-        }
-    }
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $spef
-    foreach {net copy} $kept {
-        $net destroyParasitics
-        odb::dbWire_destroy [$net getWire]
-        $copy attach $net
-    }
-    read_timing $spef
-}
+# read_extraction and the round's reroute procedures, shared with the
+# ECO stage (reroute.tcl)
+source [file dirname [info script]]/reroute.tcl
 
 # The SDC takes the mean clock arrival for the port budgets when it is
 # read, so it is read on the extracted wires, and the SPEF again after
@@ -484,19 +462,7 @@ proc placement {inst} {
 proc close_round {round spef trim_mode} {
     global setup_margin hold_margin legalize_reach reports lead_trim register_trim close_register_band
     global input_allowance close_input_hold_ports
-    set block [ord::get_db_block]
-
-    set placed [dict create]
-    set connected [dict create]
-    foreach inst [$block getInsts] {
-        dict set placed [$inst getName] [placement $inst]
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL"} {
-                dict set connected [$inst getName]/[[$iterm getMTerm] getName] [$net getName]
-            }
-        }
-    }
+    lassign [note_cells] placed connected
     global_route -start_incremental
 
     # The register tree first, and in round 1 alone, so that the tiles'
@@ -532,70 +498,14 @@ proc close_round {round spef trim_mode} {
         set allowance_buffers [input_hold_allowance $input_allowance $close_input_hold_ports]
     }
 
-    # Cells that nothing changed are locked, so that legalisation moves
-    # only the resized and new cells.
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name]
-            && [dict get $placed $name] eq [placement $inst]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement -max_displacement $legalize_reach
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
+    # Only the resized and new cells move; the nets that they and the
+    # repair changed are routed again, every other net keeps its wires.
+    legalize_changed $placed $legalize_reach
+    lassign [drop_changed_wires $placed $connected] changed dropped
+    set unrouted [end_incremental_route]
+    puts "close round $round: clock trim steps $trim_steps, hold buffers out $taken, drivers stepped up $stepped, input hold buffers $allowance_buffers, changed nets $changed, wires removed here $dropped, nets to route $unrouted"
 
-    # Nets of new, moved and resized cells, and nets that gained or lost
-    # a pin, are routed again; every other net keeps its wires.
-    set reroute [dict create]
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        set moved [expr {![dict exists $placed $name] || [dict get $placed $name] ne [placement $inst]}]
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            set key $name/[[$iterm getMTerm] getName]
-            set before [expr {[dict exists $connected $key] ? [dict get $connected $key] : ""}]
-            set now [expr {$net eq "NULL" ? "" : [$net getName]}]
-            foreach net_name [list $now $before] {
-                if {$net_name ne "" && ($moved || $before ne $now) && [$block findNet $net_name] ne "NULL"} {
-                    dict set reroute $net_name 1
-                }
-            }
-        }
-    }
-    set dropped 0
-    dict for {net_name flag} $reroute {
-        set net [$block findNet $net_name]
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr dropped
-        }
-    }
-    if {[catch {global_route -end_incremental} message]} {
-        puts "incremental global route stopped: $message"
-        puts "global route of every net again"
-        global_route -congestion_iterations 30 -allow_congestion
-    }
-    global_connect
-    fail_on_unconnected_supply
-
-    set unrouted 0
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
-            if {[llength [$net getGuides]] == 0} {
-                error "net [$net getName] has neither wires nor guides"
-            }
-            incr unrouted
-        }
-    }
-    puts "close round $round: clock trim steps $trim_steps, hold buffers out $taken, drivers stepped up $stepped, input hold buffers $allowance_buffers, changed nets [dict size $reroute], wires removed here $dropped, nets to route $unrouted"
-
-    set markers [$block findMarkerCategory DRC]
-    set violations_before [expr {$markers eq "NULL" ? 0 : [$markers getMarkerCount]}]
+    set violations_before [router_markers]
     set violations $violations_before
     if {$unrouted > 0} {
         detailed_route -output_drc $reports/close_drc.rpt -droute_end_iter 64 -verbose 1

@@ -19,34 +19,8 @@ set ::clock_tree_built 1
 # Extracted parasitics
 # ================================================================
 
-# The kit has one RC set, so one extraction serves both corners.
-define_process_corner -ext_model_index 0 X
-
-# Extraction rewrites every wire of the block, merging its paths and
-# dropping the router's patches, and the detailed router then finds pins
-# that the old wires no longer reach. The wires are therefore copied
-# aside and put back once the parasitics are written.
-proc read_extraction {spef} {
-    global platform_dir corners
-    set block [ord::get_db_block]
-    set kept {}
-    foreach net [$block getNets] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            set copy [odb::dbWire_create $block]
-            $copy append $wire
-            lappend kept $net $copy
-        }
-    }
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $spef
-    foreach {net copy} $kept {
-        $net destroyParasitics
-        odb::dbWire_destroy [$net getWire]
-        $copy attach $net
-    }
-    read_timing $spef
-}
+# read_extraction and the round's reroute procedures (reroute.tcl)
+source [file dirname [info script]]/reroute.tcl
 
 # The SDC's port budgets count from the mean clock arrival at the
 # registers, which it finds when it is read. Read before the extraction,
@@ -144,19 +118,7 @@ proc split_slew_nets {} {
 # new wires; the third splits slew nets and repairs hold.
 proc eco_round {round spef} {
     global build reports slew_margin setup_margin hold_margin legalize_reach
-    set block [ord::get_db_block]
-
-    set placed [dict create]
-    set connected [dict create]
-    foreach inst [$block getInsts] {
-        dict set placed [$inst getName] [placement $inst]
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL"} {
-                dict set connected [$inst getName]/[[$iterm getMTerm] getName] [$net getName]
-            }
-        }
-    }
+    lassign [note_cells] placed connected
 
     # scan_en free, as at the earlier stages, for hold on the shift paths
     unset_case_analysis [get_ports scan_en]
@@ -194,81 +156,15 @@ proc eco_round {round spef} {
         }
     }
 
-    # Cells that repair left alone are locked, so that legalisation moves
-    # only new and resized cells and keeps the routed ones where they are.
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name]
-            && [dict get $placed $name] eq [placement $inst]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement -max_displacement $legalize_reach
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
+    # Only new and resized cells move; the nets that they and the
+    # repair changed are routed again, every other net keeps its wires.
+    legalize_changed $placed $legalize_reach
+    lassign [drop_changed_wires $placed $connected] changed dropped
+    set unrouted [end_incremental_route]
+    puts "round $round: changed nets: $changed, wires removed here: $dropped, nets to route: $unrouted"
 
-    # Nets of new, moved and resized cells, and nets that gained or lost
-    # a pin, lose their wires. Repair already removes the wires of some of
-    # them. Every other net keeps its wires and its guides, and the
-    # detailed router keeps such a route unless it must rip it up.
-    set reroute [dict create]
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        set moved [expr {![dict exists $placed $name] || [dict get $placed $name] ne [placement $inst]}]
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            set key $name/[[$iterm getMTerm] getName]
-            set before [expr {[dict exists $connected $key] ? [dict get $connected $key] : ""}]
-            set now [expr {$net eq "NULL" ? "" : [$net getName]}]
-            foreach net_name [list $now $before] {
-                if {$net_name ne "" && ($moved || $before ne $now) && [$block findNet $net_name] ne "NULL"} {
-                    dict set reroute $net_name 1
-                }
-            }
-        }
-    }
-
-    set dropped 0
-    dict for {net_name flag} $reroute {
-        set net [$block findNet $net_name]
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr dropped
-        }
-    }
-
-    # The incremental reroute stopped the top's global-route stage with
-    # GRT-0228, an edge usage underflow inside the router (run R19).
-    # Should it stop here, every net's guides are routed again from the
-    # start, and the detailed router is again left the wires that repair
-    # did not touch.
-    if {[catch {global_route -end_incremental} message]} {
-        puts "incremental global route stopped: $message"
-        puts "global route of every net again"
-        global_route -congestion_iterations 30 -allow_congestion
-    }
-    global_connect
-    fail_on_unconnected_supply
-
-    set unrouted 0
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
-            if {[llength [$net getGuides]] == 0} {
-                error "net [$net getName] has neither wires nor guides"
-            }
-            incr unrouted
-        }
-    }
-    puts "round $round: changed nets: [dict size $reroute], wires removed here: $dropped, nets to route: $unrouted"
-
-    # Detailed route. The route stage's own markers stay in the
-    # database, and the ECO may leave no more than those.
-    set markers [$block findMarkerCategory DRC]
-    set violations_before [expr {$markers eq "NULL" ? 0 : [$markers getMarkerCount]}]
+    # Detailed route
+    set violations_before [router_markers]
     set violations $violations_before
     if {$unrouted > 0} {
         detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1

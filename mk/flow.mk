@@ -177,7 +177,7 @@ $(TILE_DIR)/6_route.odb: $(TILE_DIR)/6_route.inputs
 	$(call openroad,flow/droute.tcl,iskar_tile)
 
 $(TILE_DIR)/6_eco.inputs: $(TILE_DIR)/6_route.odb FORCE
-	$(call stamp,$< $(BACKEND_COMMON) flow/eco.tcl constraints/iskar_tile_func.sdc,iskar_tile,Placement Clock tree Routing)
+	$(call stamp,$< $(BACKEND_COMMON) flow/eco.tcl flow/reroute.tcl constraints/iskar_tile_func.sdc,iskar_tile,Placement Clock tree Routing)
 
 $(TILE_DIR)/6_eco.odb: $(TILE_DIR)/6_eco.inputs
 	$(call openroad,flow/eco.tcl,iskar_tile,SS FF)
@@ -185,7 +185,7 @@ $(TILE_DIR)/6_eco.odb: $(TILE_DIR)/6_eco.inputs
 # The closing ECO (close.tcl) starts from the ECO stage's database and
 # its last extraction.
 $(TILE_DIR)/6_close.inputs: $(TILE_DIR)/6_eco.odb FORCE
-	$(call stamp,$< $(TILE_DIR)/6_eco.spef $(BACKEND_COMMON) flow/close.tcl flow/tile_leads.tcl constraints/iskar_tile_func.sdc,iskar_tile,Placement Clock tree Routing Closing)
+	$(call stamp,$< $(TILE_DIR)/6_eco.spef $(BACKEND_COMMON) flow/close.tcl flow/reroute.tcl flow/tile_leads.tcl constraints/iskar_tile_func.sdc,iskar_tile,Placement Clock tree Routing Closing)
 
 $(TILE_DIR)/6_close.odb: $(TILE_DIR)/6_close.inputs
 	$(call openroad,flow/close.tcl,iskar_tile,SS FF)
@@ -302,7 +302,7 @@ $(TOP_DIR)/6_route.odb: $(TOP_DIR)/6_route.inputs
 	$(call openroad,flow/droute.tcl,iskar_pme)
 
 $(TOP_DIR)/6_eco.inputs: $(TOP_DIR)/6_route.odb $(TILE_LATENCY) FORCE
-	$(call stamp,$< $(TILE_VIEWS) $(TILE_LATENCY) $(BACKEND_COMMON) flow/eco.tcl flow/register_trim.tcl flow/register_tree.tcl flow/lead_trim.tcl flow/tile_leads.tcl flow/fixed_release.tcl constraints/iskar_pme_func.sdc,iskar_pme,Placement Clock tree Routing ECO)
+	$(call stamp,$< $(TILE_VIEWS) $(TILE_LATENCY) $(BACKEND_COMMON) flow/eco.tcl flow/reroute.tcl flow/register_trim.tcl flow/register_tree.tcl flow/lead_trim.tcl flow/tile_leads.tcl flow/fixed_release.tcl constraints/iskar_pme_func.sdc,iskar_pme,Placement Clock tree Routing ECO)
 
 $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_eco.inputs
 	$(call openroad,flow/eco.tcl,iskar_pme,SS FF)
@@ -310,7 +310,7 @@ $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_eco.inputs
 # The closing ECO (close.tcl) starts from the ECO stage's database and
 # its last extraction.
 $(TOP_DIR)/6_close.inputs: $(TOP_DIR)/6_eco.odb $(TILE_LATENCY) FORCE
-	$(call stamp,$< $(TOP_DIR)/6_eco.spef $(TILE_VIEWS) $(TILE_LATENCY) $(BACKEND_COMMON) flow/close.tcl flow/tile_leads.tcl flow/register_tree.tcl constraints/iskar_pme_func.sdc,iskar_pme,Placement Clock tree Routing ECO Closing)
+	$(call stamp,$< $(TOP_DIR)/6_eco.spef $(TILE_VIEWS) $(TILE_LATENCY) $(BACKEND_COMMON) flow/close.tcl flow/reroute.tcl flow/tile_leads.tcl flow/register_tree.tcl constraints/iskar_pme_func.sdc,iskar_pme,Placement Clock tree Routing ECO Closing)
 
 $(TOP_DIR)/6_close.odb: $(TOP_DIR)/6_close.inputs
 	$(call openroad,flow/close.tcl,iskar_pme,SS FF)

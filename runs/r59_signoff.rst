@@ -112,3 +112,49 @@ on the same tile (01:03 to 01:26, excerpt ``r59_tile_record.txt``),
 wrote the tile's current figures in their place: **SIGNOFF PASS**, 27
 checks, record not compared. The top has not been run at the release
 bars.
+
+5 The ECO stages' shared procedures (R59e)
+==========================================
+
+The closing ECO (``close.tcl``) repeated about 80 lines of the ECO
+stage (``eco.tcl``): the extraction that copies the routed wires aside
+and puts them back, and a round's reroute (note each cell's placement
+and connections, legalise the changed cells with the others locked,
+take the wires of the changed nets out, end the incremental global
+route, count the nets left to route, count the router markers). These
+are now procedures in ``flow/reroute.tcl``, which both stages source
+and stamp at both levels; each stage keeps its own ``placement``
+procedure (the ECO stage counts a new master as a change, the closing
+ECO a new footprint, so that a threshold-voltage swap keeps its wires)
+and its own ``read_timing``. The order of every command that changes
+the database is unchanged.
+
+R59e is the four stages rerun with it:
+
+- the tile's ECO and closing stages, first in a scratch build folder
+  from copies of its route stage's database and SPEF (22:28 to 23:04),
+  then by make in the build folder (23:05 to 23:50), at eight threads:
+  ``6_eco.odb`` and ``6_close.odb`` are the same bytes as before, the
+  SPEF the same but for its date line, and the final stage did not
+  rerun;
+- the top's ECO and closing stages by make in the build folder at
+  fourteen threads (00:18 to 01:35), with R58's files kept aside: the
+  same log lines round by round (changed nets, wires removed, nets to
+  route, router violations, misses), the same DEF written by each stage
+  (the closing stage's written from both databases), the same SPEFs but
+  for their date lines, the same closing timing report, no router
+  marker and the same number of route guides in the closing database;
+  but the ECO database differs from R58's in 6,040 bytes and the
+  closing database in 6,696, none of them in what the DEF holds. The
+  top's databases are thus not byte-reproducible at fourteen threads
+  with these procedures; whether the earlier scripts would have
+  reproduced R58's bytes was not tried.
+
+Since the final stage stamps the closing database's content, make then
+reran the top's final stage and streamed its GDS again (R60, section 6),
+and the top's whole run is needed again on those files.
+
+A first start of ``make scan-shift-top`` beside the rerun (00:39) was
+stopped at once by its process ids, since it waited on the build
+folder's lock to run the top's ECO stage a second time; it had changed
+nothing.

@@ -168,8 +168,11 @@ Open:
   machine to itself; the tile's about 40 minutes.
 - The top has not been run at the release bars (`--release`); the tile
   has (R59t).
-- Weaknesses: the closing ECO repeats about 80 lines of the ECO stage's
-  extraction and reroute procedures; the closing ECO trims the register
+- Weaknesses: the top's ECO and closing stages are not byte-reproducible
+  at fourteen threads: rerun by make (R59e), each wrote the same DEF and
+  SPEF but a database differing in about 6,000 bytes outside them, so
+  the top's final stage then reran (the tile's stages wrote the same
+  bytes); the closing ECO trims the register
   tree in its first round only, since the detailed router crashed after
   a later round had destroyed routed clock cells (R56), and the lead
   trim's own buffer removal in a later round may meet the same crash
