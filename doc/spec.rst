@@ -848,7 +848,7 @@ spine channel's first and last rows are strapped over the tiles' span
 (design review R26). On the layout of run R58 the sign-off command's ir
 check passes with a static drop of 1.78% on VDD and 1.77% on VSS at the
 top, fed at the bumps, with the six tiles' power (709 mW in all; the
-top's whole run R59, as in R58r), and 0.439% in the tile (its whole run
+top's whole runs R59 and R60s), and 0.439% in the tile (its whole run
 R58t), 2.22% in sum.
 
 9 Size and the sizing parameter

@@ -111,7 +111,12 @@ the command's routing, drc and ir checks on R58 in a run of their own
 (see r58_wide_spacers.rst). R59 is the top's whole sign-off run on R58
 with six tiles of R58t, R59c the own steps of make signoff on the same
 databases, R59t the tile's whole run at the release bars and R59u the
-tile's whole run that recorded its figures (see r59_signoff.rst).
+tile's whole run that recorded its figures; R59e is both levels' ECO and
+closing stages rerun by make with the shared reroute procedures, R60
+the top's final stage and GDS rerun by make after it, R60m make
+clock-match, R60x the top's scan shift simulation and R60f flat timing
+on R60, and R60s the top's whole run on R60 at the release bars (see
+r59_signoff.rst).
 
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 Run    Level       Commit        Stage         WNS (ps)  TNS (ps)  Hold    Overflow  DRC  Cells      Area (cell um2 / util %)
@@ -296,6 +301,13 @@ R59    iskar_pme   aed0593       sign-off      +9.4      0.0       +9.9    --   
 R59c   both        aed0593       own checks    +8.0      0.0       +8.1    --        --   --         -- / --
 R59t   iskar_tile  aed0593       release       +10.2     0.0       +10.0   --        0    41,028     5,687 / 54.8
 R59u   iskar_tile  aed0593       sign-off      +10.2     0.0       +10.0   --        0    41,028     5,687 / 54.8
+R59e   iskar_tile  f665895       ECO/closing   +10.2     0.0       +10.0   --        0    41,028     5,687 / 54.8
+R59e   iskar_pme   f665895       ECO/closing   +10.1     0.0       +9.9    --        0    11,348     1,784 / 48.8
+R60    iskar_pme   f665895       final         +9.4      0.0       +9.9    --        0    11,348     1,784 / 48.8
+R60m   iskar_pme   f665895       clock match   --        --        --      --        --   11,348     -- / --
+R60x   both        f665895       scan shift    --        --        --      --        --   --         -- / --
+R60f   both        f665895       flat timing   +8.0      0.0       +8.1    --        --   --         -- / --
+R60s   iskar_pme   f665895       release       +9.4      0.0       +9.9    --        0    11,348     1,784 / 48.8
 =====  ==========  ============  ============  ========  ========  ======  ========  ===  =========  =================================
 
 2 Records
@@ -324,4 +336,4 @@ design or the flow.
 - `R55s to R55f, the command on R55's top in parts, and R56, the register tree trimmed in the closing ECO <r56_register_trim.rst>`_
 - `R57, the closing ECO with the input hold allowance, and its checks <r57_input_hold.rst>`_
 - `R58, wide spacers in the top's empty rows, and its layout checks <r58_wide_spacers.rst>`_
-- `R59, the top's whole sign-off run and the own steps of make signoff <r59_signoff.rst>`_
+- `R59 and R60, the top's whole sign-off runs, the shared reroute procedures and make signoff's steps <r59_signoff.rst>`_

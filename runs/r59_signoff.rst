@@ -5,7 +5,7 @@
 .. ----------------------------------------------------------------
 
 =====================================================================
-R59: the top's whole sign-off run and the own steps of make signoff
+R59 and R60: the top's whole sign-off runs and make signoff's steps
 =====================================================================
 
 1 What was judged
@@ -158,3 +158,46 @@ A first start of ``make scan-shift-top`` beside the rerun (00:39) was
 stopped at once by its process ids, since it waited on the build
 folder's lock to run the top's ECO stage a second time; it had changed
 nothing.
+
+6 R60 and the top at the release bars
+=====================================
+
+R60 is the top's final stage, reports and GDS rerun by make (01:37 to
+01:46) from R59e's closing database. The final DEF, the final netlist,
+the final SPEF but for its date line and every final report
+(``final_timing_SS.txt``, ``final_timing_FF.txt``, the register
+latencies, the paths) are the same as R58's; the database differs from
+R58's, and the GDS differs in 1,552 bytes of its 242,524,764. R58's
+files are kept aside in the cache, not in the build folder.
+
+``make scan-shift-top`` on R60's final netlists with six tiles of R58t
+(R60x, 01:47 to 01:54, excerpt ``r60_scan_shift.txt``): 26 chains, 23,387
+scan flops, pass, the same chains as R58x.
+
+``make ci`` in a fresh clone of commit f665895 with an empty HOME
+(01:36 to 01:58, beside R60s): CI PASS.
+
+``make clock-match`` on R60's final database (R60m, excerpt
+``r60_clock_match.txt``): every tile within 12.4 ps at FF and 8.3 ps at
+SS, as in R58m.
+
+R60s is ``make signoff-top SIGNOFF_ARGS=--release``, that is
+``signoff run signoff/iskar_pme.toml -j 8 --release --out
+build/signoff/iskar_pme`` (the new default of eight jobs), with six
+tiles of R58t, from 01:46 to 03:48, 122 minutes (excerpt
+``r60_top_release.txt``): **SIGNOFF PASS**, 30 checks, with the
+figures of R59 (setup +9.4 ps at SS and hold +9.9 ps at FF in both
+modes, port registers within 16.6 ps of the mean, IR drop 1.777% and
+1.769%, drc with no judged marker, routing and lvs with no open net
+and no short); its record check finds the run's 17 figures within their
+tolerances of the top's rows that R59 wrote. The machine kept at least
+15.2 GB free, with a CI run in a clone beside the run's first twelve
+minutes.
+Its exported netlists are the same as R59's, and its three SPEFs the
+same but for their date lines.
+
+``make flat-timing`` from R60s's exports, taken while it ran its drc
+check, and R58t's (R60f, 03:03 to 03:23, excerpt
+``r60_flat_timing.txt``): every mode and corner passes with R59c's
+figures. ``make ir-sum`` on R58t's and R60s's reports: 0.439% + 1.777% =
+2.216%, at most 3%: pass.
